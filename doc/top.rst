@@ -1,0 +1,205 @@
+.. ============================================================================
+.. top.rst
+.. Top input register, run control and line arbiters
+.. ============================================================================
+
+==========================================
+Euphonia-SPL Top Units Implementation
+==========================================
+
+1. Input register
+=================
+
+The west input register (``u_rec_in``) holds four slices, one for each
+128-bit record slot. Every slice registers its slot, ``rec_valid``,
+``rec_cfg``, ``rec_keep[0]`` and its own ``rec_keep[p]`` straight from the
+pins with no logic in front of the flops. Each slice owns a copy of the beat
+control so that the select logic toward its lane has a short fan-out. The
+slice module carries ``keep_hierarchy`` because synthesis would otherwise
+merge the four identical copies into one.
+
+A beat counts as accepted when ``rec_valid`` was 1 at the capturing edge and
+``rec_ready`` was 1 in the cycle before that edge. Because ``rec_ready`` is
+itself a register, each slice keeps a one-cycle delayed copy of it
+(``ready_q``) and forms the accept flag after the register as
+``valid_q & ready_q``. Every decision below is taken on accepted beats only.
+
+1.1 Word to each lane
+---------------------
+
+The word for lane ``p`` is selected between the top input register (edge 0)
+and the lane input register (edge 1). The table gives the selection in
+priority order. Records in the sampling mode go to reservoir ``p`` of the
+sampler (``key_valid[p]``, ``keys[64p+63:64p]``) instead of lane ``p``.
+
+=========================================== ========== ======== ==================
+Condition                                   lane_valid lane_cfg lane_data
+=========================================== ========== ======== ==================
+Sampler ``load_valid``                      1          1        ``load_word``
+Configuration beat with ``rec_keep[0]``     1          1        slot 0
+Record beat, ``rec_keep[p]``, classify mode 1          0        slot ``p``
+Record beat, sampling mode                  0          -        -
+Trailer, or any other beat                  0          -        -
+=========================================== ========== ======== ==================
+
+The sampler loads words only while the input is held, so a load word never
+meets an accepted beat.
+
+1.2 Trailer
+-----------
+
+After a stopping word (SAMPLE_START, SAMPLE_END or FLUSH in slot 0 of a
+configuration beat with ``rec_keep[0]``) the run control sets a trailer flag.
+The next accepted beat is dropped whatever it holds, and the flag is cleared
+with it. Normally that beat arrives in the cycle after the stopping word,
+while ``rec_ready`` is still 1. If the source leaves that cycle empty, the
+first beat accepted after the input resumes is dropped instead, so a source
+that sends its trailer late still loses nothing it needs. A stopping word
+that arrives as a trailer is dropped and has no effect.
+
+2. Run control
+==============
+
+The run control (``u_control``) holds the mode, the seed and the stop
+sequencing. It decodes the opcode and value of the slot-0 word of every
+accepted configuration beat that is not a trailer. A SEED word loads
+``value[31:0]`` into the seed register in any state. After a core reset the
+state is RUN, the mode is classify and the seed is 0.
+
+2.1 States
+----------
+
+The table lists the states. Every stopping word is also forwarded to the
+four lanes like any other configuration word.
+
+====== ======================================== =========================================
+State  Entered on                               Left when
+====== ======================================== =========================================
+RUN    Reset, or the end of any other state     A stopping word is decoded
+HOLD   SAMPLE_END in the classify mode          After one cycle
+FLUSH  FLUSH or SAMPLE_START                    Three cycles have passed, every lane's
+                                                ``rec_ready`` is 1 and ``all_delivered``
+                                                is 1
+SELECT SAMPLE_END in the sampling mode          ``busy`` has risen and fallen, and every
+                                                lane's ``rec_ready`` is 1
+====== ======================================== =========================================
+
+The three cycles at the start of FLUSH cover the lane latency. The lane sees
+the word at edge 1 and clears its ``rec_ready`` at edge 2, so the ready
+values seen before that are stale.
+
+2.2 Pulses and mode changes
+---------------------------
+
+The pulses are registered and are 1 in the first cycle after the state
+change, which is also the first cycle with ``rec_ready`` at 1. The table
+lists them.
+
+================ =========================================== ====================
+Pulse            Condition                                   Mode after
+================ =========================================== ====================
+``clear_pass``   FLUSH completes (FLUSH or SAMPLE_START)     unchanged
+``start``        FLUSH completes for a SAMPLE_START          sampling
+``select_start`` SAMPLE_END decoded in the sampling mode     sampling until SELECT
+                                                             completes, then
+                                                             classify
+================ =========================================== ====================
+
+The pass number therefore advances at every completed flush, including the
+one that SAMPLE_START performs. A FLUSH in the sampling mode leaves the mode
+unchanged, and a SAMPLE_START in the sampling mode restarts the sampling
+pass.
+
+2.3 Input ready
+---------------
+
+``rec_ready`` is a register cleared from the second synchronizer stage. Its
+next value is 1 when the logic reset (third stage) is released, the next
+state is RUN and every lane's ``rec_ready`` is 1. A stopping word therefore
+clears ``rec_ready`` at the next edge.
+
+When a lane clears its ``rec_ready`` at edge ``t``, the top clears its own at
+edge ``t+1``. The beats accepted at edges ``t`` and ``t+1`` reach the lane
+input register at edges ``t+1`` and ``t+2``, and no later beat is accepted.
+This meets the lane contract of at most two more words.
+
+3. Line arbiters and output buffer
+==================================
+
+Lines leave the lanes through two pair arbiters (``u_pair01`` for lanes 0
+and 1, ``u_pair23`` for lanes 2 and 3) and a final arbiter with the output
+buffer at the east pins (``u_line_out``). Every hop has a registered valid
+and a registered ready. The bundle is 522 bits from a lane (data, bucket and
+fill) and 524 bits after the pair arbiter adds the lane number.
+
+3.1 Skid inputs
+---------------
+
+A registered ready lags the receiver by one cycle, so a receiver that wants
+one line per cycle must have room for the line that arrives in the cycle in
+which it runs full. Each input of an arbiter therefore has one skid entry,
+and the arbiter output register is the second entry that each input can
+use. The ready of an input is the registered inverse of its skid flag. A
+line that arrives while the arbiter picks that input goes straight through,
+and otherwise it parks in the skid. The skid always holds the older line of
+its input, so the order of each lane is kept.
+
+Each arbiter grants round-robin between inputs that offer a line, and
+alternates when both offer. The pair arbiter loads its output register when
+the register is empty or is taken at the same edge. One input alone can pass
+one line per cycle, and two inputs share one line per cycle between them.
+
+3.2 Output buffer
+-----------------
+
+The output buffer holds a head entry and a spare entry. The head entry is
+the set of pin registers (``line_valid``, ``line_data``, ``line_bucket``,
+``line_lane`` and ``line_fill``). The final arbiter may push a line only
+while the spare is empty, and that flag is a register. The arbiter and its
+skids therefore never see ``line_ready``.
+
+The table gives the next state of the buffer. A push is only possible with
+the spare empty.
+
+=========== ========== ============ ================= =================
+Head valid  line_ready Push         Head next         Spare next
+=========== ========== ============ ================= =================
+0           -          yes          pushed line       empty
+1           1          yes          pushed line       empty
+1           1          no           spare, if valid   empty
+1           0          yes          unchanged         pushed line
+1           0          no           unchanged         unchanged
+=========== ========== ============ ================= =================
+
+With ``line_ready`` held at 1 the spare stays empty and one line leaves in
+every cycle. This carries 4.0 records per cycle when every line is full.
+
+3.3 line_ready path
+-------------------
+
+``line_ready`` pops the head in the cycle in which it is seen. It drives the
+enable of the head clock gate (``(line_ready | ~head_valid) & refill``, with
+``refill`` the push or a valid spare) and the next state of ``head_valid``
+and ``spare_valid``, and nothing else. The head and spare are clocked
+through ``spl_clock_gate`` with ``test_enable`` on ``scan_en``. In a
+synthesized netlist of the unit, the forward cone of ``line_ready`` contains
+seven gates and ends at the head clock-gate latch and the two valid flops.
+
+4. Resets
+=========
+
+Each reset input enters its own ``spl_reset_sync`` (``u_core_reset`` and
+``u_host_reset``). The table lists where each output goes.
+
+======================= ================================================
+Output                  Loads
+======================= ================================================
+core stage 2            ``rec_ready``, ``line_valid`` (head valid)
+core stage 3            Every other core register, the lanes' ``core_rst_n``,
+                        the sampler and the core side of the skew unit
+host stage 2            ``host_port_rst_n`` of the skew unit
+host stage 3            ``host_rst_n`` of the skew unit
+======================= ================================================
+
+Wide data registers (input slots, skids, output entries) have no reset,
+because their valid flags are reset instead.

@@ -1,0 +1,164 @@
+// ============================================================================
+// spl_line_out.v
+// Final line arbiter and east output buffer
+// ============================================================================
+
+module spl_line_out (
+  input          clk,
+  input          port_rst_n,
+  input          rst_n,
+  input          scan_en,
+
+  input          north_valid,
+  output         north_ready,
+  input  [511:0] north_data,
+  input  [7:0]   north_bucket,
+  input  [1:0]   north_lane,
+  input  [1:0]   north_fill,
+
+  input          south_valid,
+  output         south_ready,
+  input  [511:0] south_data,
+  input  [7:0]   south_bucket,
+  input  [1:0]   south_lane,
+  input  [1:0]   south_fill,
+
+  output         line_valid,
+  input          line_ready,
+  output [511:0] line_data,
+  output [7:0]   line_bucket,
+  output [1:0]   line_lane,
+  output [1:0]   line_fill
+);
+
+  localparam LINE_BITS = 524;
+
+  wire                 north_arriving;
+  wire                 north_held;
+  wire [LINE_BITS-1:0] north_line;
+  wire [LINE_BITS-1:0] north_held_line;
+  wire                 north_take;
+
+  wire                 south_arriving;
+  wire                 south_held;
+  wire [LINE_BITS-1:0] south_line;
+  wire [LINE_BITS-1:0] south_held_line;
+  wire                 south_take;
+
+  assign north_line = {north_lane, north_fill, north_bucket, north_data};
+  assign south_line = {south_lane, south_fill, south_bucket, south_data};
+
+  // Input skids
+  spl_line_skid #(
+    .WIDTH (LINE_BITS)
+  ) u_north (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (north_valid),
+    .in_ready    (north_ready),
+    .in_data     (north_line),
+    .arriving    (north_arriving),
+    .held        (north_held),
+    .held_data   (north_held_line),
+    .take        (north_take)
+  );
+
+  spl_line_skid #(
+    .WIDTH (LINE_BITS)
+  ) u_south (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (south_valid),
+    .in_ready    (south_ready),
+    .in_data     (south_line),
+    .arriving    (south_arriving),
+    .held        (south_held),
+    .held_data   (south_held_line),
+    .take        (south_take)
+  );
+
+  // Round-robin grant
+  reg  head_valid;
+  reg  spare_valid;
+  reg  last_south;
+
+  // The buffer takes a line only while the spare entry is empty. That flag is
+  // a register, so line_ready never reaches the grant or the skids.
+  wire north_offer = north_held | north_arriving;
+  wire south_offer = south_held | south_arriving;
+  wire accept      = ~spare_valid;
+  wire pick_south  = south_offer & (~north_offer | ~last_south);
+  wire push        = accept & (north_offer | south_offer);
+
+  assign north_take = push & ~pick_south;
+  assign south_take = push & pick_south;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_south <= 1'b0;
+    end else if (push) begin
+      last_south <= pick_south;
+    end
+  end
+
+  // Output buffer valid logic
+  wire refill = spare_valid | push;
+
+  always @(posedge clk) begin
+    if (!port_rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_valid) begin
+      head_valid <= ~line_ready | refill;
+    end else begin
+      head_valid <= push;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= head_valid & ~line_ready & refill;
+    end
+  end
+
+  // Output buffer entries
+  // The selects include the push, so chosen is zero while the spare is full
+  // and the head can take a plain OR of the two
+  wire [LINE_BITS-1:0] chosen = ({LINE_BITS{north_take & north_held}}  & north_held_line) |
+                                ({LINE_BITS{north_take & ~north_held}} & north_line)      |
+                                ({LINE_BITS{south_take & south_held}}  & south_held_line) |
+                                ({LINE_BITS{south_take & ~south_held}} & south_line);
+  wire [LINE_BITS-1:0] spare_line;
+  wire [LINE_BITS-1:0] head_line;
+
+  spl_gated_reg #(
+    .WIDTH (LINE_BITS)
+  ) u_spare (
+    .clk     (clk),
+    .enable  (push),
+    .scan_en (scan_en),
+    .d       (chosen),
+    .q       (spare_line)
+  );
+
+  // line_ready reaches only these gate enables and the valid logic above
+  spl_gated_reg #(
+    .WIDTH (LINE_BITS)
+  ) u_head (
+    .clk     (clk),
+    .enable  ((line_ready | ~head_valid) & refill),
+    .scan_en (scan_en),
+    .d       (({LINE_BITS{spare_valid}} & spare_line) | chosen),
+    .q       (head_line)
+  );
+
+  assign line_valid  = head_valid;
+  assign line_data   = head_line[511:0];
+  assign line_bucket = head_line[519:512];
+  assign line_fill   = head_line[521:520];
+  assign line_lane   = head_line[523:522];
+
+endmodule
