@@ -1,0 +1,206 @@
+.. ============================================================================
+.. sampler.rst
+.. Sampler, sorter and selector implementation
+.. ============================================================================
+
+===============================================
+Euphonia-SPL Sampler, Sorter and Selector
+===============================================
+
+1. Design
+=========
+
+The unit ``spl_sample`` (instance ``u_sample`` in the top) holds the four
+reservoir SRAMs (``spl_ram_256x64``, reservoir ``p`` in SRAM ``p``) and the
+three engines that use them in turn. The samplers write keys during a
+sampling pass, the sorter sorts the 1,024 entries in place, and the selector
+reads the sorted entries back and streams the load words to the lanes. A
+small sequencer hands the SRAM ports from one engine to the next.
+
+The unit has the ports below.
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Function
+============== ===== ====== ==================================================
+clk            in    1      Core clock
+rst_n          in    1      Synchronous reset, active low
+scan_en        in    1      Test enable of the clock gates
+seed           in    32     SEED register value
+start          in    1      Pulse, starts a sampling pass
+key_valid      in    4      Slot ``p`` offers a key (top input register)
+keys           in    256    Key of slot ``p`` in ``keys[64p+63:64p]``
+select_start   in    1      Pulse, sampling pass ended
+load_valid     out   1      Load word for every lane (registered)
+load_word      out   128    Configuration word (registered)
+busy           out   1      Drain, sort, selection or load in progress
+============== ===== ====== ==================================================
+
+The sequencer has four states. The table lists them with the owner of the
+SRAM ports.
+
+======== ================= ==================================================
+State    SRAM owner        Leaves when
+======== ================= ==================================================
+IDLE     samplers          ``select_start`` is seen
+DRAIN    samplers          no key is left in the input register or samplers
+SORT     sorter            the last write of stage 55 is done
+SELECT   selector          the last load word is on ``load_valid``
+======== ================= ==================================================
+
+``busy`` rises at the edge after ``select_start`` and falls at the edge
+after the last load word. With an empty sampler pipeline it stays high for
+about 28,436 + 2 ``HEAVY_KEYS`` cycles (28,452 with eight entries).
+
+2. Sampler
+==========
+
+2.1 Key input register
+----------------------
+
+``key_valid`` and ``keys`` come straight from the top input register and
+are registered once more in ``spl_sample``, with a clock gate for each slot
+enabled by that slot's ``key_valid``. The register takes keys only in the
+IDLE state. Keys offered in the cycle of ``select_start`` are still taken,
+and keys offered later are dropped until the load is complete. The
+normalization stage of the keyx revision is inserted between this register
+and the samplers.
+
+2.2 Acceptance pipeline
+-----------------------
+
+Each reservoir has its own ``spl_sampler`` with the count ``n``, the
+xorshift state ``x`` and the generator constant of its reservoir. A key
+passes the stages below, one key a cycle per reservoir, and keys to one
+reservoir stay in order. The table counts edges from the key input
+register.
+
+===== ==================================================================
+Edge  Step
+===== ==================================================================
+1     ``n``, ``x`` and the fill ``min(n, 256)`` updated, key registered
+2     four 24x4 partial products of ``u * n``, direct flag, slot ``n-1``
+3     partial products summed in pairs
+4     full product, acceptance and slot, write request registered
+5     SRAM write
+===== ==================================================================
+
+Only the acceptance test ``u * n < 2^32`` and the value ``r`` are needed,
+which allows a 24x16 multiply in place of 24x24. While ``n`` is below
+``2^16`` it fits 16 bits and the product is ``u * n[15:0]``. Above that, a
+kept key needs ``u < 2^16``, so the product is ``u[15:0] * n`` and a key
+with any of ``u[23:16]`` set is rejected at once. The register
+``short_count`` selects the operands and is updated together with ``n``.
+
+``start`` loads ``n`` with 0 and ``x`` with ``seed XOR C[p]`` (or ``C[p]``
+when that is 0), and drops a key that is in the key input register at the
+same edge. ``start`` is ignored while ``busy`` is high. A reset loads the
+counts with 0 and the generators with ``C[p]``, so a ``select_start``
+after reset alone selects from an empty sample.
+
+3. Sorter
+=========
+
+3.1 Schedule
+------------
+
+``spl_sorter`` runs the 55 stages of the bitonic network on entry
+``i = 4 row + column``, with ``column`` the SRAM. Stage ``(k, j)`` with
+``k = 2^level`` and ``j = 2^step`` pairs row A with row B. For ``j`` of 4
+and more, B is A plus ``j/4``, and unit ``c`` exchanges column ``c`` of A
+with column ``c`` of B. For ``j`` of 1 and 2 the rows are ``2q`` and
+``2q+1``, and units 0 and 1 work inside A while units 2 and 3 work inside
+B. A pair is ascending when bit ``level`` of its lower entry index is 0.
+
+A pair of rows occupies the SRAM ports for four cycles. The table gives
+the phases of one period.
+
+====== ======================== ============================================
+Phase  SRAM port                Datapath
+====== ======================== ============================================
+0      read row A               exchange of the previous pair into the
+                                write registers
+1      read row B               row A data into ``read_a``
+2      write row A of previous  row B data into ``read_b``, exchange
+                                control registered
+3      write row B of previous  compare, four swap flags registered
+====== ======================== ============================================
+
+A stage therefore takes 128 pairs of 4 cycles, 512 cycles, and the sort
+takes 55 x 512 = 28,160 cycles plus one period for the last writes. The
+next stage can follow without a gap. Its first pair reads rows 0 and
+``j/4`` while the last pair of the previous stage, which ends in row 255,
+still waits to be written, and these rows never meet.
+
+3.2 Pads and timing
+-------------------
+
+Entries at or above ``min(n, 256)`` of their reservoir are pads. They are
+forced to FFFF_FFFF_FFFF_FFFF as they are read in the first stage, so no
+clearing pass is needed and the SRAM content left by an earlier pass does
+no harm.
+
+SRAM read data is registered before the compare. The 64-bit compare runs in
+phase 3 and ends in a swap flag, and the wide exchange multiplexers run in
+phase 0 from that flag, so a cycle holds either a compare or an exchange.
+The read and write registers are loaded through clock gates, once a
+period.
+
+4. Selector
+===========
+
+4.1 Splitters
+-------------
+
+``spl_selector`` keeps the accumulator ``(k+1) n``, where ``n`` is the sum
+of ``min(n_p, 256)`` registered when the drain ends. Splitter ``k`` reads
+entry ``max(0, floor((k+1) n / 256) - 1)``, which is bits 17:8 of the
+accumulator less one. One read is issued a cycle, the read data is
+registered, and the SPLITTER word for index ``k`` is on ``load_valid``
+three cycles after its read. With ``n`` = 0 every entry is a pad, so every splitter reads as
+FFFF_FFFF_FFFF_FFFF without a special case.
+
+4.2 Heavy keys
+--------------
+
+Each splitter is compared with the one before it. A run that ends, or that
+reaches splitter 254, becomes a candidate (start ``a``, length, entry
+index of ``s[a]``) when it is at least two long and ``n`` is not 0. The run
+table ``spl_heavy_runs`` holds ``HEAVY_KEYS`` candidates ordered by length,
+longest first. A new candidate is placed behind every entry of equal or
+greater length, because its start is higher than any start in the table,
+and the last entry drops out when the table is full. This keeps the
+longest runs with ties to the lower start.
+
+After the last splitter the table is sorted by start in ``HEAVY_KEYS``
+rounds of odd-even transposition, invalid entries last. It is then shifted
+out one entry a cycle. The key of a valid entry is read back from the
+sorted sample by its entry index, and the HEAVY word carries valid 1,
+bucket ``a + 1`` and that key. An invalid entry gives a HEAVY word with
+valid, bucket and value all 0.
+
+4.3 Load stream
+---------------
+
+The stream to the lanes is 255 SPLITTER words (index 0 to 254) on
+consecutive cycles, a gap of ``HEAVY_KEYS + 4`` cycles, and then
+``HEAVY_KEYS`` HEAVY words (entry 0 upward) on consecutive cycles. Fields
+follow the configuration word format, and all other bits are 0.
+
+5. Size
+=======
+
+A flat Yosys synthesis mapped to the RVT cells of the PDK gives the figures
+below with ``HEAVY_KEYS`` = 8. They exclude the four SRAM macros.
+
+================================= ========= ====================================
+Module                            Cells     Main content
+================================= ========= ====================================
+``spl_sampler`` (each of four)    2,700     24x16 multiply, key pipeline
+``spl_sorter`` with four units    6,770     1,024 data flops, compare, exchange
+``spl_selector``                  1,590     accumulator, read pipeline, runs
+``spl_heavy_runs``                1,430     eight 27-bit entries
+``spl_sample`` (own logic)        1,270     key input register, SRAM port select
+Total, flattened                  20,190    4,031 flops
+================================= ========= ====================================
+
+The four multipliers with their adders take about 45% of the cells.
