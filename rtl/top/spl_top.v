@@ -3,6 +3,8 @@
 // Euphonia-SPL splitter top level
 // ============================================================================
 
+// HEAVY_KEYS must equal spl_lane's default. The lanes are hardened blocks and
+// take no parameter override, so both defaults are changed together.
 module spl_top #(
   parameter HEAVY_KEYS = 8
 ) (
@@ -161,9 +163,7 @@ module spl_top #(
   wire [31:0]   lane_skew_bucket;
   wire [3:0]    lane_skew_heavy;
 
-  spl_lane #(
-    .HEAVY_KEYS (HEAVY_KEYS)
-  ) u_lane0 (
+  spl_lane u_lane0 (
     .core_clk    (core_clk),
     .core_rst_n  (core_logic_rst_n),
     .rec_valid   (lane_in_valid[0]),
@@ -183,9 +183,7 @@ module spl_top #(
     .scan_out    (scan_out[16:9])
   );
 
-  spl_lane #(
-    .HEAVY_KEYS (HEAVY_KEYS)
-  ) u_lane1 (
+  spl_lane u_lane1 (
     .core_clk    (core_clk),
     .core_rst_n  (core_logic_rst_n),
     .rec_valid   (lane_in_valid[1]),
@@ -205,9 +203,7 @@ module spl_top #(
     .scan_out    (scan_out[24:17])
   );
 
-  spl_lane #(
-    .HEAVY_KEYS (HEAVY_KEYS)
-  ) u_lane2 (
+  spl_lane u_lane2 (
     .core_clk    (core_clk),
     .core_rst_n  (core_logic_rst_n),
     .rec_valid   (lane_in_valid[2]),
@@ -227,9 +223,7 @@ module spl_top #(
     .scan_out    (scan_out[32:25])
   );
 
-  spl_lane #(
-    .HEAVY_KEYS (HEAVY_KEYS)
-  ) u_lane3 (
+  spl_lane u_lane3 (
     .core_clk    (core_clk),
     .core_rst_n  (core_logic_rst_n),
     .rec_valid   (lane_in_valid[3]),

@@ -1,0 +1,137 @@
+# ============================================================================
+# Makefile
+# Euphonia-SPL checks, continuous integration and flow entry
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+.DEFAULT_GOAL := ci
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+export TMPDIR := /tmp
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_OUT    := build/checks
+TOP_DESIGN   := design.json
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Bench runs and the lane flow start together. The flow step also runs the
+# early constraint checks of both levels, and the floorplan rules wait for
+# its placed database.
+CI_STEPS := ci-bench-lane ci-bench-top ci-flow check-floorplan
+CI_JOBS  ?= 3
+
+.PHONY: ci ci-bench-lane ci-bench-top
+
+ci:
+	@rm -rf build/ci/status build/ci/logs
+	@mkdir -p build/ci/status build/ci/logs
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(addprefix build/ci/status/,$(CI_STEPS)) || true
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ "$$(cat build/ci/status/$$step 2>/dev/null)" = PASS ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "failed: $$step (build/ci/logs/$$step.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+build/ci/status/check-floorplan: build/ci/status/ci-flow
+
+build/ci/status/%:
+	@echo "=== $* started"
+	@if $(MAKE) --no-print-directory $* >build/ci/logs/$*.log 2>&1; then \
+	  echo PASS >$@; \
+	else \
+	  echo FAIL >$@; \
+	fi
+	@tail -n 30 build/ci/logs/$*.log | sed 's/^/  /'
+	@echo "=== $* $$(cat $@)"
+
+BENCH_CORES ?= 4
+
+ci-bench-lane:
+	signoff run -j $(BENCH_CORES) signoff/spl_lane.toml --only lock,design,bench --out build/ci/lane
+
+ci-bench-top:
+	signoff run -j $(BENCH_CORES) signoff/spl_top.toml --only lock,design,bench --out build/ci/top
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-top check-vt check-xprop check-latency check-faults
+
+# The lane pin script places the scan pins on the west edge
+check-floorplan:
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  ODB_FILE=$(LANE_RESULTS)/3_5_place_dp.odb LEVEL=spl_lane SCAN_PIN_SIDE=west
+
+check-floorplan-top:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  ODB_FILE=$(TOP_RESULTS)/3_place.odb LEVEL=spl_top
+
+check-vt:
+	python3 scripts/check_vt.py $(LANE_RESULTS)/1_2_yosys.v
+	python3 scripts/check_vt.py $(TOP_RESULTS)/1_2_yosys.v
+
+check-xprop:
+	OUT=$(CHECK_OUT)/xprop scripts/check_xprop.sh $(TOP_DESIGN)
+
+check-latency:
+	OUT=$(CHECK_OUT)/latency scripts/check_latency.sh $(TOP_DESIGN)
+
+# Each own check must fail on its bad input, and for the expected reason
+FAULT_OUT := $(CHECK_OUT)/faults
+LANE_LEFS := $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeram7_128x64.lef
+TOP_LEFS  := $(PLATFORM_LEF)/fakeram_256x64.lef tests/cases/floorplan/spl_lane_abstract.lef
+BAD_FLOORPLAN := PENDING_FILE=/dev/null TECH_LEF=$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                 SC_LEF=$(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                 MACRO_ROWS_HALO_X=2 MACRO_ROWS_HALO_Y=2
+
+check-faults:
+	@mkdir -p $(FAULT_OUT)
+
+# floorplan rules, lane
+	! env $(BAD_FLOORPLAN) LEVEL=spl_lane MAX_ROUTING_LAYER=M7 ADDITIONAL_LEFS="$(LANE_LEFS)" \
+	  DEF_FILE=tests/cases/floorplan/lane_bad.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl >$(FAULT_OUT)/floorplan_lane.log 2>&1
+	for rule in utilization keepout pin_sides orientation pin_edge layers outline scan_ports; do \
+	  grep -Eq "^$$rule +FAIL" $(FAULT_OUT)/floorplan_lane.log || { echo "rule $$rule did not fail"; exit 1; }; \
+	done
+
+# floorplan rules, top
+	! env $(BAD_FLOORPLAN) LEVEL=spl_top MAX_ROUTING_LAYER=M7 ADDITIONAL_LEFS="$(TOP_LEFS)" \
+	  DEF_FILE=tests/cases/floorplan/top_bad.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl >$(FAULT_OUT)/floorplan_top.log 2>&1
+	grep -Eq "^channels +FAIL" $(FAULT_OUT)/floorplan_top.log
+
+# floorplan rules, missing database
+	! env $(BAD_FLOORPLAN) LEVEL=spl_lane MAX_ROUTING_LAYER=M6 ODB_FILE=$(FAULT_OUT)/missing.odb \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl >$(FAULT_OUT)/floorplan_missing.log 2>&1
+	grep -q "not found" $(FAULT_OUT)/floorplan_missing.log
+
+# SLVT share
+	! python3 scripts/check_vt.py tests/cases/vt/slvt_heavy.v >$(FAULT_OUT)/vt.log 2>&1
+	grep -q "above 35%" $(FAULT_OUT)/vt.log
+
+# four-state reset
+	! OUT=$(FAULT_OUT)/xprop scripts/check_xprop.sh tests/cases/xprop/unreset.json >$(FAULT_OUT)/xprop.log 2>&1
+	grep -q "^XPROP rec_ready is x" $(FAULT_OUT)/xprop.log
+
+# latency, with a bound one edge tighter than the base pipeline
+	! LIMIT=12 BEATS=100 OUT=$(FAULT_OUT)/latency scripts/check_latency.sh $(TOP_DESIGN) >$(FAULT_OUT)/latency.log 2>&1
+	grep -q "late write" $(FAULT_OUT)/latency.log
+
+	@echo "every own check failed on its bad input"
