@@ -110,7 +110,8 @@ register in the cycle in which it is seen. Each reaches only the enables
 of the clock gates and the valid logic of its own output buffer.
 
 A transfer happens at a rising edge at which both valid and ready are 1.
-A valid output stays asserted with unchanged data until it is taken.
+A valid output stays asserted with unchanged data until it is taken. An
+input beat that has not been taken may change or be withdrawn.
 
 3.2 Lane ports
 --------------
@@ -196,8 +197,9 @@ Code   Name         Stops     Action
 ====== ============ ========= ==========================================
 
 Heavy entries with an index at or above ``HEAVY_KEYS`` are ignored.
-After a core reset the threshold is 3FFFFF (hex), the seed is 0, every
-heavy entry is invalid, and the top is in the classify mode. Splitter
+After a core reset the threshold is 3FFFFF (hex), the seed is 0, the key
+format is 0 (unsigned, offset 0, ascending), every heavy entry is
+invalid, and the top is in the classify mode. Splitter
 storage is not cleared by a reset. It keeps the values last loaded and
 is undefined after power-up, so the host must load splitters before the
 first classify pass.
@@ -207,11 +209,14 @@ first classify pass.
 
 SAMPLE_START, SAMPLE_END and FLUSH stop the input. Because
 ``rec_ready`` is registered, the top can accept one more beat in the
-cycle after it accepts a stopping word. That beat (the trailer) is
-discarded whatever it holds. A source must therefore follow every
-stopping word with one beat that it does not need, normally a NOP
-configuration beat. ``rec_ready`` then stays low until the operation is
-complete.
+cycle after it accepts a stopping word. The first beat accepted after a
+stopping word (the trailer) is therefore discarded whatever it holds.
+Normally this is the beat of the next cycle. When the source leaves that
+cycle empty, it is the first beat accepted after the operation. A source
+must follow every stopping word with one beat that it does not need,
+normally a NOP configuration beat. ``rec_ready`` stays low from the
+cycle after the trailer until the operation is complete. A stopping word
+that arrives as a trailer has no effect.
 
 5. Passes
 =========
@@ -233,7 +238,9 @@ The flush is complete when every lane has drained its rows and its line
 output, and every bucket that was marked skewed during the pass has had
 its report taken by the host (section 7). The skewed and reported maps
 are then cleared, the pass number is incremented, and ``rec_ready``
-rises. A flush with random keys takes about 800 cycles, limited by the
+rises. The pass number therefore counts completed flushes since the last
+core reset, including the flush that SAMPLE_START performs. A FLUSH in
+the sampling mode leaves the mode unchanged. A flush with random keys takes about 800 cycles, limited by the
 line port.
 
 A change of splitters or heavy keys must be preceded by a flush.
@@ -266,7 +273,8 @@ for reservoirs 0 to 3. For each offered key, in order:
 4. When ``n`` is at most 256, the key is written to slot ``n - 1``.
    Otherwise, when ``r`` is below 256, it is written to slot ``r``.
 
-Each key beyond the first 256 is kept with probability within 0.4% of
+Keys offered after SAMPLE_END are not sampled. Each key beyond the first
+256 is kept with probability within 0.4% of
 256/n up to the saturation of ``n``, which allows passes of 67 million
 records. Later keys of a longer pass are kept with probability
 256/16,777,215.
@@ -307,7 +315,8 @@ A run is a maximal sequence of equal splitters ``s[a]`` to ``s[b]`` with
 one candidate for each run, with key ``s[a]``, bucket ``a+1`` and length
 ``b - a + 1``, and keeps the ``HEAVY_KEYS`` longest candidates, ties to
 the lower ``a``. Kept candidates fill entries 0 upward in order of ``a``.
-Remaining entries are invalid. With ``n`` = 0 every entry is invalid.
+Remaining entries are invalid and are loaded as HEAVY words with valid,
+bucket and value 0. With ``n`` = 0 every entry is invalid.
 Because each run gives one candidate, heavy keys are distinct.
 
 The selector loads the lanes with 255 SPLITTER words for indices 0 to 254
@@ -404,7 +413,16 @@ complete line to the lane's line output. The row then returns to the
 free map. In a line, slot ``s`` holds the ``s``-th record of the row in
 arrival order. Slots at and above the fill are 0.
 
-The lines of one lane leave in drain-queue order. For each lane and
+The lines of one lane leave in drain-queue order. At the top, a
+round-robin arbiter joins lanes 0 and 1, another joins lanes 2 and 3, and
+a third round-robin arbiter joins the two pairs, so the order of lines
+from different lanes is free and a busy lane waits at most three lines
+of the others.
+
+With keys in random order and ``line_ready`` held at 1, the block takes
+four records per cycle. Keys in a periodic order (for example the record
+index) close lines in bursts and give a lower rate, which the testbench
+records. For each lane and
 bucket, the records of its lines, in line order and slot order, are the
 records of that bucket in the order in which the lane received them.
 
@@ -416,8 +434,12 @@ performs the flush: it visits every bucket, queues every open row as a
 line, and clears every valid bit. It also closes rows early when the
 free rows run short and no full line remains to free one (keys that
 visit every bucket in turn). Early close queues every open row as a
-partial line and keeps the counts. Either walk starts only when no
-record remains in the lane's pipeline.
+partial line and keeps the counts, and the lane holds ``rec_ready`` low
+until that walk is done. Either walk starts only when no record remains
+in the lane's pipeline. Early close happens only while the free rows are
+below the lane's margin and no closed row is queued, so random keys never
+cause it. When it happens is not part of the interface, but the order of
+each bucket's records is kept.
 
 6.7 Throttle
 ------------
@@ -478,8 +500,12 @@ port accepts or offers a transfer while the logic behind it is in reset.
 In test mode the synchronizer output is the reset pin itself. Resets are
 synchronous inside the block.
 
-A core reset alone clears the core logic and loses the records and
-lines in flight. A host reset alone clears the host side of the skew
+A reset input must be held low for at least one cycle of its clock. A
+core reset alone clears the core logic and loses the records and lines
+in flight, and with them the skew state of the pass. Reports already in
+the skew FIFO when the core reset reaches the skew unit can still be
+taken for up to five host cycles. No report of the old pass appears after
+that. A host reset alone clears the host side of the skew
 FIFO and ``skew_valid``. Either reset starts a handshake across the skew
 FIFO: the reset is stretched and sent across, both sides hold their
 pointers at zero until each has seen the other's acknowledgement, and
@@ -497,7 +523,8 @@ chain (``scan_in[8]``), and eight chains for each lane ``k``
 9. Late change (keyx)
 =====================
 
-The KEYFMT word sets the key format of the next pass. Its fields are
+The KEYFMT word sets the key format for the records that follow it. It
+is sent between passes, after a flush. Its fields are
 ``value[3:0]`` (byte offset 0 to 8), ``value[5:4]`` (0 unsigned, 1
 signed two's complement, 2 IEEE double) and ``value[6]`` (descending).
 The key is bytes ``offset`` to ``offset+7`` of the record, that is
