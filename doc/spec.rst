@@ -446,9 +446,9 @@ each bucket's records is kept.
 
 The lane clears ``rec_ready`` while fewer free rows or drain-queue
 entries remain than the records that it may still receive, and while a
-flush is in progress. It clears ``rec_ready`` at the edge after a
-stopping word enters its input register, and sets it again when the
-flush is complete.
+flush is in progress. It clears ``rec_ready`` at the edge after a FLUSH
+or SAMPLE_START word enters its input register, and sets it again when
+the flush is complete. SAMPLE_END has no effect in the lane.
 
 7. Skew reports
 ===============
