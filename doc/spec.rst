@@ -62,8 +62,10 @@ to that splitter's lower bucket::
     bucket(key) = count of k in 0..254 with s[k] < key
 
 A heavy key overrides this. When the key equals the key of a valid
-heavy-key entry, the record goes to that entry's bucket. Heavy keys are
-distinct (section 6.4), so at most one entry can match. Splitters that
+heavy-key entry, the record goes to that entry's bucket. The selector's
+heavy keys are distinct (section 5.7), so at most one entry can match.
+When the host loads one key into several entries, the lowest entry
+wins. Splitters that
 are not in order give an undefined bucket for some keys, but every
 record still reaches exactly one line.
 
