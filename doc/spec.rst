@@ -499,6 +499,10 @@ Each reset input enters a three-flop synchronizer in its own domain.
 The port registers (``rec_ready``, ``line_valid``, ``skew_valid``) are
 cleared from the second stage and all other logic from the third, so no
 port accepts or offers a transfer while the logic behind it is in reset.
+The core logic reset reaches every unit and every lane through one more
+register, placed near that unit's loads, so the core logic enters and
+leaves reset one cycle after the third stage. The port registers take
+the second stage directly.
 In test mode the synchronizer output is the reset pin itself. Resets are
 synchronous inside the block.
 

@@ -61,6 +61,92 @@ module spl_top #(
     .rst_n      (host_logic_rst_n)
   );
 
+  // Local reset copies
+  // The core reset reaches about 11,000 flops across the whole die, so the
+  // logic of each unit gets its own registered copy placed near its loads.
+  // The few port registers keep the second synchronizer stage, so they are
+  // cleared ahead of the logic and released before it. The units that own
+  // a port register also see the third stage itself, so a one-cycle reset
+  // cannot let a port register rise between its own clear and the clear of
+  // the logic behind it.
+  wire rec_in_rst_n;
+  wire control_rst_n;
+  wire sample_rst_n;
+  wire lane0_rst_n;
+  wire lane1_rst_n;
+  wire lane2_rst_n;
+  wire lane3_rst_n;
+  wire pair01_rst_n;
+  wire pair23_rst_n;
+  wire line_out_rst_n;
+  wire skew_rst_n;
+
+  spl_reset_pipe u_reset_rec_in (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (rec_in_rst_n)
+  );
+
+  spl_reset_pipe u_reset_control (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (control_rst_n)
+  );
+
+  spl_reset_pipe u_reset_sample (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (sample_rst_n)
+  );
+
+  spl_reset_pipe u_reset_lane0 (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (lane0_rst_n)
+  );
+
+  spl_reset_pipe u_reset_lane1 (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (lane1_rst_n)
+  );
+
+  spl_reset_pipe u_reset_lane2 (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (lane2_rst_n)
+  );
+
+  spl_reset_pipe u_reset_lane3 (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (lane3_rst_n)
+  );
+
+  spl_reset_pipe u_reset_pair01 (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (pair01_rst_n)
+  );
+
+  spl_reset_pipe u_reset_pair23 (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (pair23_rst_n)
+  );
+
+  spl_reset_pipe u_reset_line_out (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (line_out_rst_n)
+  );
+
+  spl_reset_pipe u_reset_skew (
+    .clk       (core_clk),
+    .rst_in_n  (core_logic_rst_n),
+    .rst_out_n (skew_rst_n)
+  );
+
   // ==========================================================================
   // Input register and run control
   // ==========================================================================
@@ -89,7 +175,7 @@ module spl_top #(
 
   spl_rec_in u_rec_in (
     .clk           (core_clk),
-    .rst_n         (core_logic_rst_n),
+    .rst_n         (rec_in_rst_n),
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),
     .rec_data      (rec_data),
@@ -113,7 +199,7 @@ module spl_top #(
   spl_control u_control (
     .clk           (core_clk),
     .port_rst_n    (core_port_rst_n),
-    .rst_n         (core_logic_rst_n),
+    .rst_n         (control_rst_n & core_logic_rst_n),
     .beat_accepted (beat_accepted),
     .word_valid    (word_valid),
     .word_opcode   (word_opcode),
@@ -138,7 +224,7 @@ module spl_top #(
     .HEAVY_KEYS (HEAVY_KEYS)
   ) u_sample (
     .clk          (core_clk),
-    .rst_n        (core_logic_rst_n),
+    .rst_n        (sample_rst_n),
     .scan_en      (scan_en),
     .seed         (seed),
     .start        (sample_start),
@@ -165,7 +251,7 @@ module spl_top #(
 
   spl_lane u_lane0 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_logic_rst_n),
+    .core_rst_n  (lane0_rst_n),
     .rec_valid   (lane_in_valid[0]),
     .rec_cfg     (lane_in_cfg[0]),
     .rec_data    (lane_in_data[127:0]),
@@ -185,7 +271,7 @@ module spl_top #(
 
   spl_lane u_lane1 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_logic_rst_n),
+    .core_rst_n  (lane1_rst_n),
     .rec_valid   (lane_in_valid[1]),
     .rec_cfg     (lane_in_cfg[1]),
     .rec_data    (lane_in_data[255:128]),
@@ -205,7 +291,7 @@ module spl_top #(
 
   spl_lane u_lane2 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_logic_rst_n),
+    .core_rst_n  (lane2_rst_n),
     .rec_valid   (lane_in_valid[2]),
     .rec_cfg     (lane_in_cfg[2]),
     .rec_data    (lane_in_data[383:256]),
@@ -225,7 +311,7 @@ module spl_top #(
 
   spl_lane u_lane3 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_logic_rst_n),
+    .core_rst_n  (lane3_rst_n),
     .rec_valid   (lane_in_valid[3]),
     .rec_cfg     (lane_in_cfg[3]),
     .rec_data    (lane_in_data[511:384]),
@@ -268,7 +354,7 @@ module spl_top #(
     .PAIR (0)
   ) u_pair01 (
     .clk         (core_clk),
-    .rst_n       (core_logic_rst_n),
+    .rst_n       (pair01_rst_n),
     .scan_en     (scan_en),
     .even_valid  (lane_line_valid[0]),
     .even_ready  (lane_line_ready[0]),
@@ -292,7 +378,7 @@ module spl_top #(
     .PAIR (1)
   ) u_pair23 (
     .clk         (core_clk),
-    .rst_n       (core_logic_rst_n),
+    .rst_n       (pair23_rst_n),
     .scan_en     (scan_en),
     .even_valid  (lane_line_valid[2]),
     .even_ready  (lane_line_ready[2]),
@@ -315,7 +401,7 @@ module spl_top #(
   spl_line_out u_line_out (
     .clk          (core_clk),
     .port_rst_n   (core_port_rst_n),
-    .rst_n        (core_logic_rst_n),
+    .rst_n        (line_out_rst_n & core_logic_rst_n),
     .scan_en      (scan_en),
     .north_valid  (north_valid),
     .north_ready  (north_ready),
@@ -343,7 +429,7 @@ module spl_top #(
 
   spl_skew u_skew (
     .core_clk        (core_clk),
-    .core_rst_n      (core_logic_rst_n),
+    .core_rst_n      (skew_rst_n),
     .host_clk        (host_clk),
     .host_rst_n      (host_logic_rst_n),
     .host_port_rst_n (host_port_rst_n),
