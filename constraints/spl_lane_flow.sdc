@@ -1,0 +1,17 @@
+# ============================================================================
+# spl_lane_flow.sdc
+# Lane constraints for the implementation flow
+# ============================================================================
+
+source $::env(SPL_ROOT)/constraints/spl_lane_func.sdc
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The flow times scan_en as a data input instead of a constant, so that
+# repair builds a buffer tree for its 8,000 scan-flop loads and the scan
+# paths get hold repair. Sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_edge -max 400 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0   [get_ports scan_en]

@@ -1,0 +1,112 @@
+# ============================================================================
+# top_macros.tcl
+# Top placement of the four lanes and the sampler SRAMs
+# ============================================================================
+
+# Lanes stack in one column from lane 0 at the north to lane 3 at the
+# south. Lanes 1 and 3 are mirrored (MX), so each pair presents its line
+# pins on the channel between its two lanes. The west column holds the
+# sampler SRAMs, each beside the lane that its record slot feeds.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_left  [expr {[$core xMin] / double($dbu)}]
+set core_top   [expr {[$core yMax] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+# The west column leaves rows of 15 um between a sampler SRAM and its lane
+# once both 2 um row halos are taken off.
+set west_column_width 36.0
+set north_band_height 10.8
+set channel_height    10.8
+
+proc macro_instances {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  set sorted {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend sorted [dict get $found $name]
+  }
+  return $sorted
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# place_macro moves a macro up onto the next M4 track for its pins, which
+# can push a macro on the north edge out of the core by a few nanometres.
+# Such a macro is moved down by one track (48 nm), which keeps its pins on
+# the track grid.
+proc place_one {inst x y orientation} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set overshoot [expr {[[$inst getBBox] yMax] - [[$block getCoreArea] yMax]}]
+  if {$overshoot > 0} {
+    set track [expr {round(0.048 * $dbu)}]
+    lassign [$inst getLocation] placed_x placed_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $placed_x [expr {$placed_y - $track * int(ceil(double($overshoot) / $track))}]
+    $inst setPlacementStatus FIRM
+  }
+  set box [$inst getBBox]
+  utl::info FLW 920 [format "%-48s %-16s %-4s %8.3f %8.3f" [$inst getName] \
+    [[$inst getMaster] getName] $orientation \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  $inst setPlacementStatus FIRM
+}
+
+set lanes    [macro_instances $block spl_lane]
+set samplers [macro_instances $block fakeram_256x64]
+
+if {[llength $lanes] != 4 || [llength $samplers] != 4} {
+  utl::error FLW 921 "top_macros: expected 4 lanes and 4 sampler SRAMs, found\
+    [llength $lanes] and [llength $samplers]"
+}
+
+# ----------------------------------------------------------------------------
+# Lane column
+# ----------------------------------------------------------------------------
+
+set x [expr {$core_left + $west_column_width}]
+set y [expr {$core_top - $north_band_height}]
+set lane_bottoms {}
+foreach lane $lanes orientation {R0 MX R0 MX} {
+  lassign [macro_size $lane] width height
+  set y [expr {$y - $height}]
+  place_one $lane $x $y $orientation
+  lappend lane_bottoms $y
+  set y [expr {$y - $channel_height}]
+}
+
+# ----------------------------------------------------------------------------
+# Sampler SRAMs
+# ----------------------------------------------------------------------------
+
+# Each SRAM is flush with the core's west edge and mirrored, so its pins face
+# east into the logic between it and its lane. It takes the half of the
+# lane's height away from the lane's record pins, which lie just north of
+# the middle of an R0 lane and just south of it in a mirrored one.
+foreach sampler $samplers bottom $lane_bottoms lane $lanes orientation {R0 MX R0 MX} {
+  lassign [macro_size $sampler] width height
+  lassign [macro_size $lane] lane_width lane_height
+  set middle [expr {$bottom + $lane_height / 2.0}]
+  if {$orientation eq "R0"} {
+    set y [expr {$middle - 4.0 - $height}]
+  } else {
+    set y [expr {$middle + 4.0}]
+  }
+  place_one $sampler $core_left $y MY
+}

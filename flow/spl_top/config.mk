@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk
+# ORFS settings for the spl_top level
+# ============================================================================
+
+SPL_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export SPL_ROOT
+
+export PLATFORM    = asap7
+export DESIGN_NAME = spl_top
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The lane RTL is read for its ports only and kept as a black box, so the
+# top's netlist does not wait for the lane's views. Placement then takes
+# the lane from its LEF and Liberty views.
+export VERILOG_FILES ?= $(sort $(wildcard $(SPL_ROOT)/rtl/top/*.v)) \
+                        $(sort $(wildcard $(SPL_ROOT)/rtl/lane/*.v)) \
+                        $(sort $(wildcard $(SPL_ROOT)/rtl/common/*.v))
+export SYNTH_BLACKBOXES       = spl_lane
+export SDC_FILE               = $(SPL_ROOT)/constraints/spl_top_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 952
+
+LANE_VIEWS  = $(SPL_ROOT)/build/flow/views
+SRAM_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+LANE_MACROS = fakeregfile_64x64 fakeram7_128x64 fakeregfile_128x64 fakeram_256x128
+
+# The lane's own macros are read in synthesis only, so that the lane RTL
+# elaborates before it is made a black box.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_VIEWS)/spl_lane.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Corners and cells
+# ----------------------------------------------------------------------------
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/spl_lane_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/spl_lane_fast.lib
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export SYNTH_CANONICALIZE_TCL = $(SPL_ROOT)/flow/scripts/synth_clock_gates.tcl
+export SPL_CLOCK_GATE_MAP     = $(SPL_ROOT)/flow/cells/spl_clock_gate_map.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA             = 0 0 218.268 656.64
+export CORE_AREA            = 1.08 1.08 217.188 655.56
+export MACRO_PLACEMENT_TCL  = $(SPL_ROOT)/flow/scripts/top_macros.tcl
+export IO_CONSTRAINTS       = $(SPL_ROOT)/flow/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL   = $(SPL_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(SPL_ROOT)/flow/scripts/top_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+
+# Timing-driven global placement stops with RSZ-2008 (wire step options
+# empty) while it buffers the scan_en net, whose 11,000 loads include the
+# lane pins. The top is placed for wire length, and repair after global
+# placement buffers that net without trouble.
+export GPL_TIMING_DRIVEN     = 0
+export POST_RESIZE_TCL       = $(SPL_ROOT)/flow/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(SPL_ROOT)/flow/scripts/supply_connect.tcl
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 20
+export SKIP_REPORT_METRICS  ?= 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

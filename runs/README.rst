@@ -1,0 +1,60 @@
+.. ============================================================================
+.. README.rst
+.. Implementation runs and their figures
+.. ============================================================================
+
+=====================================
+Euphonia-SPL Runs
+=====================================
+
+1. Runs
+=======
+
+Every run below was made with ``make`` targets of ``flow/flow.mk`` at a
+fixed thread count, with the RTL of the working tree at the time given in
+its record. Timing is taken at SS (slow) for setup and FF (fast) for hold,
+with scan flops, clock gates, 5% derates (10% on the SRAMs), uncertainty
+and ideal clocks, on estimated placement parasitics, with the functional
+SDC unless the row says otherwise. Figures of the top rest on the lane
+views and the typical-only SRAM views, so they are estimates. No run has
+reached routing, so no DRC count exists yet.
+
+The table lists each run and the stage it reached.
+
+======= ===== ================= ========== ======== ========= ========== === ========== =======
+Run     Level Stage reached     WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC Cell area  Cells
+======= ===== ================= ========== ======== ========= ========== === ========== =======
+lane-00 lane  floorplan, failed -          -        -         -          -   -          30,582
+                                                                                        (synth)
+lane-01 lane  placement         +29.7      0        -6.9      not read   -   5,007 um2, 30,265
+                                                                             53.6%
+lane-02 lane  placement         +13.1      0        -6.6      0          -   5,034 um2, 30,492
+                                                                             53.7%
+top-01  top   global placement, -885.7     -112,720 -         -          -   -          49,862
+              repair stopped                                                            (synth)
+top-02  top   placement, no     -293.8     -53,141  -73.2     1,572 (M3, -   8,667 um2, 53,436
+              setup repair                                    10 rounds)     71.8%
+top-03  top   setup repair,     -1,308.4   -        -         -          -   -          -
+              stopped           (flow SDC)
+======= ===== ================= ========== ======== ========= ========== === ========== =======
+
+Cells exclude tap cells and macros. Cell area is the standard-cell area,
+and the percentage the utilization of the core with the macros. Hold is
+shown before any clock tree and has not been repaired.
+
+2. Records
+==========
+
+The records below explain each run that decided something.
+
+================ ==============================================================
+Record           Subject
+================ ==============================================================
+lane-00-macros   place_macro pushes north-row macros out of the core
+lane-01-place    first lane placement, outline and worst paths
+lane-01-abstract lane views need a trial clock tree
+lane-02-place    scan enable timed in the flow and buffered
+top-01-place     RSZ-2008 in timing-driven placement, test_mode in the flow SDC
+top-02-place     top placed without setup repair, RTL paths, congestion
+top-03-place     setup repair stalls on the scan enable at the core period
+================ ==============================================================
