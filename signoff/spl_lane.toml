@@ -1,0 +1,81 @@
+# ==============================================================================
+# spl_lane.toml
+# Sign-off configuration of the lane partition
+# ==============================================================================
+
+include = "signoff/spl_lane.limits.toml"
+design  = "designs/spl_lane.json"
+name    = "spl_lane-$variant"
+
+[vars]
+variant = "base"
+
+# ------------------------------------------------------------------------------
+# Memories (the kit's models are wrong or missing)
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/spl_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spl_lane_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets (derived in the implementation document, section 5.3)
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "rec_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "line_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "skew_*"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "core_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
