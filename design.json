@@ -103,7 +103,8 @@
     "fakeram_256x128",
     "fakeram7_128x64",
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "spl_lane"
   ],
   "platform": "asap7",
   "flow": {

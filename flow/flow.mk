@@ -104,8 +104,12 @@ ci-flow:
 	signoff run -j $(NUM_CORES) signoff/spl_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/ci-lane
 	signoff run -j $(NUM_CORES) signoff/spl_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-top
 
+# Each stage is a make call of its own, because one call with several stage
+# goals on an empty build misses the floorplan's intermediate SDC rule.
 ci-lane:
-	$(LANE_ORFS) SKIP_REPORT_METRICS=1 synth floorplan place
+	$(LANE_ORFS) SKIP_REPORT_METRICS=1 synth
+	$(LANE_ORFS) SKIP_REPORT_METRICS=1 floorplan
+	$(LANE_ORFS) SKIP_REPORT_METRICS=1 place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-check lane-abstract
 
 ci-top-netlist:
