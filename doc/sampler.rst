@@ -77,7 +77,8 @@ register.
 ===== ==================================================================
 Edge  Step
 ===== ==================================================================
-1     ``n``, ``x`` and the fill ``min(n, 256)`` updated, key registered
+1     ``n``, ``x``, the fill ``min(n, 256)`` and both multiplier operands
+      updated, key registered
 2     four 24x4 partial products of ``u * n``, direct flag, slot ``n-1``
 3     partial products summed in pairs
 4     full product, acceptance and slot, write request registered
@@ -88,8 +89,10 @@ Only the acceptance test ``u * n < 2^32`` and the value ``r`` are needed,
 which allows a 24x16 multiply in place of 24x24. While ``n`` is below
 ``2^16`` it fits 16 bits and the product is ``u * n[15:0]``. Above that, a
 kept key needs ``u < 2^16``, so the product is ``u[15:0] * n`` and a key
-with any of ``u[23:16]`` set is rejected at once. The register
-``short_count`` selects the operands and is updated together with ``n``.
+with any of ``u[23:16]`` set is rejected at once. The operands are
+selected from the next values of ``n`` and ``x`` and registered at the same
+edge as ``n``, so the partial products start from flops and the select is
+not part of the multiply path.
 
 ``start`` loads ``n`` with 0 and ``x`` with ``seed XOR C[p]`` (or ``C[p]``
 when that is 0), and drops a key that is in the key input register at the
@@ -117,12 +120,14 @@ the phases of one period.
 ====== ======================== ============================================
 Phase  SRAM port                Datapath
 ====== ======================== ============================================
-0      read row A               exchange of the previous pair into the
+0      read row A               compare of the previous pair completed,
+                                four exchange flags registered
+1      read row B               row A data into the operand registers,
+                                exchange of the previous pair into the
                                 write registers
-1      read row B               row A data into ``read_a``
-2      write row A of previous  row B data into ``read_b``, exchange
-                                control registered
-3      write row B of previous  compare, four swap flags registered
+2      write row A of previous  row B data into the operand registers,
+                                exchange control registered
+3      write row B of previous  compare of both 32-bit halves registered
 ====== ======================== ============================================
 
 A stage therefore takes 128 pairs of 4 cycles, 512 cycles, and the sort
@@ -139,11 +144,22 @@ forced to FFFF_FFFF_FFFF_FFFF as they are read in the first stage, so no
 clearing pass is needed and the SRAM content left by an earlier pass does
 no harm.
 
-SRAM read data is registered before the compare. The 64-bit compare runs in
-phase 3 and ends in a swap flag, and the wide exchange multiplexers run in
-phase 0 from that flag, so a cycle holds either a compare or an exchange.
-The read and write registers are loaded through clock gates, once a
-period.
+SRAM read data is sorted into compare order as it is captured, so every
+unit compares two operand registers without a multiplexer in front. Across
+rows, unit ``c`` takes column ``c`` of A as its lower and column ``c`` of B
+as its upper operand. Inside a row, units 0 and 1 take both operands from A
+and units 2 and 3 from B. The upper operands of units 0 and 1 and the lower
+operands of units 2 and 3 are therefore loaded with row A or with row B,
+depending on the step, and have clock gates of their own.
+
+The 64-bit compare is split at bit 32. In phase 3 each half is compared and
+the results (upper half greater, upper half equal, lower half greater) are
+registered. In phase 0 they are combined with the direction into the
+exchange flag, and the exchange multiplexers run in phase 1. The write
+registers are loaded at the end of phase 1, in the same edge that replaces
+the row A operands, and are written in phases 2 and 3. The schedule is
+unchanged at 512 cycles a stage. The operand and write registers are loaded
+through clock gates, once a period.
 
 4. Selector
 ===========
@@ -190,7 +206,9 @@ follow the configuration word format, and all other bits are 0.
 =======
 
 A flat Yosys synthesis mapped to the RVT cells of the PDK gives the figures
-below with ``HEAVY_KEYS`` = 8. They exclude the four SRAM macros.
+below with ``HEAVY_KEYS`` = 8. They exclude the four SRAM macros. The
+module figures were taken before the operand registers were added to the
+sampler and sorter, and the total is current.
 
 ================================= ========= ====================================
 Module                            Cells     Main content
@@ -200,7 +218,7 @@ Module                            Cells     Main content
 ``spl_selector``                  1,590     accumulator, read pipeline, runs
 ``spl_heavy_runs``                1,430     eight 27-bit entries
 ``spl_sample`` (own logic)        1,270     key input register, SRAM port select
-Total, flattened                  20,190    4,031 flops
+Total, flattened                  21,110    4,214 sequential cells
 ================================= ========= ====================================
 
 The four multipliers with their adders take about 45% of the cells.

@@ -31,6 +31,7 @@ module spl_sampler #(
   wire [31:0] shift_13   = state ^ (state << 13);
   wire [31:0] shift_17   = shift_13 ^ (shift_13 >> 17);
   wire [31:0] next_state = shift_17 ^ (shift_17 << 5);
+  wire        saturated  = (count == 24'hFFFFFF);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -46,11 +47,32 @@ module spl_sampler #(
     end else if (key_valid) begin
       if (!fill[8])
         fill <= fill + 9'd1;
-      if (count != 24'hFFFFFF) begin
+      if (!saturated) begin
         count       <= next_count;
         short_count <= (next_count[23:16] == 8'd0);
       end
       state <= next_state;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Multiplier operands
+  // --------------------------------------------------------------------------
+
+  // Below 2^16 the count fits 16 bits, and above it a kept key needs
+  // u < 2^16, so a 24x16 product with swapped operands is exact. The
+  // operands are chosen from the next count and state and registered with
+  // them, which keeps the select fanout out of the multiply.
+  wire        short_next = (count[23:16] == 8'd0) & (count[15:0] != 16'hFFFF);
+  wire [23:0] count_next = saturated ? count : next_count;
+
+  reg  [23:0] wide;
+  reg  [15:0] narrow;
+
+  always @(posedge clk) begin
+    if (key_valid & ~start) begin
+      wide   <= short_next ? next_state[31:8] : count_next;
+      narrow <= short_next ? count_next[15:0] : next_state[23:8];
     end
   end
 
@@ -72,13 +94,9 @@ module spl_sampler #(
     stage1_key <= key;
   end
 
-  // Below 2^16 the count fits 16 bits, and above it a kept key needs
-  // u < 2^16, so a 24x16 product with swapped operands is exact. It is
-  // formed as four 24x4 products, summed in pairs and then in full, with a
-  // register after each step.
+  // The product is formed as four 24x4 products, summed in pairs and then
+  // in full, with a register after each step.
   wire [23:0] random = state[31:8];
-  wire [23:0] wide   = short_count ? random : count;
-  wire [15:0] narrow = short_count ? count[15:0] : random[15:0];
 
   reg        stage2_valid;
   reg        stage2_direct;

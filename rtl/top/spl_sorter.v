@@ -26,8 +26,8 @@ module spl_sorter (
   // A pair of rows takes four cycles: read A, read B, then the writes of the
   // previous pair. Stage k = 2^level, partner distance j = 2^step. Steps 0
   // and 1 pair rows 2q and 2q+1 and exchange inside each row. The compare
-  // runs in phase 3 and the exchange in phase 0 of the next period, before
-  // the next row A reaches read_a.
+  // starts in phase 3, ends in phase 0 of the next period, and the exchange
+  // runs in phase 1, one cycle before the first write.
   reg       reading;
   reg       writing;
   reg [1:0] phase;
@@ -38,6 +38,8 @@ module spl_sorter (
   reg [7:0] row_b;
   reg [7:0] write_row_a;
   reg [7:0] write_row_b;
+  reg       capture_across;
+  reg       capture_half;
 
   wire last_pair  = (pair == 7'd127);
   wire last_step  = last_pair & (step == 4'd0);
@@ -84,11 +86,15 @@ module spl_sorter (
       pair  <= 7'd0;
       row_a <= 8'd0;
       row_b <= 8'd1;
+      capture_across <= 1'b0;
+      capture_half   <= 1'b0;
     end else if (reading & (phase == 2'd3)) begin
       pair  <= next_pair;
       step  <= next_step;
       row_a <= next_row_a;
       row_b <= next_row_a | partner;
+      capture_across <= (next_step[3:1] != 3'd0);
+      capture_half   <= (next_step == 4'd1);
       if (last_step)
         level <= level + 4'd1;
     end
@@ -148,40 +154,76 @@ module spl_sorter (
 
   wire [255:0] read_data = ram_rdata | {{64{pad[3]}}, {64{pad[2]}}, {64{pad[1]}}, {64{pad[0]}}};
 
-  wire clk_read_a;
-  wire clk_read_b;
-  wire clk_write;
+  wire [63:0] data_0 = read_data[63:0];
+  wire [63:0] data_1 = read_data[127:64];
+  wire [63:0] data_2 = read_data[191:128];
+  wire [63:0] data_3 = read_data[255:192];
 
-  spl_clock_gate u_gate_read_a (
+  // The operands are sorted into compare order as they are read, so the
+  // compare starts straight from flops. Across rows the upper operands come
+  // with row B and the lower operands of units 2 and 3 with row A, and inside
+  // a row the other way round, so those two groups have a gate that follows
+  // the step.
+  wire clk_lower_a;
+  wire clk_upper_b;
+  wire clk_upper_01;
+  wire clk_lower_23;
+
+  spl_clock_gate u_gate_lower_a (
     .clk         (clk),
     .enable      (reading & (phase == 2'd1)),
     .test_enable (scan_en),
-    .gated_clk   (clk_read_a)
+    .gated_clk   (clk_lower_a)
   );
 
-  spl_clock_gate u_gate_read_b (
+  spl_clock_gate u_gate_upper_b (
     .clk         (clk),
     .enable      (reading & (phase == 2'd2)),
     .test_enable (scan_en),
-    .gated_clk   (clk_read_b)
+    .gated_clk   (clk_upper_b)
   );
 
-  spl_clock_gate u_gate_write (
+  spl_clock_gate u_gate_upper_01 (
     .clk         (clk),
-    .enable      (writing & (phase == 2'd0)),
+    .enable      (reading & (phase == (capture_across ? 2'd2 : 2'd1))),
     .test_enable (scan_en),
-    .gated_clk   (clk_write)
+    .gated_clk   (clk_upper_01)
   );
 
-  reg [255:0] read_a;
-  reg [255:0] read_b;
+  spl_clock_gate u_gate_lower_23 (
+    .clk         (clk),
+    .enable      (reading & (phase == (capture_across ? 2'd1 : 2'd2))),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lower_23)
+  );
 
-  always @(posedge clk_read_a) begin
-    read_a <= read_data;
+  reg [63:0] lower_0;
+  reg [63:0] lower_1;
+  reg [63:0] lower_2;
+  reg [63:0] lower_3;
+  reg [63:0] upper_0;
+  reg [63:0] upper_1;
+  reg [63:0] upper_2;
+  reg [63:0] upper_3;
+
+  always @(posedge clk_lower_a) begin
+    lower_0 <= data_0;
+    lower_1 <= (capture_across | capture_half) ? data_1 : data_2;
   end
 
-  always @(posedge clk_read_b) begin
-    read_b <= read_data;
+  always @(posedge clk_upper_b) begin
+    upper_2 <= (capture_across | capture_half) ? data_2 : data_1;
+    upper_3 <= data_3;
+  end
+
+  always @(posedge clk_upper_01) begin
+    upper_0 <= capture_across ? data_0 : capture_half ? data_2 : data_1;
+    upper_1 <= capture_across ? data_1 : data_3;
+  end
+
+  always @(posedge clk_lower_23) begin
+    lower_2 <= capture_across ? data_2 : data_0;
+    lower_3 <= capture_across ? data_3 : capture_half ? data_1 : data_2;
   end
 
   // --------------------------------------------------------------------------
@@ -215,32 +257,6 @@ module spl_sorter (
   // Compare-exchange units
   // --------------------------------------------------------------------------
 
-  wire [3:0] swap;
-  reg  [3:0] exchange;
-
-  always @(posedge clk) begin
-    if (phase == 2'd3)
-      exchange <= swap;
-  end
-
-  wire [63:0] a0 = read_a[63:0];
-  wire [63:0] a1 = read_a[127:64];
-  wire [63:0] a2 = read_a[191:128];
-  wire [63:0] a3 = read_a[255:192];
-  wire [63:0] b0 = read_b[63:0];
-  wire [63:0] b1 = read_b[127:64];
-  wire [63:0] b2 = read_b[191:128];
-  wire [63:0] b3 = read_b[255:192];
-
-  wire [63:0] lower_0 = a0;
-  wire [63:0] upper_0 = across ? b0 : half ? a2 : a1;
-  wire [63:0] lower_1 = (across | half) ? a1 : a2;
-  wire [63:0] upper_1 = across ? b1 : a3;
-  wire [63:0] lower_2 = across ? a2 : b0;
-  wire [63:0] upper_2 = (across | half) ? b2 : b1;
-  wire [63:0] lower_3 = across ? a3 : half ? b1 : b2;
-  wire [63:0] upper_3 = b3;
-
   wire [63:0] low_0;
   wire [63:0] low_1;
   wire [63:0] low_2;
@@ -251,41 +267,45 @@ module spl_sorter (
   wire [63:0] high_3;
 
   spl_compare_exchange u_exchange_0 (
+    .clk        (clk),
+    .compare    (phase == 2'd3),
+    .resolve    (phase == 2'd0),
     .lower      (lower_0),
     .upper      (upper_0),
     .descending (descending[0]),
-    .exchange   (exchange[0]),
-    .swap       (swap[0]),
     .lower_out  (low_0),
     .upper_out  (high_0)
   );
 
   spl_compare_exchange u_exchange_1 (
+    .clk        (clk),
+    .compare    (phase == 2'd3),
+    .resolve    (phase == 2'd0),
     .lower      (lower_1),
     .upper      (upper_1),
     .descending (descending[1]),
-    .exchange   (exchange[1]),
-    .swap       (swap[1]),
     .lower_out  (low_1),
     .upper_out  (high_1)
   );
 
   spl_compare_exchange u_exchange_2 (
+    .clk        (clk),
+    .compare    (phase == 2'd3),
+    .resolve    (phase == 2'd0),
     .lower      (lower_2),
     .upper      (upper_2),
     .descending (descending[2]),
-    .exchange   (exchange[2]),
-    .swap       (swap[2]),
     .lower_out  (low_2),
     .upper_out  (high_2)
   );
 
   spl_compare_exchange u_exchange_3 (
+    .clk        (clk),
+    .compare    (phase == 2'd3),
+    .resolve    (phase == 2'd0),
     .lower      (lower_3),
     .upper      (upper_3),
     .descending (descending[3]),
-    .exchange   (exchange[3]),
-    .swap       (swap[3]),
     .lower_out  (low_3),
     .upper_out  (high_3)
   );
@@ -293,6 +313,15 @@ module spl_sorter (
   // --------------------------------------------------------------------------
   // Write registers
   // --------------------------------------------------------------------------
+
+  wire clk_write;
+
+  spl_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (writing & (phase == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write)
+  );
 
   always @(posedge clk_write) begin
     write_a[63:0]    <= low_0;
