@@ -14,7 +14,8 @@ The skew reporter collects the skew events of the four lanes, sends each
 skewed bucket once per pass to the host clock domain, and offers it on the
 ``skew_`` port. It implements section 7 and the skew part of section 8.2 of
 the Euphonia-SPL Splitter Specification. It is instantiated in the top as
-``u_skew`` and has three parts.
+``u_skew``. Apart from the lane entry registers (section 3.1), it has three
+parts.
 
 ============== ============== ===================================================
 Instance       Clock          Contents
@@ -64,8 +65,11 @@ scan_en          in    1      -         Test enable of the clock gates
 3.1 Maps
 --------
 
-The lane events are registered once more on entry, as two one-hot halves of
-the bucket number, so that no register bit drives the full 256-bit decode.
+Each lane event is first registered at the entry of the unit (``entry_valid``,
+``entry_bucket`` and ``entry_heavy``), apart from the maps, so that placement
+can put these flops part way along the wire from the lane. The events are
+registered once more in the maps, as two one-hot halves of the bucket
+number, so that no register bit drives the full 256-bit decode.
 Four maps of 256 bits hold the state of each bucket in the pass.
 
 ========== ===================================== ===============================
@@ -105,10 +109,25 @@ the done pointer is marked delivered and the pointer advances, at most once
 per core cycle. The FIFO storage is in the core domain, so this walk needs no
 separate copy of the slots.
 
-``all_delivered`` is a register. It is 1 when ``skewed & ~delivered`` is zero
-and no event is present at the inputs or in the event register. It reflects
-an event or a delivery one core cycle late. ``clear_pass`` must only be
-pulsed while ``all_delivered`` is 1.
+``all_delivered`` is a register. The 256-bit test of ``skewed & ~delivered``
+is split over two edges, first into one flag per group of 16 buckets
+(``group_open``) and then into ``all_delivered``. The table lists the
+stages in which an event holds ``all_delivered`` at 0 one edge later.
+
+==================== ============================================
+Stage                Register holding the event
+==================== ============================================
+entry                ``entry_valid``
+event register       ``event_valid_q``
+map update           ``event_mapped``
+group flags          ``group_open``, until the bucket is delivered
+==================== ============================================
+
+An event at the lane pins is therefore seen in ``all_delivered`` two core
+cycles later, and a delivery three cycles later. A lane raises its last
+event of a pass long before it raises ``rec_ready`` at the end of the flush,
+so neither delay can end a flush early. ``clear_pass`` must only be pulsed
+while ``all_delivered`` is 1.
 
 4. FIFO and crossing
 ====================

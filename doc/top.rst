@@ -144,10 +144,30 @@ line that arrives while the arbiter picks that input goes straight through,
 and otherwise it parks in the skid. The skid always holds the older line of
 its input, so the order of each lane is kept.
 
-Each arbiter grants round-robin between inputs that offer a line, and
-alternates when both offer. The pair arbiter loads its output register when
-the register is empty or is taken at the same edge. One input alone can pass
-one line per cycle, and two inputs share one line per cycle between them.
+The pair arbiter decides its grant one cycle ahead and holds it in a
+register (``sel_odd``), because the select of its 523-bit output register
+would otherwise depend on the lane valid and fan out to every bit. It loads
+its output register from the selected input when that input offers a line
+and the register is empty or is taken at the same edge. A line of the other
+input parks in its skid. The table gives the next grant.
+
+=============== =============== ==================================
+Even line left  Odd line left   Next ``sel_odd``
+=============== =============== ==================================
+no              no              unchanged
+yes             no              0
+no              yes             1
+yes             yes             inverted if a line was loaded
+=============== =============== ==================================
+
+A line is left when its input offered it and it was not loaded. One input
+alone passes one line per cycle, and two inputs share one line per cycle
+between them. A change from one input to the other costs one idle cycle of
+the pair output, which the final arbiter covers by taking the other pair.
+
+The final arbiter grants round-robin between inputs that offer a line,
+including a line that arrives in the same cycle, and alternates when both
+offer. Its inputs come from registers in the pair arbiters.
 
 3.2 Output buffer
 -----------------

@@ -78,37 +78,43 @@ module spl_line_pair #(
     .take        (odd_take)
   );
 
-  // Round-robin grant
-  reg  last_odd;
+  // Registered grant
+  // The output register takes only the lane named by sel_odd, so the wide
+  // select is a flop and never waits for a lane valid. A line from the other
+  // lane parks in its skid and is taken next, which costs one idle cycle on a
+  // change of lane but keeps the round robin between two waiting lines.
+  reg  sel_odd;
   reg  out_held;
 
   wire even_offer = even_held | even_arriving;
   wire odd_offer  = odd_held | odd_arriving;
   wire free       = ~out_held | out_ready;
-  wire pick_odd   = odd_offer & (~even_offer | ~last_odd);
-  wire load       = free & (even_offer | odd_offer);
+  wire load       = free & (sel_odd ? odd_offer : even_offer);
 
-  assign even_take = load & ~pick_odd;
-  assign odd_take  = load & pick_odd;
+  assign even_take = load & ~sel_odd;
+  assign odd_take  = load & sel_odd;
+
+  wire even_wait = even_offer & ~even_take;
+  wire odd_wait  = odd_offer & ~odd_take;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       out_held <= 1'b0;
-      last_odd <= 1'b0;
+      sel_odd  <= 1'b0;
     end else begin
       out_held <= load | (out_held & ~out_ready);
-      if (load)
-        last_odd <= pick_odd;
+      if (even_wait & odd_wait)
+        sel_odd <= sel_odd ^ load;
+      else if (even_wait | odd_wait)
+        sel_odd <= odd_wait;
     end
   end
 
   // Output register
-  // The four sources are selected by one-hot terms so that the select maps
-  // onto AO cells rather than a chain of 2:1 multiplexers
-  wire [LINE_BITS-1:0] next_line = ({LINE_BITS{~pick_odd & even_held}}  & even_held_line) |
-                                   ({LINE_BITS{~pick_odd & ~even_held}} & even_line)      |
-                                   ({LINE_BITS{pick_odd & odd_held}}    & odd_held_line)  |
-                                   ({LINE_BITS{pick_odd & ~odd_held}}   & odd_line);
+  wire [LINE_BITS-1:0] next_line = ({LINE_BITS{~sel_odd & even_held}}  & even_held_line) |
+                                   ({LINE_BITS{~sel_odd & ~even_held}} & even_line)      |
+                                   ({LINE_BITS{sel_odd & odd_held}}    & odd_held_line)  |
+                                   ({LINE_BITS{sel_odd & ~odd_held}}   & odd_line);
   wire [LINE_BITS:0]   out_line;
 
   spl_gated_reg #(
@@ -117,7 +123,7 @@ module spl_line_pair #(
     .clk     (clk),
     .enable  (load),
     .scan_en (scan_en),
-    .d       ({pick_odd, next_line}),
+    .d       ({sel_odd, next_line}),
     .q       (out_line)
   );
 

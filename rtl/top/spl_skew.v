@@ -36,13 +36,33 @@ module spl_skew (
   wire        read_valid;
   wire [24:0] read_data;
 
+  // Lane event entry
+  // Each lane's event is registered before the map logic so that placement
+  // can put these flops between the lane and the maps at the north end.
+  reg  [3:0]  entry_valid;
+  reg  [31:0] entry_bucket;
+  reg  [3:0]  entry_heavy;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      entry_valid <= 4'b0;
+    end else begin
+      entry_valid <= event_valid;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    entry_bucket <= event_bucket;
+    entry_heavy  <= event_heavy;
+  end
+
   // Core side
   spl_skew_maps u_maps (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .event_valid      (event_valid),
-    .event_bucket     (event_bucket),
-    .event_heavy      (event_heavy),
+    .event_valid      (entry_valid),
+    .event_bucket     (entry_bucket),
+    .event_heavy      (entry_heavy),
     .clear_pass       (clear_pass),
     .all_delivered    (all_delivered),
     .run              (core_run),

@@ -214,18 +214,26 @@ module spl_skew_maps (
   // Delivery status
   // --------------------------------------------------------------------------
 
-  // Events still on their way into the skewed map count as undelivered, so
-  // the flush cannot end between a lane event and its map update
-  wire events_in_flight = |event_valid | |event_valid_q;
-  wire undelivered      = |(skewed & ~delivered);
+  // The 256-bit reduction is split over two edges. An event is counted as
+  // undelivered from the lane entry register until its bucket shows in
+  // group_open, so the flush cannot end between an event and its map update.
+  reg  [15:0] group_open;
+  reg         event_mapped;
+  reg         all_delivered_q;
 
-  reg  all_delivered_q;
+  wire events_in_flight = |event_valid | |event_valid_q | event_mapped;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      group_open      <= 16'b0;
+      event_mapped    <= 1'b0;
       all_delivered_q <= 1'b0;
     end else begin
-      all_delivered_q <= ~events_in_flight & ~undelivered;
+      for (k = 0; k < 16; k = k + 1) begin
+        group_open[k] <= |(skewed[16*k +: 16] & ~delivered[16*k +: 16]);
+      end
+      event_mapped    <= |event_valid_q;
+      all_delivered_q <= ~events_in_flight & ~|group_open;
     end
   end
 
