@@ -27,7 +27,7 @@ spl_bucket_state   u_state         State read-modify-write, forwarding, skew
 spl_free_rows      u_free_rows     Free map of 256 rows and row supply
 spl_staging        u_staging       Four staging SRAMs (u_bank0 to u_bank3)
 spl_drain          u_drain         Drain queue, staging reads, line assembly
-spl_lane_line_out  u_line_out      Two-entry line output buffer
+spl_lane_line_out  u_line_out      Three-entry line output buffer
 spl_walker         u_walker        Flush and early close
 ================== =============== ============================================
 
@@ -153,18 +153,38 @@ the edge of its last landing.
 5.3 Line output
 ---------------
 
-The assembly register passes a complete line to the two-entry output
-buffer (output register and skid entry). The output register drives
-``line_valid``, ``line_data``, ``line_bucket`` and ``line_fill`` and loads
-at an edge where it is empty or taken. With ``line_ready`` held at 1 the
-lane delivers one line a cycle.
+The assembly register passes a complete line to the three-entry output
+buffer (the output register and two skid entries, filled in that order).
+The output register drives ``line_valid``, ``line_data``, ``line_bucket``
+and ``line_fill`` and loads at an edge where it is empty or taken. With
+``line_ready`` held at 1 the lane delivers one line a cycle.
 
-A new line may start its reads only if the assembly register is free at
-the edge its data lands, that is empty or sure to move to the output
-buffer at that edge. That decision needs the transfer of the current
-cycle, so ``line_ready`` reaches the drain read issue and the SRAM chip
-enables as well as the output buffer. It arrives from a register in the
-top.
+``line_ready`` arrives late from a register in the top, so it reaches
+only the output buffer, the valid flag of the assembly register and the
+credit count. The drain read decision uses line credits instead. A line takes a credit at its
+first staging read and returns it when it is taken at the port. Four
+credits match the four places that can hold a finished line (the assembly
+register and the three output entries), so the assembly register is
+always free or moving on when the data of a new line lands. The credit
+count is a register, and a new line starts its reads only while fewer
+than four credits are taken.
+
+The credit count follows the latency of a line through the lane, which is
+listed below for a one-cycle line with ``line_ready`` held at 1.
+
+====== ==========================================
+Cycle  Step
+====== ==========================================
+c      first read issued, credit taken
+c+1    data lands
+c+2    assembly register holds the line
+c+3    output register holds the line, taken
+c+4    credit count lowered
+====== ==========================================
+
+Lines started in cycles c+1 to c+3 hold the other three credits, so a new
+line can start in every cycle. With two output entries the read decision
+would need the transfer of the current cycle.
 
 6. Walker
 =========
@@ -268,6 +288,7 @@ read stage word     128          word from the front end
 modify stage word   128          word in the read stage
 staging write data  128          record in the modify stage
 assembly slots      4 x 128      slot landing, or first landing of a line
-skid entry          522          line moves to the skid entry
+first skid entry    522          line moves to the first skid entry
+second skid entry   522          line moves to the second skid entry
 output register     522          output register loads
 =================== ============ ==============================================

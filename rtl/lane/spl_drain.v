@@ -32,7 +32,7 @@ module spl_drain #(
   output reg [7:0]            assembled_bucket,
   output reg [1:0]            assembled_fill,
   input                       buffer_accept,
-  input                       buffer_room,
+  input                       line_taken,
 
   output                      idle
 );
@@ -63,8 +63,8 @@ module spl_drain #(
     end
   endgenerate
 
-  // The pop decision arrives late (it depends on line_ready), so it only
-  // selects between two precomputed counts
+  // The pop decision arrives late, so it only selects between two
+  // precomputed counts
   wire [COUNT_BITS-1:0] count_after_push = queue_count + {{(COUNT_BITS-1){1'b0}}, push};
 
   always @(posedge clk) begin
@@ -91,6 +91,24 @@ module spl_drain #(
   end
 
   // --------------------------------------------------------------------------
+  // Line credits
+  // --------------------------------------------------------------------------
+
+  // A line holds a credit from its first read until it leaves the lane, and
+  // four credits cover the assembly register and the three output entries.
+  // The read issue then needs no line_ready, which arrives late from the top.
+  reg [2:0] lines_open;
+  wire      line_start;
+  wire      credit = ~lines_open[2];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      lines_open <= 3'd0;
+    else
+      lines_open <= lines_open + {2'd0, line_start} - {2'd0, line_taken};
+  end
+
+  // --------------------------------------------------------------------------
   // Read head
   // --------------------------------------------------------------------------
 
@@ -112,21 +130,14 @@ module spl_drain #(
   reg       assembly_valid;
   reg       assembly_complete;
 
-  // A new line starts its reads only if the assembly register is free at the
-  // edge its data lands, either empty or sure to move to the output buffer
-  // then. This needs the transfer of the current cycle, so line_ready
-  // reaches the read enables through buffer_accept and buffer_room.
-  wire assembly_busy_after     = (assembly_valid & ~buffer_accept) | land_valid;
-  wire assembly_complete_after = land_valid ? land_last : assembly_complete;
-  wire first_read_ok           = ~assembly_busy_after | (assembly_complete_after & buffer_room);
-
-  wire       read_go    = head_valid & (head_started | first_read_ok);
+  wire       read_go    = head_valid & (head_started | credit);
   wire [7:0] busy_twice = {bank_busy, bank_busy} >> head_row[1:0];
   wire [3:0] read_slots = {4{read_go}} & head_pending & ~busy_twice[3:0];
   wire [3:0] remaining  = head_pending & ~read_slots;
   wire       head_done  = head_valid & (remaining == 4'd0);
   wire [7:0] read_twice = {read_slots, read_slots} << head_row[1:0];
 
+  assign line_start  = ~head_started & (|read_slots);
   assign read_enable = read_twice[7:4];
   assign read_row    = head_row;
 
@@ -211,6 +222,8 @@ module spl_drain #(
       assign assembled_data[128*slot +: 128] = slot_data;
     end
   endgenerate
+
+  wire assembly_complete_after = land_valid ? land_last : assembly_complete;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -1,6 +1,6 @@
 // ============================================================================
 // spl_lane_line_out.v
-// Two-entry lane line output buffer
+// Three-entry lane line output buffer
 // ============================================================================
 
 module spl_lane_line_out (
@@ -13,7 +13,7 @@ module spl_lane_line_out (
   input  [7:0]   assembled_bucket,
   input  [1:0]   assembled_fill,
   output         accept,
-  output         room,
+  output         taken,
 
   output reg     line_valid,
   input          line_ready,
@@ -24,47 +24,73 @@ module spl_lane_line_out (
   output         empty
 );
 
-  reg skid_valid;
+  // Entries fill in order: output register, then first and second skid
+  reg first_valid;
+  reg second_valid;
 
-  wire take      = line_valid & line_ready;
-  wire full      = line_valid & skid_valid;
-  wire load_out  = (~line_valid | take) & (skid_valid | accept);
-  wire load_skid = accept & line_valid & ~(skid_valid ^ take);
-  wire out_next  = (line_valid & ~take) | skid_valid | accept;
-  wire skid_next = skid_valid ? (~take | accept) : (line_valid & ~take & accept);
+  wire take = line_valid & line_ready;
 
-  assign accept = assembled_valid & (~full | take);
-  assign room   = ~(out_next & skid_next);
-  assign empty  = ~line_valid & ~skid_valid;
+  assign accept = assembled_valid & (~second_valid | take);
+  assign taken  = take;
+  assign empty  = ~line_valid & ~first_valid;
+
+  wire load_out    = (~line_valid | take) & (first_valid | accept);
+  wire load_first  = take ? (first_valid & (second_valid | accept))
+                          : (~first_valid & line_valid & accept);
+  wire load_second = accept & (take ? second_valid : (first_valid & ~second_valid));
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      line_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      line_valid   <= 1'b0;
+      first_valid  <= 1'b0;
+      second_valid <= 1'b0;
+    end else if (take) begin
+      line_valid   <= first_valid | accept;
+      first_valid  <= second_valid | (first_valid & accept);
+      second_valid <= second_valid & accept;
     end else begin
-      line_valid <= out_next;
-      skid_valid <= skid_next;
+      line_valid   <= line_valid | accept;
+      first_valid  <= first_valid | (line_valid & accept);
+      second_valid <= second_valid | (first_valid & accept);
     end
   end
 
   wire [521:0] assembled_line = {assembled_fill, assembled_bucket, assembled_data};
 
   // --------------------------------------------------------------------------
-  // Skid entry
+  // Second skid entry
   // --------------------------------------------------------------------------
 
-  wire        skid_clk;
-  reg [521:0] skid_line;
+  wire        second_clk;
+  reg [521:0] second_line;
 
-  spl_clock_gate u_skid_gate (
+  spl_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (load_skid),
+    .enable      (load_second),
     .test_enable (scan_en),
-    .gated_clk   (skid_clk)
+    .gated_clk   (second_clk)
   );
 
-  always @(posedge skid_clk) begin
-    skid_line <= assembled_line;
+  always @(posedge second_clk) begin
+    second_line <= assembled_line;
+  end
+
+  // --------------------------------------------------------------------------
+  // First skid entry
+  // --------------------------------------------------------------------------
+
+  wire        first_clk;
+  reg [521:0] first_line;
+
+  spl_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (load_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always @(posedge first_clk) begin
+    first_line <= second_valid ? second_line : assembled_line;
   end
 
   // --------------------------------------------------------------------------
@@ -82,7 +108,7 @@ module spl_lane_line_out (
   );
 
   always @(posedge out_clk) begin
-    out_line <= skid_valid ? skid_line : assembled_line;
+    out_line <= first_valid ? first_line : assembled_line;
   end
 
   assign line_data   = out_line[511:0];

@@ -156,7 +156,7 @@ module spl_lane_store #(
   wire [7:0]   assembled_bucket;
   wire [1:0]   assembled_fill;
   wire         buffer_accept;
-  wire         buffer_room;
+  wire         line_taken;
   wire         drain_idle;
   wire         line_empty;
 
@@ -183,7 +183,7 @@ module spl_lane_store #(
     .assembled_bucket (assembled_bucket),
     .assembled_fill   (assembled_fill),
     .buffer_accept    (buffer_accept),
-    .buffer_room      (buffer_room),
+    .line_taken       (line_taken),
     .idle             (drain_idle)
   );
 
@@ -196,7 +196,7 @@ module spl_lane_store #(
     .assembled_bucket (assembled_bucket),
     .assembled_fill   (assembled_fill),
     .accept           (buffer_accept),
-    .room             (buffer_room),
+    .taken            (line_taken),
     .line_valid       (line_valid),
     .line_ready       (line_ready),
     .line_data        (line_data),
