@@ -4,7 +4,7 @@
 // ============================================================================
 
 module spl_lane #(
-  parameter HEAVY_KEYS = 8
+  parameter HEAVY_KEYS = 4
 ) (
   input          core_clk,
   input          core_rst_n,

@@ -6,7 +6,7 @@
 // HEAVY_KEYS must equal spl_lane's default. The lanes are hardened blocks and
 // take no parameter override, so both defaults are changed together.
 module spl_top #(
-  parameter HEAVY_KEYS = 8
+  parameter HEAVY_KEYS = 4
 ) (
   input          core_clk,
   input          core_rst_n,

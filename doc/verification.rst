@@ -1,0 +1,303 @@
+.. ============================================================================
+.. verification.rst
+.. Top-level testbench, reference model and run list
+.. ============================================================================
+
+=====================================
+Euphonia-SPL Verification
+=====================================
+
+1. Testbench
+============
+
+The testbench ``spl_tb`` drives ``spl_top`` through its ports alone and
+checks every line and every skew report against a reference model. It is
+written from the Euphonia-SPL Splitter Specification, without reference to
+the RTL beyond its port list. The four lanes are tested where they stand,
+so the lane configuration runs the same bench with ``dut.u_lane0`` as its
+instance. The bench runs in Verilator (``--binary --timing``) and keeps to
+the portable forms: it overrides no parameter, reaches into no instance
+and writes no file.
+
+The files are listed below.
+
+========================== =================================================
+File                       Contents
+========================== =================================================
+``model/spl_ref.sv``       Package ``spl_ref_pkg``: word formats and the
+                           class ``spl_ref``, which holds the model
+``tb/spl_tb.sv``           Clocks, resets, port drivers, monitors and runs
+``design.json``            Top design, RTL file list, clocks, resets, runs
+``designs/spl_lane.json``  Lane design, tested through the top's bench
+========================== =================================================
+
+1.1 Clocks and plusargs
+-----------------------
+
+``core_clk`` takes its period from ``+period_ns`` (0.952 ns by default).
+``host_clk`` runs at 2.5 ns with an offset of 0.37 ns, so that the two
+clocks drift against each other. The plusargs are listed below.
+
+=============== ========= ==================================================
+Plusarg         Default   Meaning
+=============== ========= ==================================================
+``+test=NAME``  workload  Run to perform (section 4)
+``+seed=N``     1         Seed of ``$urandom``
+``+period_ns``  0.952     Core clock period in ns
+=============== ========= ==================================================
+
+1.2 Port handling
+-----------------
+
+All ports are driven and sampled on the falling edge, so that the bench
+never races the design's registers. A record beat is accepted at a rising
+edge when ``rec_valid`` and ``rec_ready`` are both 1 there, and only
+accepted beats reach the model. Beats wait in a stimulus queue, and a run
+adds to the queue while the driver empties it. Idle cycles carry random
+data, keep and ``rec_cfg`` bits, which the design must ignore.
+
+Every stopping word is followed by a trailer beat, which is the first
+beat accepted after the word. It is normally offered in the next cycle.
+Some runs leave that cycle empty, so that the trailer is taken only when
+the operation is complete. The model never sees the trailer. The second
+cycle after the word must show ``rec_ready`` low, and the operation
+counts as complete at the first later cycle in which ``rec_ready`` is
+high.
+
+``line_ready`` follows a random run generator with a chance of being high
+and a longest run length. ``skew_ready`` is held high, held low, raised
+one cycle after ``skew_valid``, or random.
+
+1.3 Resets
+----------
+
+The bench follows each reset pin through the synchronizer of the
+specification (section 8.2). The core port registers clear from the
+second stage, and the core logic enters and leaves reset one register
+after the third stage. A rising edge is therefore in the core reset
+window when the pin was low three or four edges earlier. In that window
+``rec_ready`` and ``line_valid`` must be low, and no transfer may happen.
+The host logic is in reset at every edge whose pin value three edges
+earlier was low, and ``skew_valid`` must then be low. The model applies
+a core reset at the first edge of the window. Lines taken before it are
+checked against the old state, and records still in flight are then
+forgotten. Checks start once each pin has been seen low for four edges
+after power-up, so that nothing is judged before the reset has acted. Every bench variable has a start value, so the bench
+also runs from random or all-ones state.
+
+2. Reference model
+==================
+
+The model is driven with every accepted beat in order, and with the
+completion of every stopping word. It contains the parts below.
+
+====================== =====================================================
+Part                   Behaviour
+====================== =====================================================
+Configuration          SPLITTER, HEAVY (entries below ``heavy_keys``),
+                       THRESHOLD and SEED. Opcodes 9 to 15, reserved bits
+                       and words without ``rec_keep[0]`` are ignored
+Sampler                Four reservoirs with the 32-bit xorshift generator,
+                       24-bit saturating count and slot rule, bit for bit
+Sort and selection     Plain sort of the 1,024 entries with pads, splitter
+                       ``k`` from ``floor((k+1)n/256) - 1``
+Heavy keys             One candidate per run of equal splitters, the
+                       ``heavy_keys`` longest kept, ties to the lower start,
+                       entries filled in order of start
+Classification         Count of splitters below the key, unless the key
+                       matches a heavy entry (the lowest one wins)
+Expected lines         One queue of records for each lane and bucket, in
+                       the order the lane received them
+Skew events            Per lane and bucket, a count that goes from at most
+                       the threshold to above it, with the heavy flag of
+                       the crossing record
+Expected reports       One report per skewed bucket and pass, with its
+                       heavy flag and pass number
+====================== =====================================================
+
+The number of heavy entries is not a bench parameter. The heavy run
+measures it from the design (section 4) and sets the model to it.
+
+3. Checks
+=========
+
+The checks made on every run are listed below.
+
+====================== =====================================================
+Port or event          Rule
+====================== =====================================================
+Line                   Records in slots 0 to ``line_fill`` equal the head of
+                       the queue of (``line_lane``, ``line_bucket``), in
+                       slot order, and come from one pass
+Line                   Slots above ``line_fill`` are 0
+Line port              ``line_valid`` stays high with unchanged data and
+                       identifiers until the line is taken
+Flush                  Every record of the pass has left in a line, and no
+                       record of an earlier pass is still missing
+Report                 Bucket, heavy flag and pass match an expected report
+                       that has not been taken, and bits 63:32 and 15:9 are 0
+Report port            ``skew_valid`` and ``skew_data`` hold until taken,
+                       except across a reset of either side
+Flush                  Every expected report of the pass was taken before
+                       ``rec_ready`` rose
+Stopping word          ``rec_ready`` is low two cycles after the word
+Classify pass          No partial line before FLUSH while keys are random
+                       (runs workload and backpressure)
+Reset                  No port offers or accepts a transfer while the logic
+                       behind it is in reset
+Run end                No record missing and no report offered
+====================== =====================================================
+
+After a core reset, a report of the reset pass that was not yet taken
+may arrive once within five host cycles of the core reset reaching the
+skew unit, or not at all. A later one fails, as does a second copy of
+any report, or a report that no pass produced.
+
+A failing check prints ``BENCH FAIL`` with the run, the cycle and the
+expected and received values. Every run has a cycle limit, and every wait
+has its own limit with a message that names what it waited for.
+
+4. Runs
+=======
+
+The runs are listed below with the design-review findings that they
+cover. Cycles are core cycles on the current RTL.
+
+================ ============== ================================================ =========
+Run              Findings       What it does and checks                          Cycles
+================ ============== ================================================ =========
+workload         DR-2, DR-13    SEED, sampling pass of 66,000 beats, so that     99,879
+                                each count passes 16 bits, sort, then 3,000
+                                beats of random keys with ``line_ready`` high,
+                                a threshold of 16, and FLUSH. Fails below four
+                                records per cycle, on a partial line before
+                                FLUSH, and when one lane pair sends more than
+                                16 lines in a row early in the flush. A pass
+                                of probes on every splitter follows
+resets           DR-4, DR-10,   Core reset of 20 cycles in mid-traffic with      5,531
+                 DR-11          ``rec_valid`` high and lanes holding open rows
+                                in bucket 7, whose next records are the first
+                                beat after the reset. Core pulses of 1, 2 and
+                                20 cycles after reports were taken and while
+                                others wait. Host resets of 6 cycles and 1
+                                cycle with reports pending and records flowing
+in_turn          DR-1, DR-13    Splitters ``4k+3`` and key = record index mod    31,762
+                                1,024, so every lane visits every bucket in
+                                turn: 1,280 beats, again with ``line_ready`` at
+                                30% in long runs, then every bucket filled and
+                                each closed and opened again at once
+backpressure     DR-2, DR-9     1,500 beats with 60% ``line_ready`` in short     13,631
+                                runs and gaps in ``rec_valid``, then 1,500
+                                beats with 20% in runs of up to 200 cycles
+heavy            DR-3, DR-6     Measures the heavy entries with 16 probe         93,187
+                                records, then one key in two entries.
+                                Host-loaded runs of 2, 3 and 12 equal
+                                splitters and 16 more, with 16 HEAVY words.
+                                Sampling pass of 1,024 keys with duplicates
+                                that give runs of 2, 3, 12 and nineteen of 2.
+                                Threshold 4, so that heavy and plain buckets
+                                report with their flags. Passes with three and
+                                five runs, after which the host drops entry 1
+                                and the last entry
+skew             DR-5           ``skew_ready`` low for a pass of 100 skewed      5,662
+                                buckets, FLUSH held for 1,500 cycles, then
+                                released. One bucket over the threshold in all
+                                four lanes. A host that answers one cycle after
+                                ``skew_valid``, with the threshold changed in
+                                mid-pass. A random host with threshold 1
+sample_sizes     DR-7, DR-20    Sampling passes of 1,024, 600, 255, 2, 1 and     179,839
+                                1,023 keys with 0 to 7 duplicated values,
+                                partial last beats and trailers with records,
+                                each followed by probes at ``s[k]-1``,
+                                ``s[k]`` and ``s[k]+1``. A FLUSH in the middle
+                                of the 600-key pass, which keeps the sampling
+                                mode. The host then drops the last kept heavy
+                                entry
+two_passes       DR-12          Random splitters, 500 beats, FLUSH with a        4,530
+                                record trailer, new splitters at once, 500
+                                beats, FLUSH with a THRESHOLD 0 trailer, and a
+                                pass that must give no report, then FLUSH
+                                with a SAMPLE_START trailer. Then one
+                                splitter of each tree level and one heavy
+                                entry changed between records in mid-pass
+periodic         DR-14          Key = record index times 2^56 with uniform       3,650
+                                splitters, 2,500 beats. Prints the rate
+one_lane         DR-15          1,024 beats with records in slot 0 only, keys    2,567
+                                that close 64 lines in bursts. Then lanes 1
+                                to 3 with rows that never fill until FLUSH
+partial_beats    DR-20          Passes ending in 1, 2 and 3 records, words that  1,634
+                                must be ignored, SAMPLE_END in the classify
+                                mode with bucket counts that pass the
+                                threshold only across it, and a trailer that
+                                is offered only after the operation
+================ ============== ================================================ =========
+
+All eleven runs take about 10 s of simulation together, against a limit
+of 40 s. Probe records test the loaded splitters directly. A key equal to
+``s[k]`` goes to bucket ``k`` unless an earlier splitter has the same
+value, and a key one above goes to the next bucket, so one wrong splitter
+moves at least one probe.
+
+5. Figures
+==========
+
+The figures printed by the runs are listed below. The rate counts the
+accepted records from cycle 500 of the classify pass to the last record
+beat before FLUSH, divided by the cycles in that window. The two times
+bound that window, so that power can be taken over the classify pass
+alone.
+
+================================ ========== ===== ==============================
+Figure                           Run        Value Window
+================================ ========== ===== ==============================
+``records_per_cycle``            workload   4.00  2,502 cycles, 10,008 records
+``classify_start_ns``            workload   -     Start of the rate window
+``classify_end_ns``              workload   -     Last record before FLUSH
+``periodic_records_per_cycle``   periodic   3.55  2,290 cycles, 8,136 records
+``cycles``                       every run  -     Whole run
+================================ ========== ===== ==============================
+
+6. Readings of the specification
+================================
+
+The bench takes these readings where the specification leaves a choice.
+
+- A report taken at the edge at which the host port register is cleared
+  (the second synchronizer stage) has been delivered and must not be sent
+  again.
+- A bucket that receives heavy and plain records in one pass is never
+  made by the runs, so the heavy flag of its report is not judged.
+- A SPLITTER or HEAVY word without a flush before it is applied in order
+  with the records (section 4.1). Records before it use the old value and
+  records after it the new one, and their lines may mix (section 5.2).
+- During a flush with every lane holding more than 64 open rows, no lane
+  pair sends more than 16 lines in a row. This bounds the round-robin
+  rule of section 6.5 from outside, since the bench cannot see which
+  lanes are waiting.
+
+7. Not covered
+==============
+
+The findings and features below are not reached by this bench. The
+others are checked by their own scripts or by sign-off.
+
+======== ===================================================================
+Finding  Reason
+======== ===================================================================
+DR-3     The assertion of at most one heavy match is inside the lane. The
+         heavy run covers the rest of the finding
+DR-8     Routing of the line bundles, checked at top placement and route
+DR-9     The staging write edge under back-pressure is judged by the
+         latency script. The bench checks only that no record is lost
+DR-16    Cell counts, recorded in the run table
+DR-17    Cell counts, recorded in the run table
+DR-18    A count reaching 3FFFFF needs 4.2 million records to one bucket
+         of one lane, far beyond the run budget
+DR-19    The key stage exists only in the ``keyx`` revision. The base
+         ignores KEYFMT, which ``partial_beats`` checks
+DR-21    Macro orientation, checked by the floorplan rules
+======== ===================================================================
+
+Sampling passes long enough to saturate the 24-bit sample count,
+thresholds above 16 that are crossed, and the scan chains are not
+exercised.
