@@ -62,10 +62,10 @@ build/ci/status/%:
 BENCH_CORES ?= 4
 
 ci-bench-lane:
-	signoff run -j $(BENCH_CORES) signoff/spl_lane.toml --only lock,design,bench --out build/ci/lane
+	signoff run -j $(BENCH_CORES) signoff/spl_lane.toml --only lock,design,bench,mutants --out build/ci/lane
 
 ci-bench-top:
-	signoff run -j $(BENCH_CORES) signoff/spl_top.toml --only lock,design,bench --out build/ci/top
+	signoff run -j $(BENCH_CORES) signoff/spl_top.toml --only lock,design,bench,mutants --out build/ci/top
 
 # ----------------------------------------------------------------------------
 # Own checks

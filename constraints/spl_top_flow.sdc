@@ -24,3 +24,10 @@ set_input_delay {*}$core_edge -min 0   [get_ports scan_en]
 # The hold check stays on the launch edge.
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9  -hold  -from [get_ports scan_en]
+
+# scan_en also reaches the host-clock flops of the skew port, where the
+# core-to-host bound of the functional SDC would leave it 552 ps to cross
+# the die. A bound from the port itself overrides the clock-to-clock one and
+# gives those paths the same ten core cycles. Their hold check stays false,
+# as for every core-to-host path.
+set_max_delay 9520 -from [get_ports scan_en] -to [get_clocks host_clk]

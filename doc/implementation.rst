@@ -40,7 +40,10 @@ Core chosen, 149.04 x 149.04 um                              22,213
 =============================================== ============ ===========
 
 The chosen core gives 54.7% with the late change. The first placement of
-the base revision, with its repair buffers, reached 53.6% (run lane-01). The
+the base revision, with its repair buffers, reached 53.6% (run lane-01).
+The pipelined revision with ``HEAVY_KEYS`` at 4 and a three-entry output
+buffer has 30,845 cells (4,368 um2) after synthesis and reached 54.1% when
+placed (run lane-03), so the outline still holds the late change. The
 core side is a whole number of sites (0.054 um) and rows (0.27 um). The die adds
 a margin of 1.08 um on every side for the pins, so the lane die is
 150.12 x 150.12 um.
@@ -161,7 +164,7 @@ host_clk   2,500 ps  10,000 ps    75 ps, 8 ps   top north edge
 
 Every clock gate is the wrapper ``spl_clock_gate``, which synthesis maps to
 ICGx1_ASAP7_75t_R (``ENA`` from ``enable``, ``SE`` from ``test_enable``).
-The first syntheses give 48 gates in the lane and 26 in the top. The clock
+Synthesis gives 45 gates in the lane and 28 in the top. The clock
 tree is not built yet, so the placement figures of the runs are taken with
 ideal clocks.
 
@@ -203,7 +206,9 @@ third file that sources the functional one and times ``scan_en`` as an
 input with a 400 ps delay, because repair leaves a constant net without
 buffers and the scan paths need hold repair. At the top these paths get
 ten core cycles, because a tree across the 650 um die cannot reach 11,000
-scan flops in one. ``test_mode`` stays at 0 in the flow, since it never
+scan flops in one. Its paths to the host-clock flops get the same bound
+through a ``set_max_delay`` from the port, which overrides the core-to-host
+bound of the functional SDC. ``test_mode`` stays at 0 in the flow, since it never
 switches at speed.
 
 =========== ============================== ============================== ==============================
@@ -321,9 +326,21 @@ placement    POST_RESIZE_TCL = place_repair.tcl           setup repair before
                                                           legalization
 placement    top: GPL_TIMING_DRIVEN = 0                   RSZ-2008 on scan_en
                                                           (run top-01)
+routing      top: MAX_ROUTING_LAYER = M8, FASTROUTE_TCL   M7 usable over the
+             and PRE_GLOBAL_ROUTE_TCL = top_fastroute.tcl lanes, M8 empty
+                                                          (run top-04)
 placement    POST_DETAIL_PLACE_TCL = supply_connect.tcl   new buffers on the
                                                           supplies
 ============ ============================================ =====================
+
+The top routes signals on M2 to M7, as its limit requires. The lanes hold
+M1 to M6, so a top net crosses a lane only vertically on M7 and turns in
+the channels and bands. With M7 as the router's top layer, the global
+router gives M7 no capacity over the lanes (run top-04). The flow
+therefore names M8 as the top layer and ``flow/scripts/top_fastroute.tcl``
+removes every M8 track, which keeps M7 usable over the lanes and leaves M8
+empty. The detailed router must be held to M7 as well before the top is
+routed.
 
 The scan swap replaces every DFFHQN flop by the SDFH flop of the same
 drive, in odb, because ``scan_replace`` crashes on ASAP7. Until the chains

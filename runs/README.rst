@@ -36,6 +36,12 @@ top-02  top   placement, no     -293.8     -53,141  -73.2     1,572 (M3, -   8,6
               setup repair                                    10 rounds)     71.8%
 top-03  top   setup repair,     -1,308.4   -        -         -          -   -          -
               stopped           (flow SDC)
+lane-03 lane  placement         +112.0     0        -10.8     0          -   5,121 um2, 30,596
+                                                                             54.1%
+top-04  top   placement, setup  -13.0      -19.4    -67.8     0          -   8,795 um2, 56,194
+              repair                                                         71.9%
+top-05  top   global route of   -          -        -         0 (M8      -   -          -
+              top-04, M8 empty                                empty)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -57,4 +63,8 @@ lane-02-place    scan enable timed in the flow and buffered
 top-01-place     RSZ-2008 in timing-driven placement, test_mode in the flow SDC
 top-02-place     top placed without setup repair, RTL paths, congestion
 top-03-place     setup repair stalls on the scan enable at the core period
+lane-03-place    lane on the pipelined RTL, views for the top
+top-04-place     top with setup repair, scan enable to the host clock, M7
+                 over the lanes
+top-05-groute    top global route held to M2 to M7 with no overflow
 ================ ==============================================================

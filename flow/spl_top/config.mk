@@ -86,5 +86,10 @@ export SKIP_REPORT_METRICS  ?= 0
 # Routing
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# The global router gives its top layer no capacity over the lanes, so M8
+# is named as the top layer and top_fastroute.tcl removes all of its tracks.
+# Signals stay on M2 to M7.
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M8
+export FASTROUTE_TCL        = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl

@@ -1,0 +1,14 @@
+# ============================================================================
+# top_fastroute.tcl
+# Top global-route layers, M8 left without capacity
+# ============================================================================
+
+# M8 carries no signal
+# With M7 as the top routing layer the global router gives M7 no capacity
+# over the lanes, so repeater nets cross lane 0 on M3. The router is given M8
+# as its top layer with every M8 track removed, which keeps signals on M2 to
+# M7 and leaves M7 usable over the lanes.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
