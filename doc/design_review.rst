@@ -38,9 +38,9 @@ The findings and their coverage are listed below.
 |         | stops for good, the flush included.          |           |                                          |                                    |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
 | DR-2    | With line_ready registered at the pin, the   | serious   | line_ready pops the two-entry output     | test=workload at 4.0 records per   |
-|         | output loads a new line only every other     |           | buffer in the cycle it is seen, through  | cycle, test=backpressure, planned: |
-|         | cycle, so the block reaches 2.0 records per  |           | clock-gate enables only (section 3.1).   | line_ready path in the placed      |
-|         | cycle.                                       |           |                                          | timing record                      |
+|         | output loads a new line only every other     |           | buffer in the cycle it is seen, through  | cycle, test=backpressure, the      |
+|         | cycle, so the block reaches 2.0 records per  |           | clock-gate enables only (section 3.1).   | line_ready paths in runs lane-03   |
+|         | cycle.                                       |           |                                          | and top-04                         |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
 | DR-3    | With 5% of keys equal to 0, splitters 50 to  | serious   | One heavy candidate per run of equal     | test=heavy with runs of 2, 3 and   |
 |         | 61 are all 0. An equal-neighbour rule fills  |           | splitters (bucket a+1), the HEAVY_KEYS   | 12 and more runs than entries      |
@@ -70,9 +70,9 @@ The findings and their coverage are listed below.
 |         | about 106 splitters from stale or unknown    |           | is sorted key max(0, floor((k+1)n/256) - | keys                               |
 |         | slots.                                       |           | 1) (sections 5.5, 5.6).                  |                                    |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
-| DR-8    | The lines of lanes 0 and 3 need 1,048 wires  | serious   | Lanes mirrored in pairs with line pins   | planned: top global route with no  |
-|         | through a 12 um channel of about 580 usable  |           | facing the pair's channel, pair arbiters | overflow, congestion picture in    |
-|         | tracks, and M7 cannot turn over a lane.      |           | there, bundles in an east column, die    | runs/                              |
+| DR-8    | The lines of lanes 0 and 3 need 1,048 wires  | serious   | Lanes mirrored in pairs with line pins   | top global route with no overflow  |
+|         | through a 12 um channel of about 580 usable  |           | facing the pair's channel, pair arbiters | and no net above M7 (run top-05),  |
+|         | tracks, and M7 cannot turn over a lane.      |           | there, bundles in an east column, die    | picture of run top-04              |
 |         |                                              |           | about 210 um wide.                       |                                    |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
 | DR-9    | With line_ready low for 40 cycles, beats     | serious   | An accepted beat is never held. Lane     | check_latency.sh under heavy back- |
@@ -105,12 +105,12 @@ The findings and their coverage are listed below.
 |         | top, a lane shows line A again in the cycle  |           | ways (a two-entry buffer in the lane, or | lane closes lines                  |
 |         | after it was taken.                          |           | a grant answered in the next cycle).     |                                    |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
-| DR-16   | Setting HEAVY_KEYS from a synthesis count of | minor     | The count is compared as placed. The     | planned: cell counts at synthesis  |
-|         | 17,500 cells always picks 16.                |           | range is the customer's, and the         | and placement in runs/             |
+| DR-16   | Setting HEAVY_KEYS from a synthesis count of | minor     | The count is compared as placed. The     | cell counts at synthesis and       |
+|         | 17,500 cells always picks 16.                |           | range is the customer's, and the         | placement in runs lane-03, top-04  |
 |         |                                              |           | selector fills every entry.              |                                    |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
-| DR-17   | The locked cell limit is twice each level's  | minor     | None. It is a ceiling, because synthesis | planned: cell counts in runs/ and  |
-|         | estimate.                                    |           | settings alone move the count by half.   | the README                         |
+| DR-17   | The locked cell limit is twice each level's  | minor     | None. It is a ceiling, because synthesis | cell counts in runs lane-03,       |
+|         | estimate.                                    |           | settings alone move the count by half.   | top-04 and the README              |
 |         |                                              |           | The estimate is held by HEAVY_KEYS and   |                                    |
 |         |                                              |           | reported.                                |                                    |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
