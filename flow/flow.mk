@@ -35,7 +35,7 @@ lane-synth:
 	$(LANE_ORFS) synth
 
 lane-floorplan: lane-synth
-	$(LANE_ORFS) floorplan
+	$(LANE_ORFS) do-floorplan
 
 lane-place: lane-floorplan
 	$(LANE_ORFS) place
@@ -72,7 +72,7 @@ top-synth:
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
-	$(TOP_ORFS) floorplan
+	$(TOP_ORFS) do-floorplan
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
@@ -104,11 +104,11 @@ ci-flow:
 	signoff run -j $(NUM_CORES) signoff/spl_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/ci-lane
 	signoff run -j $(NUM_CORES) signoff/spl_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-top
 
-# Each stage is a make call of its own, because one call with several stage
-# goals on an empty build misses the floorplan's intermediate SDC rule.
+# The floorplan runs through do-floorplan, because the stage goal on an
+# empty build has no rule for the intermediate 2_1_floorplan.sdc and stops.
 ci-lane:
 	$(LANE_ORFS) SKIP_REPORT_METRICS=1 synth
-	$(LANE_ORFS) SKIP_REPORT_METRICS=1 floorplan
+	$(LANE_ORFS) SKIP_REPORT_METRICS=1 do-floorplan
 	$(LANE_ORFS) SKIP_REPORT_METRICS=1 place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-check lane-abstract
 
