@@ -40,10 +40,16 @@ outline, the pins and the configuration word format.
 The table lists the design parameters.
 
 ============= ======= ====== ==========================================
-Parameter     Default Range  Meaning
+Parameter     Value   Range  Meaning
 ============= ======= ====== ==========================================
-HEAVY_KEYS    8       4..16  Entries of the heavy-key table in each lane
+HEAVY_KEYS    4       4..16  Entries of the heavy-key table in each lane
 ============= ======= ====== ==========================================
+
+``HEAVY_KEYS`` is set from the placed lane's cell count, to the value that
+brings it nearest the estimate of 24,000 cells. The lane placed at 30,265
+cells with 8 entries, so every legal value leaves it above the estimate
+and the smallest is used. The value is the default of both ``spl_lane``
+and ``spl_top``, because a hardened lane takes no parameter override.
 
 2. Records, keys and buckets
 ============================
