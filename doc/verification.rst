@@ -301,3 +301,38 @@ DR-21    Macro orientation, checked by the floorplan rules
 Sampling passes long enough to saturate the 24-bit sample count,
 thresholds above 16 that are crossed, and the scan chains are not
 exercised.
+
+8. Mutants
+==========
+
+Mutants run in CI on both levels with the draw of the sign-off command.
+The table gives the result on the RTL of commit 12f048e.
+
+======== ============== ============== ==============================
+Level    All modules    Control logic  Result
+======== ============== ============== ==============================
+spl_lane 26 of 30 or    14 of 20 or    pass
+         better         better
+spl_top  25 of 30       14 of 20 or    open: 85% (26) needed
+                        better
+======== ============== ============== ==============================
+
+The survivors of the top's draw change the reset of the pair arbiter's
+grant, one order condition of the heavy-run table, an idle staging read
+enable, the third stage of the host reset synchronizer and the clock
+input of one splitter clock gate. The first three change no output that
+the bench judges (the order of lines from different lanes is free, and
+an idle read is unused). The host reset case needs a report held on the
+port across a host reset, with the report's re-sending observed. Each
+needs a sharper bench case, and the top's mutant score stays open until
+then.
+
+The lane's survivors hold the flush's stop condition and the early-close
+start when a stopping word arrives. They need a stopping word sent while
+the free rows are short.
+
+A scratch unit bench of the skew unit, with a second reset nested inside
+the reset handshake, reported a bucket as delivered without a take after
+the lane events gained their entry register. The top-level bench passes
+on the same RTL, and at the top no lane event can arrive while a flush
+completes, but the case has not been explained and is listed here.
