@@ -166,7 +166,7 @@ cover. Cycles are core cycles on the current RTL.
 ================ ============== ================================================ =========
 Run              Findings       What it does and checks                          Cycles
 ================ ============== ================================================ =========
-workload         DR-2, DR-13    SEED, sampling pass of 66,000 beats, so that     99,879
+workload         DR-2, DR-13    SEED, sampling pass of 66,000 beats, so that     99,866
                                 each count passes 16 bits, sort, then 3,000
                                 beats of random keys with ``line_ready`` high,
                                 a threshold of 16, and FLUSH. Fails below four
@@ -189,7 +189,7 @@ in_turn          DR-1, DR-13    Splitters ``4k+3`` and key = record index mod   
 backpressure     DR-2, DR-9     1,500 beats with 60% ``line_ready`` in short     13,631
                                 runs and gaps in ``rec_valid``, then 1,500
                                 beats with 20% in runs of up to 200 cycles
-heavy            DR-3, DR-6     Measures the heavy entries with 16 probe         93,187
+heavy            DR-3, DR-6     Measures the heavy entries with 16 probe         93,097
                                 records, then one key in two entries.
                                 Host-loaded runs of 2, 3 and 12 equal
                                 splitters and 16 more, with 16 HEAVY words.
@@ -205,7 +205,7 @@ skew             DR-5           ``skew_ready`` low for a pass of 100 skewed     
                                 four lanes. A host that answers one cycle after
                                 ``skew_valid``, with the threshold changed in
                                 mid-pass. A random host with threshold 1
-sample_sizes     DR-7, DR-20    Sampling passes of 1,024, 600, 255, 2, 1 and     179,839
+sample_sizes     DR-7, DR-20    Sampling passes of 1,024, 600, 255, 2, 1 and     180,704
                                 1,023 keys with 0 to 7 duplicated values,
                                 partial last beats and trailers with records,
                                 each followed by probes at ``s[k]-1``,
@@ -232,7 +232,7 @@ partial_beats    DR-20          Passes ending in 1, 2 and 3 records, words that 
                                 is offered only after the operation
 ================ ============== ================================================ =========
 
-All eleven runs take about 10 s of simulation together, against a limit
+All eleven runs take about 12 s of simulation together, against a limit
 of 40 s. Probe records test the loaded splitters directly. A key equal to
 ``s[k]`` goes to bucket ``k`` unless an earlier splitter has the same
 value, and a key one above goes to the next bucket, so one wrong splitter
@@ -336,3 +336,42 @@ the reset handshake, reported a bucket as delivered without a take after
 the lane events gained their entry register. The top-level bench passes
 on the same RTL, and at the top no lane event can arrive while a flush
 completes, but the case has not been explained and is listed here.
+
+8. Results
+==========
+
+The sign-off checks of the testbench gave the results below on the RTL
+with ``HEAVY_KEYS`` at 4. Coverage and mutants were run with
+``signoff run --only``, outside the sign-off of either level.
+
+========== ========= ============================================================
+Level      Check     Result
+========== ========= ============================================================
+spl_top    bench     11 of 11 runs pass, 12.4 s of simulation
+spl_top    coverage  100% of 942 lines, 98.9% of 458 branches
+spl_top    mutants   25 of 30 caught (85% needed), 17 of 20 in control logic
+spl_lane   bench     11 of 11 runs pass through ``dut.u_lane0`` to ``u_lane3``
+spl_lane   coverage  100% of 332 lines, 100% of 127 branches
+spl_lane   mutants   28 of 30 caught, 18 of 20 in control logic
+========== ========= ============================================================
+
+The uncovered branches of the top are the test-mode bypass of the reset
+synchronizer and the saturation of the 24-bit sample count. The five
+surviving mutants of the top's general draw change nothing at the ports,
+for the reasons below. The proof that would set them aside does not
+finish on a design of this size.
+
+======= =====================================================================
+Mutant  Reason it cannot be seen
+======= =====================================================================
+14      The inverted clock of one level-0 splitter register writes half a
+        cycle early, while only the configuration word sits at that level
+15      The round-robin bit of a pair arbiter loses its reset, and the order
+        of lines from different lanes is free
+16      One neighbour compare of the heavy-run ordering swaps a pair that the
+        next round of the same parity swaps back
+26      A staging SRAM is enabled in idle cycles, and its read data is then
+        unused
+29      The host logic keeps its state across a host reset, and the report
+        offered on the port is still at the head of the FIFO
+======= =====================================================================

@@ -814,6 +814,17 @@ module spl_tb;
     flush_pass(0, 60000);
     line_ready_percent = 100;
     line_run_longest   = 1;
+
+    // FLUSH arrives while the lanes run short of rows, at several points
+    // around the start of their early close
+    for (int beats = 236; beats <= 256; beats += 4) begin
+      for (int t = 0; t < beats; t++) begin
+        foreach (keys[p])
+          keys[p] = 64'((4 * t + p) % 1024);
+        put_keys(keys, 4'hF);
+      end
+      flush_pass(0, 60000);
+    end
   endtask
 
   // Random and heavy back-pressure on the line port

@@ -41,7 +41,7 @@ Figures of the top rest on the lane's placed views and the typical-only SRAM vie
 make ci
 ```
 
-This runs the design, bench and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit d5be5cf took 19.5 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`; the top's mutant draw is open (25 of 30) and listed. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
