@@ -769,6 +769,17 @@ module spl_tb;
     flush_pass(0, 20000);
   endtask
 
+  // Beats whose four slots take keys 4t to 4t+3, wrapping at 1,024
+  task automatic put_in_turn(int beats);
+    bit [63:0] keys [4];
+
+    for (int t = 0; t < beats; t++) begin
+      foreach (keys[p])
+        keys[p] = 64'((4 * t + p) % 1024);
+      put_keys(keys, 4'hF);
+    end
+  endtask
+
   // Every lane visits every bucket once in turn
   task automatic run_in_turn();
     bit [63:0] values [255];
@@ -778,31 +789,19 @@ module spl_tb;
     for (int k = 0; k < 255; k++)
       values[k] = 64'(4 * k + 3);
     put_splitters(values);
-    for (int t = 0; t < 1280; t++) begin
-      foreach (keys[p])
-        keys[p] = 64'((4 * t + p) % 1024);
-      put_keys(keys, 4'hF);
-    end
+    put_in_turn(1280);
     flush_pass(0, 60000);
 
     // Closed rows wait for the line port while every bucket holds an open row
     line_ready_percent = 30;
     line_run_longest   = 100;
-    for (int t = 0; t < 1280; t++) begin
-      foreach (keys[p])
-        keys[p] = 64'((4 * t + p) % 1024);
-      put_keys(keys, 4'hF);
-    end
+    put_in_turn(1280);
     flush_pass(0, 60000);
 
     // Every bucket holds a row, then each closes and opens again at once
     line_ready_percent = 100;
     line_run_longest   = 1;
-    for (int t = 0; t < 768; t++) begin
-      foreach (keys[p])
-        keys[p] = 64'((4 * t + p) % 1024);
-      put_keys(keys, 4'hF);
-    end
+    put_in_turn(768);
     wait_idle(60000, "three rounds in turn");
     line_ready_percent = 30;
     line_run_longest   = 100;
@@ -818,11 +817,7 @@ module spl_tb;
     // FLUSH arrives while the lanes run short of rows, at several points
     // around the start of their early close
     for (int beats = 236; beats <= 256; beats += 4) begin
-      for (int t = 0; t < beats; t++) begin
-        foreach (keys[p])
-          keys[p] = 64'((4 * t + p) % 1024);
-        put_keys(keys, 4'hF);
-      end
+      put_in_turn(beats);
       flush_pass(0, 60000);
     end
   endtask
