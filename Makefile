@@ -62,16 +62,63 @@ build/ci/status/%:
 BENCH_CORES ?= 4
 
 ci-bench-lane:
-	signoff run -j $(BENCH_CORES) signoff/spl_lane.toml --only lock,design,bench,mutants --out build/ci/lane
+	signoff run -j $(BENCH_CORES) signoff/spl_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane
 
 ci-bench-top:
-	signoff run -j $(BENCH_CORES) signoff/spl_top.toml --only lock,design,bench,mutants --out build/ci/top
+	signoff run -j $(BENCH_CORES) signoff/spl_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Builds both levels to GDS (each stage only where its inputs changed), runs
+# the full sign-off of the lane and then of the top, and then every own
+# check. Each step is reported and the target fails if any step failed.
+SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top check-vt \
+                 check-xprop check-latency check-scan-shift check-flat-timing check-faults
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-lane signoff-top
+
+signoff:
+	@rm -rf build/release/status build/release/logs
+	@mkdir -p build/release/status build/release/logs
+	$(MAKE) --no-print-directory lane-views top-finish
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step >build/release/logs/$$step.log 2>&1; then \
+	    echo PASS >build/release/status/$$step; \
+	  else \
+	    echo FAIL >build/release/status/$$step; \
+	  fi; \
+	  tail -n 3 build/release/logs/$$step.log | sed 's/^/  /'; \
+	done
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ "$$(cat build/release/status/$$step)" != PASS ]; then \
+	    failed=$$((failed + 1)); \
+	    echo "failed: $$step (build/release/logs/$$step.log)"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The command's verdict is its last line; only SIGNOFF PASS counts as passed.
+signoff-lane: lane-views
+	@mkdir -p build/release
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane.toml | tee build/release/spl_lane.log
+	tail -n 1 build/release/spl_lane.log | grep -q "SIGNOFF PASS"
+
+signoff-top: top-finish
+	@mkdir -p build/release
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_top.toml | tee build/release/spl_top.log
+	tail -n 1 build/release/spl_top.log | grep -q "SIGNOFF PASS"
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
 .PHONY: check-floorplan check-floorplan-top check-vt check-xprop check-latency check-faults
+.PHONY: check-scan-shift
 
 # The lane pin script places the scan pins on the west edge
 check-floorplan:
@@ -91,6 +138,15 @@ check-xprop:
 
 check-latency:
 	OUT=$(CHECK_OUT)/latency scripts/check_latency.sh $(TOP_DESIGN)
+
+# Scan shift through every chain of the final netlists. The top run takes
+# the lane netlist for its four lanes.
+SCAN_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+
+check-scan-shift:
+	python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --out $(CHECK_OUT)/scan_shift/lane
+	python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) --out $(CHECK_OUT)/scan_shift/top
 
 # Each own check must fail on its bad input, and for the expected reason
 FAULT_OUT := $(CHECK_OUT)/faults
@@ -133,5 +189,10 @@ check-faults:
 # latency, with a bound one edge tighter than the base pipeline
 	! LIMIT=12 BEATS=100 OUT=$(FAULT_OUT)/latency scripts/check_latency.sh $(TOP_DESIGN) >$(FAULT_OUT)/latency.log 2>&1
 	grep -q "late write" $(FAULT_OUT)/latency.log
+
+# scan shift, with the scan enable of one flop tied low
+	! python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --fault se-low \
+	  --out $(FAULT_OUT)/scan_shift >$(FAULT_OUT)/scan_shift.log 2>&1
+	grep -q "wrong scan_out on chains 3" $(FAULT_OUT)/scan_shift.log
 
 	@echo "every own check failed on its bad input"

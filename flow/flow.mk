@@ -23,22 +23,88 @@ LANE_VIEWS   = $(FLOW_BUILD)/views
 
 export TMPDIR = /tmp
 
-.PHONY: lane-synth lane-floorplan lane-place lane-report lane-check lane-abstract
-.PHONY: top-synth top-floorplan top-place top-report top-check
 .PHONY: ci-flow ci-lane ci-top-netlist
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# Each stage runs again when the content of its inputs or of an earlier
+# stage's stamp changes (stage.sh). ORFS's own rules go by file dates, so
+# every stage is started through its do- target.
+STAGE   = $(CURDIR)/flow/stage.sh
+SCRIPTS = flow/scripts
+
+LANE_STAMPS = $(FLOW_BUILD)/lane/stamps
+TOP_STAMPS  = $(FLOW_BUILD)/top/stamps
+
+LANE_SYNTH_IN = flow/flow.mk flow/spl_lane/config.mk \
+                $(sort $(wildcard rtl/lane/*.v rtl/common/*.v constraints/spl_lane_*.sdc)) \
+                $(SCRIPTS)/synth_clock_gates.tcl flow/cells/spl_clock_gate_map.v
+LANE_FLOORPLAN_IN = $(LANE_STAMPS)/synth $(SCRIPTS)/macro_procs.tcl $(SCRIPTS)/lane_macros.tcl \
+                    $(SCRIPTS)/lane_pins.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/lane_pdn.tcl
+LANE_PLACE_IN = $(LANE_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
+                $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl
+LANE_CTS_IN    = $(LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl
+LANE_ROUTE_IN  = $(LANE_STAMPS)/cts
+LANE_FINISH_IN = $(LANE_STAMPS)/route
+LANE_VIEWS_IN  = $(LANE_STAMPS)/finish $(SCRIPTS)/lane_abstract.tcl
+
+TOP_SYNTH_IN = flow/flow.mk flow/spl_top/config.mk \
+               $(sort $(wildcard rtl/top/*.v rtl/lane/*.v rtl/common/*.v constraints/spl_top_*.sdc)) \
+               $(SCRIPTS)/synth_clock_gates.tcl flow/cells/spl_clock_gate_map.v
+TOP_FLOORPLAN_IN = $(TOP_STAMPS)/synth $(LANE_STAMPS)/views $(SCRIPTS)/macro_procs.tcl \
+                   $(SCRIPTS)/top_macros.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/scan_swap.tcl \
+                   $(SCRIPTS)/top_pdn.tcl
+TOP_PLACE_IN  = $(TOP_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
+                $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl
+TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl
+TOP_ROUTE_IN  = $(TOP_STAMPS)/cts $(SCRIPTS)/top_fastroute.tcl
+TOP_FINISH_IN = $(TOP_STAMPS)/route
 
 # ----------------------------------------------------------------------------
 # Lane
 # ----------------------------------------------------------------------------
 
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish lane-views
+.PHONY: lane-report lane-check lane-abstract
+
 lane-synth:
-	$(LANE_ORFS) synth
+	$(STAGE) $(LANE_STAMPS)/synth "$(LANE_SYNTH_IN)" \
+	  $(LANE_ORFS) clean_synth synth
 
 lane-floorplan: lane-synth
-	$(LANE_ORFS) do-floorplan
+	$(STAGE) $(LANE_STAMPS)/floorplan "$(LANE_FLOORPLAN_IN)" \
+	  $(LANE_ORFS) do-floorplan
 
 lane-place: lane-floorplan
-	$(LANE_ORFS) place
+	$(STAGE) $(LANE_STAMPS)/place "$(LANE_PLACE_IN)" \
+	  $(LANE_ORFS) do-place
+
+lane-cts: lane-place
+	$(STAGE) $(LANE_STAMPS)/cts "$(LANE_CTS_IN)" \
+	  $(LANE_ORFS) do-cts
+
+lane-route: lane-cts
+	$(STAGE) $(LANE_STAMPS)/route "$(LANE_ROUTE_IN)" \
+	  $(LANE_ORFS) do-route
+
+lane-finish: lane-route
+	$(STAGE) $(LANE_STAMPS)/finish "$(LANE_FINISH_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-finish-run
+
+.PHONY: lane-finish-run
+lane-finish-run:
+	$(LANE_ORFS) do-finish
+	$(LANE_ORFS) do-gds
+
+# Views of the routed lane, each corner in a session of its own, since a
+# session with several corners loaded gives the fast view the slow
+# clock-to-output.
+lane-views: lane-finish
+	$(STAGE) $(LANE_STAMPS)/views "$(LANE_VIEWS_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-abstract \
+	  LANE_VIEW_DB=$(LANE_RESULTS)/6_final.odb LANE_VIEW_SPEF=$(LANE_RESULTS)/6_final.spef
 
 lane-report:
 	SPL_LEVEL=lane SPL_DB=$(LANE_RESULTS)/3_place.odb \
@@ -54,12 +120,15 @@ lane-check:
 	SPL_SDC=$(CURDIR)/constraints/spl_lane_func.sdc SPL_LOGS=$(FLOW_BUILD)/lane/logs/asap7/spl_lane/base \
 	$(LANE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed run
 
-# Each corner is written in a session of its own, since a session with
-# several corners loaded gives the fast view the slow clock-to-output.
+# The placed lane (CI) gets a trial clock tree in the view session; the
+# routed lane is read with its own SPEF.
+LANE_VIEW_DB   ?= $(LANE_RESULTS)/3_place.odb
+LANE_VIEW_SPEF ?=
+
 lane-abstract:
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow fast typical; do \
-	  SPL_DB=$(LANE_RESULTS)/3_place.odb SPL_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
+	  SPL_DB=$(LANE_VIEW_DB) SPL_SPEF=$(LANE_VIEW_SPEF) SPL_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
 	  SPL_OUT=$(LANE_VIEWS) $(LANE_ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
@@ -68,14 +137,37 @@ lane-abstract:
 # Top
 # ----------------------------------------------------------------------------
 
-top-synth:
-	$(TOP_ORFS) synth
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish
+.PHONY: top-report top-check
 
-top-floorplan: top-synth
-	$(TOP_ORFS) do-floorplan
+top-synth:
+	$(STAGE) $(TOP_STAMPS)/synth "$(TOP_SYNTH_IN)" \
+	  $(TOP_ORFS) clean_synth synth
+
+top-floorplan: top-synth lane-views
+	$(STAGE) $(TOP_STAMPS)/floorplan "$(TOP_FLOORPLAN_IN)" \
+	  $(TOP_ORFS) do-floorplan
 
 top-place: top-floorplan
-	$(TOP_ORFS) place
+	$(STAGE) $(TOP_STAMPS)/place "$(TOP_PLACE_IN)" \
+	  $(TOP_ORFS) do-place
+
+top-cts: top-place
+	$(STAGE) $(TOP_STAMPS)/cts "$(TOP_CTS_IN)" \
+	  $(TOP_ORFS) do-cts
+
+top-route: top-cts
+	$(STAGE) $(TOP_STAMPS)/route "$(TOP_ROUTE_IN)" \
+	  $(TOP_ORFS) do-route
+
+top-finish: top-route
+	$(STAGE) $(TOP_STAMPS)/finish "$(TOP_FINISH_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-finish-run
+
+.PHONY: top-finish-run
+top-finish-run:
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 
 top-report:
 	SPL_LEVEL=top SPL_DB=$(TOP_RESULTS)/3_place.odb \

@@ -222,6 +222,7 @@ note keepout "[llength $macros] macros, halo $halo_x_um x $halo_y_um um, $intrud
 
 set side_rules(spl_lane) [list rec_* west core_clk west line_* east skew_* north scan_* $scan_side]
 set side_rules(spl_top)  [list rec_* west core_clk west line_* east skew_* north host_clk north \
+                              {scan_in\[8\]} north {scan_out\[8\]} north \
                               scan_* $scan_side test_mode $scan_side]
 
 proc pin_box {bterm} {

@@ -11,6 +11,15 @@ name    = "spl_lane-$variant"
 variant = "base"
 
 # ------------------------------------------------------------------------------
+# Flow results
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/lane/results/asap7/spl_lane/base/1_2_yosys.v"
+odb   = "build/flow/lane/results/asap7/spl_lane/base/6_final.odb"
+gds   = "build/flow/lane/results/asap7/spl_lane/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
 # Memories (the kit's models are wrong or missing)
 # ------------------------------------------------------------------------------
 

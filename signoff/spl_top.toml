@@ -11,6 +11,15 @@ name    = "spl_top-$variant"
 variant = "base"
 
 # ------------------------------------------------------------------------------
+# Flow results
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/top/results/asap7/spl_top/base/1_2_yosys.v"
+odb   = "build/flow/top/results/asap7/spl_top/base/6_final.odb"
+gds   = "build/flow/top/results/asap7/spl_top/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
 # Memories (the kit's models are wrong or missing)
 # ------------------------------------------------------------------------------
 
@@ -101,4 +110,5 @@ reason = "ICGx1 clock gates hold their enable in a latch"
 [[macro]]
 name = "spl_lane"
 lef  = "build/flow/views/spl_lane.lef"
+gds  = "build/flow/lane/results/asap7/spl_lane/base/6_final.gds"
 lib  = { slow = "build/flow/views/spl_lane_slow.lib", typical = "build/flow/views/spl_lane_typical.lib", fast = "build/flow/views/spl_lane_fast.lib" }

@@ -6,20 +6,26 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SPL_DB)
-read_sdc $::env(SPL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set corner [lindex $::env(CORNERS) 0]
 
-# The placed lane has one clock net of thousands of sinks, which would give
-# the model a clock insertion of several nanoseconds. A trial tree is built
-# in this session only, so the model carries an insertion delay close to
-# the final one. Nothing is written back to the database.
-set_dont_use $::env(DONT_USE_CELLS)
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
-estimate_parasitics -placement
+# A routed lane is read with its own parasitics. A placed lane (CI) has one
+# clock net of thousands of sinks, which would give the model a clock
+# insertion of several nanoseconds, so a trial tree is built in this
+# session only and nothing is written back to the database.
+if {$::env(SPL_SPEF) ne ""} {
+  read_spef $::env(SPL_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(SPL_SDC)
+} else {
+  read_sdc $::env(SPL_SDC)
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_clock_inverters
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # write_timing_model folds the clock port's driving cell into every arc of

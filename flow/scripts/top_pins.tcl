@@ -51,12 +51,20 @@ set_io_pin_constraint -pin_names {line_valid line_ready line_data[*] line_bucket
 # North edge (host_clk)
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names {host_clk host_rst_n skew_valid skew_ready skew_data[*]} \
+# The host scan chain starts and ends here, beside the host-clock logic.
+set_io_pin_constraint -pin_names {host_clk host_rst_n skew_valid skew_ready skew_data[*] scan_in[8] scan_out[8]} \
   -region top:[span [expr {$width / 2.0 - 30.0}] [expr {$width / 2.0 + 30.0}]]
 
 # ----------------------------------------------------------------------------
 # South edge (scan)
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names {scan_en test_mode scan_in[*] scan_out[*]} \
+set core_scan_pins {scan_en test_mode}
+foreach bit {0 1 2 3 4 5 6 7} {
+  lappend core_scan_pins scan_in[$bit] scan_out[$bit]
+}
+for {set bit 9} {$bit < 41} {incr bit} {
+  lappend core_scan_pins scan_in[$bit] scan_out[$bit]
+}
+set_io_pin_constraint -pin_names $core_scan_pins \
   -region bottom:[span 20.0 [expr {$width - 20.0}]]

@@ -63,10 +63,21 @@ export PDN_TCL              = $(SPL_ROOT)/flow/scripts/lane_pdn.tcl
 
 export PLACE_DENSITY         = 0.60
 export POST_RESIZE_TCL       = $(SPL_ROOT)/flow/scripts/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(SPL_ROOT)/flow/scripts/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(SPL_ROOT)/flow/scripts/detail_place_done.tcl
 export SETUP_SLACK_MARGIN    = 0
-export HOLD_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN     = 5
 export SKIP_REPORT_METRICS  ?= 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing is repaired in POST_CTS_TCL, after the SDC is read again with the
+# built tree, so that the port budgets count from the real mean arrival.
+export PRE_CTS_TCL            = $(SPL_ROOT)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL           = $(SPL_ROOT)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SPL_FLOW_SDC           = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -77,10 +77,22 @@ export PLACE_DENSITY         = 0.60
 # placement buffers that net without trouble.
 export GPL_TIMING_DRIVEN     = 0
 export POST_RESIZE_TCL       = $(SPL_ROOT)/flow/scripts/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(SPL_ROOT)/flow/scripts/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(SPL_ROOT)/flow/scripts/detail_place_done.tcl
 export SETUP_SLACK_MARGIN    = 0
-export HOLD_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN     = 5
 export SKIP_REPORT_METRICS  ?= 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The lanes stay on the core tree, whose builder reads their insertion delay
+# from the lane Liberty views. Timing is repaired in POST_CTS_TCL once the
+# SDC is read again with the built tree.
+export PRE_CTS_TCL            = $(SPL_ROOT)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL           = $(SPL_ROOT)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SPL_FLOW_SDC           = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -93,3 +105,8 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M8
 export FASTROUTE_TCL        = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
+
+# The detailed router is held to M7 explicitly, since the global router's
+# top layer is M8.
+export DETAILED_ROUTE_ARGS  = -bottom_routing_layer M2 -top_routing_layer M7 \
+                              -drc_report_iter_step 5 -verbose 1

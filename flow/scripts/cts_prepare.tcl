@@ -1,0 +1,63 @@
+# ============================================================================
+# cts_prepare.tcl
+# Clock wire model and macro clock pins before the tree
+# ============================================================================
+
+# The platform models clock wires at 51 ohm/um. The tree is routed on M5
+# and above, so it is estimated with M5.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts SRAM clock pins on a macro tree of their own, which
+# clocks them well ahead of the registers they talk to. Each SRAM clock pin
+# is taken off its net here and hung on the leaf that clocks its nearest
+# register once the tree is built (cts_repair.tcl). Hardened lanes stay on
+# the tree, since their Liberty views carry their own insertion delay.
+set ::spl_macro_clocks {}
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    set nearest  ""
+    set distance 1e18
+    foreach sink [$net getITerms] {
+      set sink_inst [$sink getInst]
+      if {[[$sink_inst getMaster] isBlock] || ![$sink isInputSignal]} {
+        continue
+      }
+      if {![string match SDF* [[$sink_inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$sink_inst getLocation] x y
+      set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest  [$sink_inst getName]
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+
+    lappend ::spl_macro_clocks [list [$inst getName] [[$iterm getMTerm] getName] $nearest]
+    $iterm disconnect
+  }
+}
+
+utl::info FLW 910 "cts_prepare: [llength $::spl_macro_clocks] macro clock pins held off the tree"

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# stage.sh
+# Runs a flow stage when its inputs' content changed
+# ============================================================================
+
+# Usage: stage.sh STAMP "INPUT FILES" COMMAND...
+# The stamp holds a digest of the input files' content, the earlier stages'
+# stamps among them, and of the command line. File dates are not used,
+# because a checkout lays every file anew.
+
+set -euo pipefail
+
+stamp=$1
+inputs=$2
+shift 2
+
+# Under make -n the recipe is still started, because it calls make itself.
+# Nothing is run or stamped then.
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+if [[ $flags != -* && $flags != *=* && $flags == *n* ]]; then
+  echo "stage.sh: dry run of $(basename "$stamp")"
+  exit 0
+fi
+
+digest=$(
+  {
+    for file in $inputs; do
+      if [ ! -f "$file" ]; then
+        echo "stage.sh: input $file is missing" >&2
+        exit 1
+      fi
+      echo "$file"
+      sha256sum <"$file"
+    done
+    echo "$*"
+  } | sha256sum | cut -c1-32
+)
+
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
+  echo "stage.sh: $(basename "$stamp") is up to date"
+  exit 0
+fi
+
+rm -f "$stamp"
+"$@"
+mkdir -p "$(dirname "$stamp")"
+echo "$digest" >"$stamp"
