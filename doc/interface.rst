@@ -109,6 +109,14 @@ scan_in[9+8k+7:9+8k]     Lane ``k`` chains (k = 0 to 3)
 ``scan_out`` uses the same numbering. In the functional mode ``scan_en`` and
 ``test_mode`` are 0, and in the shift mode both are 1.
 
+Every scan flop of ASAP7 has an inverting output only, so each stage of a
+chain inverts. A chain of odd length gives its input back inverted at
+``scan_out``, and a chain of even length gives it back as it was. The chains
+of one clock domain differ in length by at most one flop. The lengths are
+set by the stitching after placement and are listed for each build in the
+log of ``flow/scripts/scan_stitch.tcl``. A synchronizer's first stage is
+always followed in its chain by its own second stage.
+
 3. Handshakes
 =============
 

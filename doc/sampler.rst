@@ -26,6 +26,7 @@ clk            in    1      Core clock
 rst_n          in    1      Synchronous reset, active low
 scan_en        in    1      Test enable of the clock gates
 seed           in    32     SEED register value
+prime          in    1      Pulse, SAMPLE_START decoded
 start          in    1      Pulse, starts a sampling pass
 key_valid      in    4      Slot ``p`` offers a key (top input register)
 keys           in    256    Key of slot ``p`` in ``keys[64p+63:64p]``
@@ -68,37 +69,62 @@ and the samplers.
 2.2 Acceptance pipeline
 -----------------------
 
-Each reservoir has its own ``spl_sampler`` with the count ``n``, the
-xorshift state ``x`` and the generator constant of its reservoir. A key
-passes the stages below, one key a cycle per reservoir, and keys to one
-reservoir stay in order. The table counts edges from the key input
-register.
+Each reservoir has its own ``spl_sampler``, which holds the fill
+``min(n, 256)`` of its reservoir and a generator with its own count and
+xorshift state ``x``. The count and ``x`` do not depend on the key values,
+so the generator runs three keys ahead of the reservoir and the product of
+a key is formed before the key arrives. The generator and the three
+product stages below advance together at every key taken, and also in any
+cycle in which they are fewer than three keys ahead. Keys to one reservoir
+stay in order, at up to one key a cycle.
 
-===== ==================================================================
-Edge  Step
-===== ==================================================================
-1     ``n``, ``x``, the fill ``min(n, 256)`` and both multiplier operands
-      updated, key registered
-2     four 24x4 partial products of ``u * n``, direct flag, slot ``n-1``
-3     partial products summed in pairs
-4     full product, acceptance and slot, write request registered
-5     SRAM write
-===== ==================================================================
+======= ===============================================================
+Stage   Content
+======= ===============================================================
+1       count and ``x`` of the key three ahead, both multiplier
+        operands and the reject flag
+2       the sixteen partial products of ``u * n`` reduced to two
+        carry-save rows for each byte of the narrow operand
+3       the four rows reduced to two, of which bits 39:16 are kept,
+        and the carry out of bits 15:0
+======= ===============================================================
+
+The product stays in carry-save form through the stages, so the only
+carry-propagate adders are the 16-bit one of stage 3 and a 24-bit one at
+the write request. A key taken from the key input register at edge 1 has
+bits 39:16 of its product, its acceptance and its slot formed from stage 3
+and registered as a write request at that edge. Its value is loaded into
+the row A write register of the sorter at the same edge (section 3.2), and
+the SRAM write follows at edge 2. While the fill is below 256 the key is
+written to slot ``fill`` without regard to the product.
 
 Only the acceptance test ``u * n < 2^32`` and the value ``r`` are needed,
 which allows a 24x16 multiply in place of 24x24. While ``n`` is below
 ``2^16`` it fits 16 bits and the product is ``u * n[15:0]``. Above that, a
 kept key needs ``u < 2^16``, so the product is ``u[15:0] * n`` and a key
 with any of ``u[23:16]`` set is rejected at once. The operands are
-selected from the next values of ``n`` and ``x`` and registered at the same
-edge as ``n``, so the partial products start from flops and the select is
-not part of the multiply path.
+selected from the next values of the count and ``x`` and registered with
+them, so the partial products start from flops and the select is not part
+of the multiply path.
 
-``start`` loads ``n`` with 0 and ``x`` with ``seed XOR C[p]`` (or ``C[p]``
-when that is 0), and drops a key that is in the key input register at the
-same edge. ``start`` is ignored while ``busy`` is high. A reset loads the
-counts with 0 and the generators with ``C[p]``, so a ``select_start``
-after reset alone selects from an empty sample.
+2.3 Pass start
+--------------
+
+``prime`` comes from the run control in the cycle after SAMPLE_START is
+decoded. It loads the generator count with 0 and ``x`` with
+``seed XOR C[p]`` (or ``C[p]`` when that is 0). The flush that follows
+holds the input for at least four cycles, so the stages are three keys
+ahead before the first key of the pass arrives. ``start`` then clears the
+fill and drops a key that is in the key input register at the same edge.
+``prime`` and ``start`` are ignored while ``busy`` is high. A reset clears
+the fills and loads the generators with ``C[p]``, and the stages fill in
+the idle cycles that follow, so a ``select_start`` after reset alone
+selects from an empty sample.
+
+The drain ends when no key is left in the key input register and none is
+pending in a sampler. A taken key counts as pending for three cycles and
+a kept key for four, which gives the drain, and with it ``busy``, a fixed
+length after the last key.
 
 3. Sorter
 =========
@@ -161,6 +187,11 @@ the row A operands, and are written in phases 2 and 3. The schedule is
 unchanged at 512 cycles a stage. The operand and write registers are loaded
 through clock gates, once a period.
 
+Outside the sort the row A write register takes the key input register at
+every edge at which a key is offered. The write requests of the samplers
+use it as their data, so the samplers and the sorter share one SRAM write
+data path and the SRAM data pins have no select.
+
 4. Selector
 ===========
 
@@ -178,9 +209,11 @@ FFFF_FFFF_FFFF_FFFF without a special case.
 4.2 Heavy keys
 --------------
 
-Each splitter is compared with the one before it. A run that ends, or that
-reaches splitter 254, becomes a candidate (start ``a``, length, entry
-index of ``s[a]``) when it is at least two long and ``n`` is not 0. The run
+Each splitter is compared with the one before it, which is still in the
+load word register because the HEAVY words follow the last splitter. A run
+that ends, or that reaches splitter 254, becomes a candidate (start ``a``,
+length, entry index of ``s[a]``) when it is at least two long and ``n`` is
+not 0. The run
 table ``spl_heavy_runs`` holds ``HEAVY_KEYS`` candidates ordered by length,
 longest first. A new candidate is placed behind every entry of equal or
 greater length, because its start is higher than any start in the table,
@@ -205,20 +238,21 @@ follow the configuration word format, and all other bits are 0.
 5. Size
 =======
 
-A flat Yosys synthesis mapped to the RVT cells of the PDK gives the figures
-below with ``HEAVY_KEYS`` = 8. They exclude the four SRAM macros. The
-module figures were taken before the operand registers were added to the
-sampler and sorter, and the total is current.
+The synthesis step of the top's flow, run with ``SYNTH_HIERARCHICAL`` so
+that every module is kept, gives the figures below with ``HEAVY_KEYS`` = 4.
+They exclude the four SRAM macros. A kept module needs an inverter on
+every flop output that leaves it, so the flattened netlist of the top is
+smaller than the sum of these figures.
 
 ================================= ========= ====================================
 Module                            Cells     Main content
 ================================= ========= ====================================
-``spl_sampler`` (each of four)    2,700     24x16 multiply, key pipeline
-``spl_sorter`` with four units    6,770     1,024 data flops, compare, exchange
-``spl_selector``                  1,590     accumulator, read pipeline, runs
-``spl_heavy_runs``                1,430     eight 27-bit entries
-``spl_sample`` (own logic)        1,270     key input register, SRAM port select
-Total, flattened                  21,110    4,214 sequential cells
+``spl_sampler`` (each of four)    2,670     generator, 24x16 carry-save multiply
+``spl_sorter`` with four units    8,090     1,024 data flops, compare, exchange
+``spl_selector``                  1,860     accumulator, read pipeline, runs
+``spl_heavy_runs``                810       four 27-bit entries
+``spl_sample`` (own logic)        870       key input register, SRAM port select
+Total of ``spl_sample``           22,290    2,955 sequential cells
 ================================= ========= ====================================
 
-The four multipliers with their adders take about 45% of the cells.
+The four samplers take about 48% of the cells and the sorter 36%.

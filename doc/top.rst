@@ -15,8 +15,10 @@ The west input register (``u_rec_in``) holds four slices, one for each
 ``rec_cfg``, ``rec_keep[0]`` and its own ``rec_keep[p]`` straight from the
 pins with no logic in front of the flops. Each slice owns a copy of the beat
 control so that the select logic toward its lane has a short fan-out. The
-slice module carries ``keep_hierarchy`` because synthesis would otherwise
-merge the four identical copies into one.
+control flops of each slice carry the ``keep`` attribute, because synthesis
+would otherwise merge the four identical copies into one. The slices are
+flattened with the rest of the top, so the data path of the slices is
+optimized together with the logic around it.
 
 A beat counts as accepted when ``rec_valid`` was 1 at the capturing edge and
 ``rec_ready`` was 1 in the cycle before that edge. Because ``rec_ready`` is
@@ -106,9 +108,11 @@ Pulse            Condition                                   Mode after
 ================ =========================================== ====================
 
 The pass number therefore advances at every completed flush, including the
-one that SAMPLE_START performs. A FLUSH in the sampling mode leaves the mode
-unchanged, and a SAMPLE_START in the sampling mode restarts the sampling
-pass.
+one that SAMPLE_START performs. A further pulse, ``sample_prime``, is 1 in
+the first cycle of the flush that SAMPLE_START begins and lets the sampler
+load its generators while the input is held. A FLUSH in the sampling mode
+leaves the mode unchanged, and a SAMPLE_START in the sampling mode restarts
+the sampling pass.
 
 2.3 Input ready
 ---------------
@@ -172,14 +176,17 @@ offer. Its inputs come from registers in the pair arbiters.
 3.2 Output buffer
 -----------------
 
-The output buffer holds a head entry and a spare entry. The head entry is
-the set of pin registers (``line_valid``, ``line_data``, ``line_bucket``,
-``line_lane`` and ``line_fill``). The final arbiter may push a line only
-while the spare is empty, and that flag is a register. The arbiter and its
-skids therefore never see ``line_ready``.
+The output buffer is a two-entry queue in front of the pins. The two entries
+are written in turn by the final arbiter and read in turn by the pins, and
+the read pointer selects the entry that drives ``line_data``,
+``line_bucket``, ``line_lane`` and ``line_fill``. ``head_valid`` (the pin
+``line_valid``) marks one line held and ``spare_valid`` a second one behind
+it. The final arbiter may push a line only while ``spare_valid`` is 0, and
+that flag is a register. The arbiter and its skids therefore never see
+``line_ready``.
 
 The table gives the next state of the buffer. A push is only possible with
-the spare empty.
+``spare_valid`` at 0.
 
 =========== ========== ============ ================= =================
 Head valid  line_ready Push         Head next         Spare next
@@ -194,16 +201,22 @@ Head valid  line_ready Push         Head next         Spare next
 With ``line_ready`` held at 1 the spare stays empty and one line leaves in
 every cycle. This carries 4.0 records per cycle when every line is full.
 
+The two entries and the pair output registers hold their lines inverted.
+The flops of the library have only an inverted output, so these registers
+then drive the next hop without an inverter on each bit, and the inversion
+at their inputs is taken up by the select logic in front of them.
+
 3.3 line_ready path
 -------------------
 
-``line_ready`` pops the head in the cycle in which it is seen. It drives the
-enable of the head clock gate (``(line_ready | ~head_valid) & refill``, with
-``refill`` the push or a valid spare) and the next state of ``head_valid``
-and ``spare_valid``, and nothing else. The head and spare are clocked
-through ``spl_clock_gate`` with ``test_enable`` on ``scan_en``. In a
-synthesized netlist of the unit, the forward cone of ``line_ready`` contains
-seven gates and ends at the head clock-gate latch and the two valid flops.
+``line_ready`` pops the head in the cycle in which it is seen. It reaches
+the next state of ``head_valid``, ``spare_valid`` and the read pointer, and
+nothing else. It arrives 620 ps into the cycle, so it must not reach a
+clock-gate enable, whose latch closes at the gate's own clock pin ahead of
+the registers (run top-06 missed that check by 81 ps when the head entry
+was loaded through a gate enabled by ``line_ready``). The entries are
+clocked through ``spl_clock_gate`` with ``test_enable`` on ``scan_en``,
+enabled by the push and the write pointer.
 
 4. Resets
 =========

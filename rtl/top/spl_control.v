@@ -21,6 +21,7 @@ module spl_control (
   output        discard,
   output        sampling,
   output [31:0] seed,
+  output        sample_prime,
   output        sample_start,
   output        select_start,
   output        clear_pass
@@ -47,6 +48,7 @@ module spl_control (
   reg         sampling_mode;
   reg  [31:0] seed_value;
   reg         ready_q;
+  reg         sample_prime_q;
   reg         sample_start_q;
   reg         select_start_q;
   reg         clear_pass_q;
@@ -145,10 +147,12 @@ module spl_control (
   // Pulses
   always @(posedge clk) begin
     if (!rst_n) begin
+      sample_prime_q <= 1'b0;
       sample_start_q <= 1'b0;
       select_start_q <= 1'b0;
       clear_pass_q   <= 1'b0;
     end else begin
+      sample_prime_q <= (state == RUN) & stop_start;
       sample_start_q <= (state == FLUSH) & flush_done & start_pending;
       select_start_q <= (state == RUN) & stop_end & sampling_mode;
       clear_pass_q   <= (state == FLUSH) & flush_done;
@@ -167,6 +171,7 @@ module spl_control (
   assign discard      = trailer_pending;
   assign sampling     = sampling_mode;
   assign seed         = seed_value;
+  assign sample_prime = sample_prime_q;
   assign sample_start = sample_start_q;
   assign select_start = select_start_q;
   assign clear_pass   = clear_pass_q;

@@ -83,6 +83,8 @@ module spl_line_out (
   reg  head_valid;
   reg  spare_valid;
   reg  last_south;
+  reg  write_entry;
+  reg  read_entry;
 
   // The buffer takes a line only while the spare entry is empty. That flag is
   // a register, so line_ready never reaches the grant or the skids.
@@ -104,7 +106,9 @@ module spl_line_out (
   end
 
   // Output buffer valid logic
+  // head_valid marks one line held and spare_valid a second one behind it
   wire refill = spare_valid | push;
+  wire pop    = head_valid & line_ready;
 
   always @(posedge clk) begin
     if (!port_rst_n) begin
@@ -124,36 +128,58 @@ module spl_line_out (
     end
   end
 
+  // Entry pointers
+  // The two entries are written in turn and read in turn. line_ready arrives
+  // late in the cycle, so it reaches only the flags and the read pointer and
+  // never a clock-gate enable.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_entry <= 1'b0;
+    end else if (push) begin
+      write_entry <= ~write_entry;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_entry <= 1'b0;
+    end else if (pop) begin
+      read_entry <= ~read_entry;
+    end
+  end
+
   // Output buffer entries
-  // The selects include the push, so chosen is zero while the spare is full
-  // and the head can take a plain OR of the two
+  // The selects include the push, so chosen is zero without a push
   wire [LINE_BITS-1:0] chosen = ({LINE_BITS{north_take & north_held}}  & north_held_line) |
                                 ({LINE_BITS{north_take & ~north_held}} & north_line)      |
                                 ({LINE_BITS{south_take & south_held}}  & south_held_line) |
                                 ({LINE_BITS{south_take & ~south_held}} & south_line);
-  wire [LINE_BITS-1:0] spare_line;
-  wire [LINE_BITS-1:0] head_line;
+  wire [LINE_BITS-1:0] entry0_line_n;
+  wire [LINE_BITS-1:0] entry1_line_n;
+
+  // Both entries hold the line inverted, because the flops of the library
+  // have only an inverted output.
+  spl_gated_reg #(
+    .WIDTH (LINE_BITS)
+  ) u_entry0 (
+    .clk     (clk),
+    .enable  (push & ~write_entry),
+    .scan_en (scan_en),
+    .d       (~chosen),
+    .q       (entry0_line_n)
+  );
 
   spl_gated_reg #(
     .WIDTH (LINE_BITS)
-  ) u_spare (
+  ) u_entry1 (
     .clk     (clk),
-    .enable  (push),
+    .enable  (push & write_entry),
     .scan_en (scan_en),
-    .d       (chosen),
-    .q       (spare_line)
+    .d       (~chosen),
+    .q       (entry1_line_n)
   );
 
-  // line_ready reaches only these gate enables and the valid logic above
-  spl_gated_reg #(
-    .WIDTH (LINE_BITS)
-  ) u_head (
-    .clk     (clk),
-    .enable  ((line_ready | ~head_valid) & refill),
-    .scan_en (scan_en),
-    .d       (({LINE_BITS{spare_valid}} & spare_line) | chosen),
-    .q       (head_line)
-  );
+  wire [LINE_BITS-1:0] head_line = read_entry ? ~entry1_line_n : ~entry0_line_n;
 
   assign line_valid  = head_valid;
   assign line_data   = head_line[511:0];

@@ -115,16 +115,19 @@ module spl_line_pair #(
                                    ({LINE_BITS{~sel_odd & ~even_held}} & even_line)      |
                                    ({LINE_BITS{sel_odd & odd_held}}    & odd_held_line)  |
                                    ({LINE_BITS{sel_odd & ~odd_held}}   & odd_line);
-  wire [LINE_BITS:0]   out_line;
+  wire [LINE_BITS:0]   out_line_n;
+  wire [LINE_BITS:0]   out_line = ~out_line_n;
 
+  // The register holds the line inverted. The flops of the library have
+  // only an inverted output, so the line then leaves them with no inverter.
   spl_gated_reg #(
     .WIDTH (LINE_BITS + 1)
   ) u_out (
     .clk     (clk),
     .enable  (load),
     .scan_en (scan_en),
-    .d       ({sel_odd, next_line}),
-    .q       (out_line)
+    .d       (~{sel_odd, next_line}),
+    .q       (out_line_n)
   );
 
   assign out_valid  = out_held;

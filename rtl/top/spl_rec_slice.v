@@ -3,10 +3,6 @@
 // One 128-bit slice of the west input register
 // ============================================================================
 
-// Each slice keeps its own copy of the beat control to cut the fan-out toward
-// its lane. The hierarchy is kept because synthesis would otherwise merge the
-// four copies back into one set of flops.
-(* keep_hierarchy *)
 module spl_rec_slice (
   input          clk,
   input          rst_n,
@@ -43,15 +39,23 @@ module spl_rec_slice (
   reg [127:0] slot_q;
   reg         ready_q;
 
+  // Each slice keeps its own copy of the beat control to cut the fan-out
+  // toward its lane. The control flops carry keep, because synthesis would
+  // otherwise merge the four copies back into one set.
+  (* keep *)
   always @(posedge clk) begin
     valid_q      <= rec_valid;
     cfg_q        <= rec_cfg;
     first_keep_q <= rec_first_keep;
     slot_keep_q  <= rec_slot_keep;
-    slot_q       <= rec_slot;
+  end
+
+  always @(posedge clk) begin
+    slot_q <= rec_slot;
   end
 
   // rec_ready as it stood when the beat was sampled
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n)
       ready_q <= 1'b0;

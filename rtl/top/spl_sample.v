@@ -10,6 +10,7 @@ module spl_sample #(
   input          rst_n,
   input          scan_en,
   input  [31:0]  seed,
+  input          prime,
   input          start,
   input  [3:0]   key_valid,
   input  [255:0] keys,
@@ -67,7 +68,6 @@ module spl_sample #(
 
   wire [3:0]   write_valid;
   wire [31:0]  write_slot;
-  wire [255:0] write_key;
   wire [35:0]  fill;
   wire [3:0]   pending;
 
@@ -78,13 +78,13 @@ module spl_sample #(
       ) u_sampler (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .prime       (prime & accepting),
         .start       (start & accepting),
         .seed        (seed),
         .key_valid   (key_valid_q[p]),
-        .key         (key_q[64*p+63:64*p]),
         .write_valid (write_valid[p]),
         .write_slot  (write_slot[8*p+7:8*p]),
-        .write_key   (write_key[64*p+63:64*p]),
         .fill        (fill[9*p+8:9*p]),
         .pending     (pending[p])
       );
@@ -166,6 +166,8 @@ module spl_sample #(
     .scan_en   (scan_en),
     .start     (sort_start),
     .fill      (fill),
+    .key_load  (|key_valid_q),
+    .keys      (key_q),
     .done      (sort_done),
     .ram_ce    (sort_ce),
     .ram_we    (sort_we),
@@ -205,7 +207,7 @@ module spl_sample #(
       wire [7:0]  addr  = sort_owner   ? sort_addr :
                           select_owner ? read_index[9:2] :
                                          write_slot[8*p+7:8*p];
-      wire [63:0] wdata = sort_owner ? sort_wdata[64*p+63:64*p] : write_key[64*p+63:64*p];
+      wire [63:0] wdata = sort_wdata[64*p+63:64*p];
 
       spl_ram_256x64 u_ram (
         .clk   (clk),

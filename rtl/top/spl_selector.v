@@ -132,7 +132,6 @@ module spl_selector #(
   // --------------------------------------------------------------------------
 
   reg [7:0]  emit_count;
-  reg [63:0] previous;
   reg [7:0]  run_start;
   reg [7:0]  run_length;
   reg [9:0]  run_index;
@@ -141,8 +140,10 @@ module spl_selector #(
   reg [7:0]  candidate_length;
   reg [9:0]  candidate_index;
 
+  // The load word still holds the previous splitter, because heavy words
+  // follow only after the last splitter
   wire split_word = fetched & ~heavy_word;
-  wire same       = (splitter == previous);
+  wire same       = (splitter == load_word[63:0]);
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -162,7 +163,6 @@ module spl_selector #(
 
   always @(posedge clk) begin
     if (split_word) begin
-      previous         <= splitter;
       candidate_start  <= run_start;
       candidate_length <= same ? run_length + 8'd1 : run_length;
       candidate_index  <= run_index;

@@ -96,22 +96,22 @@ module spl_skew_maps (
   reg  [3:0]   pick_index_q;
   reg  [15:0]  pick_heavy_q;
 
+  // Skewed buckets not yet sent
+  wire [255:0] unsent = skewed & ~sent;
+
   // One-hot group select, to keep the select fanout off the scan path
-  reg  [15:0] group_skewed;
-  reg  [15:0] group_sent;
+  reg  [15:0] group_pending;
   reg  [15:0] group_heavy;
   reg  [3:0]  group_index;
 
   always @(*) begin
-    group_skewed = 16'b0;
-    group_sent   = 16'b0;
-    group_heavy  = 16'b0;
-    group_index  = 4'd0;
+    group_pending = 16'b0;
+    group_heavy   = 16'b0;
+    group_index   = 4'd0;
     for (k = 0; k < 16; k = k + 1) begin
-      group_skewed = group_skewed | ({16{group[k]}} & skewed[16*k +: 16]);
-      group_sent   = group_sent | ({16{group[k]}} & sent[16*k +: 16]);
-      group_heavy  = group_heavy | ({16{group[k]}} & heavy[16*k +: 16]);
-      group_index  = group_index | ({4{group[k]}} & k[3:0]);
+      group_pending = group_pending | ({16{group[k]}} & unsent[16*k +: 16]);
+      group_heavy   = group_heavy | ({16{group[k]}} & heavy[16*k +: 16]);
+      group_index   = group_index | ({4{group[k]}} & k[3:0]);
     end
   end
 
@@ -119,7 +119,7 @@ module spl_skew_maps (
   // masked to avoid sending it twice. It always belongs to the current group
   // because the group moves on only when nothing was found.
   wire [15:0] in_flight = pick_valid_q ? (16'b1 << pick_index_q) : 16'b0;
-  wire [15:0] pending   = group_skewed & ~group_sent & ~in_flight;
+  wire [15:0] pending   = group_pending & ~in_flight;
 
   reg  [3:0]  first;
 
@@ -144,7 +144,7 @@ module spl_skew_maps (
 
   always @(*) begin
     for (k = 0; k < 16; k = k + 1) begin
-      group_unsent[k] = |(skewed[16*k +: 16] & ~sent[16*k +: 16]);
+      group_unsent[k] = |unsent[16*k +: 16];
     end
   end
 

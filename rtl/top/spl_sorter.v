@@ -9,6 +9,8 @@ module spl_sorter (
   input          scan_en,
   input          start,
   input  [35:0]  fill,
+  input          key_load,
+  input  [255:0] keys,
   output reg     done,
   output [3:0]   ram_ce,
   output         ram_we,
@@ -314,20 +316,37 @@ module spl_sorter (
   // Write registers
   // --------------------------------------------------------------------------
 
-  wire clk_write;
+  // Outside the sort, row A's write register takes the sampler keys, which
+  // the reservoirs then write through the same SRAM data path
+  wire clk_write_a;
+  wire clk_write_b;
 
-  spl_clock_gate u_gate_write (
+  spl_clock_gate u_gate_write_a (
+    .clk         (clk),
+    .enable      ((writing & (phase == 2'd1)) | key_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write_a)
+  );
+
+  spl_clock_gate u_gate_write_b (
     .clk         (clk),
     .enable      (writing & (phase == 2'd1)),
     .test_enable (scan_en),
-    .gated_clk   (clk_write)
+    .gated_clk   (clk_write_b)
   );
 
-  always @(posedge clk_write) begin
-    write_a[63:0]    <= low_0;
-    write_a[127:64]  <= (across | half) ? low_1 : high_0;
-    write_a[191:128] <= across ? low_2 : half ? high_0 : low_1;
-    write_a[255:192] <= across ? low_3 : high_1;
+  always @(posedge clk_write_a) begin
+    if (writing) begin
+      write_a[63:0]    <= low_0;
+      write_a[127:64]  <= (across | half) ? low_1 : high_0;
+      write_a[191:128] <= across ? low_2 : half ? high_0 : low_1;
+      write_a[255:192] <= across ? low_3 : high_1;
+    end else begin
+      write_a <= keys;
+    end
+  end
+
+  always @(posedge clk_write_b) begin
     write_b[63:0]    <= across ? high_0 : low_2;
     write_b[127:64]  <= across ? high_1 : half ? low_3 : high_2;
     write_b[191:128] <= (across | half) ? high_2 : low_3;

@@ -158,6 +158,7 @@ module spl_top #(
   wire [3:0]   word_opcode;
   wire [31:0]  word_value;
   wire [31:0]  seed;
+  wire         sample_prime;
   wire         sample_start;
   wire         select_start;
   wire         sample_busy;
@@ -211,6 +212,7 @@ module spl_top #(
     .discard       (discard),
     .sampling      (sampling),
     .seed          (seed),
+    .sample_prime  (sample_prime),
     .sample_start  (sample_start),
     .select_start  (select_start),
     .clear_pass    (clear_pass)
@@ -227,6 +229,7 @@ module spl_top #(
     .rst_n        (sample_rst_n),
     .scan_en      (scan_en),
     .seed         (seed),
+    .prime        (sample_prime),
     .start        (sample_start),
     .key_valid    (key_valid),
     .keys         (keys),
