@@ -301,10 +301,14 @@ same                                    core_clk to host_clk and back  952 ps (s
 6. Flow
 =======
 
-The flow is run by ``make`` targets in ``flow/flow.mk`` (for example
-``make lane-place``), each of which calls OpenROAD-flow-scripts with the
-level's ``flow/LEVEL/config.mk``. Every stage saves its database under
-``build/flow/LEVEL/results``, and a later stage restarts from the saved one.
+The flow is run by ``make`` targets in ``flow/flow.mk`` (``lane-synth``,
+``lane-floorplan``, ``lane-place``, ``lane-cts``, ``lane-route``,
+``lane-finish``, ``lane-views`` and the same stages of ``top-``), each of
+which calls OpenROAD-flow-scripts with the level's ``flow/LEVEL/config.mk``.
+Every stage saves its database under ``build/flow/LEVEL/results``, and a
+later stage restarts from the saved one. A stage runs again only when the
+content of one of its inputs, or the stamp of an earlier stage, has changed
+(``flow/stage.sh``), because a fresh checkout gives every file a new date.
 The thread count is fixed by ``NUM_CORES`` (8 unless given). The settings
 that differ from the platform's are listed below by stage.
 
@@ -326,11 +330,21 @@ placement    POST_RESIZE_TCL = place_repair.tcl           setup repair before
                                                           legalization
 placement    top: GPL_TIMING_DRIVEN = 0                   RSZ-2008 on scan_en
                                                           (run top-01)
+placement    POST_DETAIL_PLACE_TCL = detail_place_done    chains by location,
+             .tcl (scan_stitch.tcl, supply_connect.tcl)   new buffers on the
+                                                          supplies
+clock tree   PRE_CTS_TCL = cts_prepare.tcl                SRAM clock pins off
+                                                          the macro tree
+clock tree   SKIP_CTS_REPAIR_TIMING = 1, POST_CTS_TCL =   port budgets from
+             cts_repair.tcl (port_leaves.tcl)             the built tree
+clock tree   HOLD_SLACK_MARGIN = 5                        over the 8 ps hold
+                                                          uncertainty (run
+                                                          lane-04)
 routing      top: MAX_ROUTING_LAYER = M8, FASTROUTE_TCL   M7 usable over the
              and PRE_GLOBAL_ROUTE_TCL = top_fastroute.tcl lanes, M8 empty
-                                                          (run top-04)
-placement    POST_DETAIL_PLACE_TCL = supply_connect.tcl   new buffers on the
-                                                          supplies
+                                                          (run top-05)
+routing      top: DETAILED_ROUTE_ARGS with                no signal above M7
+             -top_routing_layer M7
 ============ ============================================ =====================
 
 The top routes signals on M2 to M7, as its limit requires. The lanes hold
@@ -343,16 +357,39 @@ empty. The detailed router must be held to M7 as well before the top is
 routed.
 
 The scan swap replaces every DFFHQN flop by the SDFH flop of the same
-drive, in odb, because ``scan_replace`` crashes on ASAP7. Until the chains
-are stitched, each scan enable is on ``scan_en`` and each scan input on the
-flop's own output, so that every wire stays local.
+drive, in odb, because ``scan_replace`` crashes on ASAP7. After detailed
+placement, ``flow/scripts/scan_stitch.tcl`` stitches the flops of each
+clock domain into chains of equal length by location. The domain of a flop
+is found by tracing its clock back through clock gates and buffers to the
+clock port. The flops are cut into strips along the die edge that holds
+the scan pins, and each chain runs out along one half of its strip and
+back along the other. A synchronizer's first stage is always followed by
+its own second stage, so the first stage drives nothing else. The tie cell
+that held each ``scan_out`` low is removed.
 
-The lane views for the top (``make lane-abstract``) are written from the
-placed lane in one session per corner (slow, fast, typical). Each session
-builds a trial clock tree that is not saved, because the single clock net
-of the placed lane would otherwise give the model a clock insertion of 5
-to 9 ns. With the trial tree the views carry 341 to 425 ps (slow) and 198
-to 259 ps (fast). Top figures that rest on these views are estimates.
+The clock tree is built by the flow's ``clock_tree_synthesis`` on M5 wire
+estimates. The tree builder would put the SRAM clock pins on a macro tree
+of their own and clock them well ahead of their registers, so
+``cts_prepare.tcl`` takes each SRAM clock pin off its net and
+``cts_repair.tcl`` hangs it on the leaf of its nearest register once the
+tree is built. The flow SDC is then read again, so that the port budgets
+count from the mean register arrival of the built tree. ``port_leaves.tcl``
+moves every register on a port path whose arrival lies more than 15 ps
+from that mean, at either corner, to the leaf of its own branch that lies
+nearest the mean. Setup and hold are then repaired at both corners. The
+lanes stay on the top's tree, whose builder balances them with the
+insertion delay that their views give.
+
+The lane views for the top (``make lane-views``) are written from the
+routed lane and its own parasitics, in one session per corner (slow, fast,
+typical), because a session with several corners loaded gives the fast
+view the slow clock-to-output. The views are written without a driving
+cell on the clock port, since ``write_timing_model`` would fold it into
+every arc. Continuous integration writes the views from the placed lane
+instead, with a trial clock tree built in the session and not saved, since
+the single clock net of the placed lane would otherwise give the model a
+clock insertion of 5 to 9 ns. Top figures that rest on those views are
+estimates.
 
 The continuous integration step ``make ci-flow`` synthesizes and places
 the lane from a clean build, then fails on an unconstrained endpoint, an

@@ -38,19 +38,20 @@ SCRIPTS = flow/scripts
 LANE_STAMPS = $(FLOW_BUILD)/lane/stamps
 TOP_STAMPS  = $(FLOW_BUILD)/top/stamps
 
-LANE_SYNTH_IN = flow/flow.mk flow/spl_lane/config.mk \
+LANE_SYNTH_IN = flow/spl_lane/config.mk \
                 $(sort $(wildcard rtl/lane/*.v rtl/common/*.v constraints/spl_lane_*.sdc)) \
                 $(SCRIPTS)/synth_clock_gates.tcl flow/cells/spl_clock_gate_map.v
 LANE_FLOORPLAN_IN = $(LANE_STAMPS)/synth $(SCRIPTS)/macro_procs.tcl $(SCRIPTS)/lane_macros.tcl \
                     $(SCRIPTS)/lane_pins.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/lane_pdn.tcl
 LANE_PLACE_IN = $(LANE_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
                 $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl
-LANE_CTS_IN    = $(LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl
+LANE_CTS_IN    = $(LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
+                 $(SCRIPTS)/port_leaves.tcl
 LANE_ROUTE_IN  = $(LANE_STAMPS)/cts
 LANE_FINISH_IN = $(LANE_STAMPS)/route
 LANE_VIEWS_IN  = $(LANE_STAMPS)/finish $(SCRIPTS)/lane_abstract.tcl
 
-TOP_SYNTH_IN = flow/flow.mk flow/spl_top/config.mk \
+TOP_SYNTH_IN = flow/spl_top/config.mk \
                $(sort $(wildcard rtl/top/*.v rtl/lane/*.v rtl/common/*.v constraints/spl_top_*.sdc)) \
                $(SCRIPTS)/synth_clock_gates.tcl flow/cells/spl_clock_gate_map.v
 TOP_FLOORPLAN_IN = $(TOP_STAMPS)/synth $(LANE_STAMPS)/views $(SCRIPTS)/macro_procs.tcl \
@@ -58,7 +59,8 @@ TOP_FLOORPLAN_IN = $(TOP_STAMPS)/synth $(LANE_STAMPS)/views $(SCRIPTS)/macro_pro
                    $(SCRIPTS)/top_pdn.tcl
 TOP_PLACE_IN  = $(TOP_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
                 $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl
-TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl
+TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
+                $(SCRIPTS)/port_leaves.tcl
 TOP_ROUTE_IN  = $(TOP_STAMPS)/cts $(SCRIPTS)/top_fastroute.tcl
 TOP_FINISH_IN = $(TOP_STAMPS)/route
 

@@ -14,8 +14,9 @@ Every run below was made with ``make`` targets of ``flow/flow.mk`` at a
 fixed thread count, with the RTL of the working tree at the time given in
 its record. Timing is taken at SS (slow) for setup and FF (fast) for hold,
 with scan flops, clock gates, 5% derates (10% on the SRAMs), uncertainty
-and ideal clocks, on estimated placement parasitics, with the functional
-SDC unless the row says otherwise. Figures of the top rest on the lane
+and ideal clocks (propagated from run lane-04 on), on estimated placement
+or global-route parasitics, with the functional SDC unless the row says
+otherwise. Figures of the top rest on the lane
 views and the typical-only SRAM views, so they are estimates. No run has
 reached routing, so no DRC count exists yet.
 
@@ -42,6 +43,13 @@ top-04  top   placement, setup  -13.0      -19.4    -67.8     0          -   8,7
               repair                                                         71.9%
 top-05  top   global route of   -          -        -         0 (M8      -   -          -
               top-04, M8 empty                                empty)
+lane-04 lane  trial clock tree  -7.3       -15.7    met       0          -   -          -
+              and global route  (scan_en)           (margin
+              of lane-03                            5 ps)
+top-06  top   trial clock tree  -127.3     -        -18.6     0          -   -          -
+              and global route  (gate               after
+              of top-04         enable)             12,263
+                                                    buffers
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -67,4 +75,7 @@ lane-03-place    lane on the pipelined RTL, views for the top
 top-04-place     top with setup repair, scan enable to the host clock, M7
                  over the lanes
 top-05-groute    top global route held to M2 to M7 with no overflow
+lane-04-cts      hold margin and SRAM clock pins on the lane's clock tree
+top-06-cts       top clock tree against the lane views, gate enable from
+                 line_ready
 ================ ==============================================================

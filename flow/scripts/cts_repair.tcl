@@ -27,6 +27,8 @@ read_sdc $::env(SPL_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(SPL_ROOT)/flow/scripts/port_leaves.tcl
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
