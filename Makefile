@@ -114,6 +114,27 @@ signoff-top: top-finish
 	tail -n 1 build/release/spl_top.log | grep -q "SIGNOFF PASS"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, SPEF and SDC of both levels, and the lane's LEF and Liberty
+# at each corner, gathered for chip integration.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+
+handoff: lane-views top-finish
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/spl_lane $(HANDOFF)/spl_top
+	for view in 6_final.gds 6_final.v 6_final.spef; do \
+	  cp $(LANE_RESULTS)/$$view $(HANDOFF)/spl_lane/spl_lane.$${view#6_final.}; \
+	  cp $(TOP_RESULTS)/$$view $(HANDOFF)/spl_top/spl_top.$${view#6_final.}; \
+	done
+	cp $(LANE_VIEWS)/spl_lane.lef $(LANE_VIEWS)/spl_lane_*.lib $(HANDOFF)/spl_lane/
+	cp constraints/spl_lane_func.sdc constraints/spl_lane_shift.sdc $(HANDOFF)/spl_lane/
+	cp constraints/spl_top_func.sdc constraints/spl_top_shift.sdc $(HANDOFF)/spl_top/
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
@@ -129,9 +150,10 @@ check-floorplan-top:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  ODB_FILE=$(TOP_RESULTS)/3_place.odb LEVEL=spl_top
 
+# The final netlists, since timing repair swaps cells to SLVT
 check-vt:
-	python3 scripts/check_vt.py $(LANE_RESULTS)/1_2_yosys.v
-	python3 scripts/check_vt.py $(TOP_RESULTS)/1_2_yosys.v
+	python3 scripts/check_vt.py $(LANE_RESULTS)/6_final.v
+	python3 scripts/check_vt.py $(TOP_RESULTS)/6_final.v
 
 check-xprop:
 	OUT=$(CHECK_OUT)/xprop scripts/check_xprop.sh $(TOP_DESIGN)

@@ -308,22 +308,26 @@ exercised.
 ==========
 
 The sign-off checks of the testbench gave the results below on the RTL
-with ``HEAVY_KEYS`` at 4. Coverage and mutants were run with
-``signoff run --only``, outside the sign-off of either level.
+with ``HEAVY_KEYS`` at 4 and the reduced top (the samplers three keys ahead
+and the two-entry line queue). Coverage and mutants were run with
+``signoff run --only``, and both now run in continuous integration.
 
 ========== ========= ============================================================
 Level      Check     Result
 ========== ========= ============================================================
 spl_top    bench     11 of 11 runs pass, 11.5 s of simulation
-spl_top    coverage  100% of 942 lines, 98.9% of 458 branches
-spl_top    mutants   25 of 30 caught (85% needed), 17 of 20 in control logic
+spl_top    coverage  100% of 950 lines, 99.1% of 461 branches
+spl_top    mutants   25 of 30 caught (85% needed), 18 of 20 in control logic
 spl_lane   bench     11 of 11 runs pass through ``dut.u_lane0`` to ``u_lane3``
 spl_lane   coverage  100% of 332 lines, 100% of 127 branches
 spl_lane   mutants   28 of 30 caught, 18 of 20 in control logic
 ========== ========= ============================================================
 
 The uncovered branches of the top are the test-mode bypass of the reset
-synchronizer and the saturation of the 24-bit sample count. The five
+synchronizer and two branches of the sampler's pass start (a zero seed and
+the saturation of the sample count). The two control survivors of the top
+hold the line-output reset high in the north skid and keep a pass start
+pending after a flush. The five
 surviving mutants of the top's general draw change nothing at the ports,
 for the reasons below. The proof that would set them aside does not
 finish on a design of this size.

@@ -7,6 +7,9 @@ include = "signoff/spl_lane.limits.toml"
 design  = "designs/spl_lane.json"
 name    = "spl_lane-$variant"
 
+# Tool time-outs are scaled for a level of this size
+patience = 2
+
 [vars]
 variant = "base"
 

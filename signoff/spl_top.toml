@@ -7,6 +7,9 @@ include = "signoff/spl_top.limits.toml"
 design  = "design.json"
 name    = "spl_top-$variant"
 
+# Tool time-outs are scaled for a level of this size
+patience = 4
+
 [vars]
 variant = "base"
 
