@@ -309,6 +309,9 @@ Every stage saves its database under ``build/flow/LEVEL/results``, and a
 later stage restarts from the saved one. A stage runs again only when the
 content of one of its inputs, or the stamp of an earlier stage, has changed
 (``flow/stage.sh``), because a fresh checkout gives every file a new date.
+The stamp also covers the command line, so a run at another thread count
+starts again. ``LANE_AS_BUILT=1`` runs the top's stages on the lane views
+as they stand, without bringing the lane's stages up to date first.
 The thread count is fixed by ``NUM_CORES`` (8 unless given). The settings
 that differ from the platform's are listed below by stage.
 
@@ -361,8 +364,9 @@ drive, in odb, because ``scan_replace`` crashes on ASAP7. After detailed
 placement, ``flow/scripts/scan_stitch.tcl`` stitches the flops of each
 clock domain into chains of equal length by location. The domain of a flop
 is found by tracing its clock back through clock gates and buffers to the
-clock port. The flops are cut into strips along the die edge that holds
-the scan pins, and each chain runs out along one half of its strip and
+clock port. The flops of a domain are cut into strips along the die edge
+that holds the domain's scan pins (the top's host chain has its pins on the
+north edge, beside the host logic), and each chain runs out along one half of its strip and
 back along the other. A synchronizer's first stage is always followed by
 its own second stage, so the first stage drives nothing else. The tie cell
 that held each ``scan_out`` low is removed.

@@ -54,7 +54,8 @@ LANE_VIEWS_IN  = $(LANE_STAMPS)/finish $(SCRIPTS)/lane_abstract.tcl
 TOP_SYNTH_IN = flow/spl_top/config.mk \
                $(sort $(wildcard rtl/top/*.v rtl/lane/*.v rtl/common/*.v constraints/spl_top_*.sdc)) \
                $(SCRIPTS)/synth_clock_gates.tcl flow/cells/spl_clock_gate_map.v
-TOP_FLOORPLAN_IN = $(TOP_STAMPS)/synth $(LANE_STAMPS)/views $(SCRIPTS)/macro_procs.tcl \
+TOP_FLOORPLAN_IN = $(TOP_STAMPS)/synth $(LANE_VIEWS)/spl_lane.lef $(LANE_VIEWS)/spl_lane_slow.lib \
+                   $(LANE_VIEWS)/spl_lane_fast.lib $(SCRIPTS)/macro_procs.tcl \
                    $(SCRIPTS)/top_macros.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/scan_swap.tcl \
                    $(SCRIPTS)/top_pdn.tcl
 TOP_PLACE_IN  = $(TOP_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
@@ -146,7 +147,9 @@ top-synth:
 	$(STAGE) $(TOP_STAMPS)/synth "$(TOP_SYNTH_IN)" \
 	  $(TOP_ORFS) clean_synth synth
 
-top-floorplan: top-synth lane-views
+# LANE_AS_BUILT=1 takes the lane views as they stand, without bringing the
+# lane's own stages up to date first, for work on the top alone.
+top-floorplan: top-synth $(if $(LANE_AS_BUILT),,lane-views)
 	$(STAGE) $(TOP_STAMPS)/floorplan "$(TOP_FLOORPLAN_IN)" \
 	  $(TOP_ORFS) do-floorplan
 

@@ -137,20 +137,26 @@ proc scan_pin_center {block name} {
   utl::error FLW 934 "scan_stitch: port $name is not placed"
 }
 
-# The chains run away from the die edge that holds the scan pins, so the
-# strips are cut along that edge.
-set die     [$block getDieArea]
-set pin_sum {0 0}
-foreach index [concat {*}[dict values $chain_ports]] {
-  lassign [scan_pin_center $block "scan_in\[$index\]"] x y
-  set pin_sum [list [expr {[lindex $pin_sum 0] + $x}] [expr {[lindex $pin_sum 1] + $y}]]
+# The chains of a domain run away from the die edge that holds their scan
+# pins, so the strips are cut along that edge. The top's host chain has its
+# pins on another edge than the core chains.
+set die [$block getDieArea]
+
+proc scan_pin_edge {block die ports} {
+  set sum_x 0
+  set sum_y 0
+  foreach index $ports {
+    lassign [scan_pin_center $block "scan_in\[$index\]"] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set pin_x [expr {$sum_x / [llength $ports]}]
+  set pin_y [expr {$sum_y / [llength $ports]}]
+  set edge_distance [dict create \
+    west  [expr {$pin_x - [$die xMin]}] east  [expr {[$die xMax] - $pin_x}] \
+    south [expr {$pin_y - [$die yMin]}] north [expr {[$die yMax] - $pin_y}]]
+  return [lindex [lsort -stride 2 -index 1 -integer $edge_distance] 0]
 }
-set pin_x [expr {[lindex $pin_sum 0] / $own_chains}]
-set pin_y [expr {[lindex $pin_sum 1] / $own_chains}]
-set edge_distance [dict create \
-  west  [expr {$pin_x - [$die xMin]}] east  [expr {[$die xMax] - $pin_x}] \
-  south [expr {$pin_y - [$die yMin]}] north [expr {[$die yMax] - $pin_y}]]
-set pin_edge [lindex [lsort -stride 2 -index 1 -integer $edge_distance] 0]
 
 # Position of a point as (along the pin edge, depth from the pin edge)
 proc scan_axes {edge die x y} {
@@ -190,9 +196,12 @@ proc scan_serpentine {units direction} {
 }
 
 set chains [dict create]
+set edges  {}
 dict for {domain members} $domains {
-  set ports [dict get $chain_ports $domain]
-  set count [llength $ports]
+  set ports    [dict get $chain_ports $domain]
+  set count    [llength $ports]
+  set pin_edge [scan_pin_edge $block $die $ports]
+  lappend edges "$domain $pin_edge"
 
   # units, a synchronizer pair counting as one
   set units {}
@@ -372,5 +381,5 @@ if {[info exists ::env(SPL_SCAN_LIST)] && $::env(SPL_SCAN_LIST) ne ""} {
 }
 
 utl::info FLW 939 [format "scan_stitch: chain wire estimate %.0f um, scan pins on the %s edge, %d synchronizer pairs" \
-  [expr {double($wire) / $dbu}] $pin_edge [dict size $second_stage]]
+  [expr {double($wire) / $dbu}] [join $edges {, }] [dict size $second_stage]]
 utl::info FLW 939 "scan_stitch: [dict size $chains] chains, $stitched flops, [join $summary {; }]"
