@@ -12,6 +12,7 @@ patience = 2
 
 [vars]
 variant = "base"
+stage   = "6_final"
 
 # ------------------------------------------------------------------------------
 # Flow results
@@ -19,7 +20,7 @@ variant = "base"
 
 [files]
 synth = "build/flow/lane/results/asap7/spl_lane/base/1_2_yosys.v"
-odb   = "build/flow/lane/results/asap7/spl_lane/base/6_final.odb"
+odb   = "build/flow/lane/results/asap7/spl_lane/base/$stage.odb"
 gds   = "build/flow/lane/results/asap7/spl_lane/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
@@ -53,6 +54,17 @@ sdc  = ["constraints/spl_lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/spl_lane_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops at the floorplan, and the chains are stitched after placement"
+
 
 # ------------------------------------------------------------------------------
 # Port budgets (derived in the implementation document, section 5.3)

@@ -12,6 +12,7 @@ patience = 4
 
 [vars]
 variant = "base"
+stage   = "6_final"
 
 # ------------------------------------------------------------------------------
 # Flow results
@@ -19,7 +20,7 @@ variant = "base"
 
 [files]
 synth = "build/flow/top/results/asap7/spl_top/base/1_2_yosys.v"
-odb   = "build/flow/top/results/asap7/spl_top/base/6_final.odb"
+odb   = "build/flow/top/results/asap7/spl_top/base/$stage.odb"
 gds   = "build/flow/top/results/asap7/spl_top/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
@@ -101,10 +102,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops at the floorplan, and the chains are stitched after placement"
 
-[[allow]]
-what   = "latch"
-names  = ["*.u_icg"]
-reason = "ICGx1 clock gates hold their enable in a latch"
 
 # ------------------------------------------------------------------------------
 # Lane partition

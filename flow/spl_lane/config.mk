@@ -85,3 +85,11 @@ export SPL_FLOW_SDC           = $(SDC_FILE)
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Repair buffers from global route and the fill cells arrive after the last
+# global_connect, so the final database is tied to the supplies again.
+export PRE_FINAL_REPORT_TCL = $(SPL_ROOT)/flow/scripts/supply_connect.tcl

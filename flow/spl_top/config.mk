@@ -110,3 +110,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
 # top layer is M8.
 export DETAILED_ROUTE_ARGS  = -bottom_routing_layer M2 -top_routing_layer M7 \
                               -drc_report_iter_step 5 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Repair buffers from global route and the fill cells arrive after the last
+# global_connect, so the final database is tied to the supplies again.
+export PRE_FINAL_REPORT_TCL = $(SPL_ROOT)/flow/scripts/supply_connect.tcl
