@@ -127,7 +127,7 @@ handoff: lane-views top-finish
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/spl_lane $(HANDOFF)/spl_top
 	for view in 6_final.gds 6_final.v 6_final.spef; do \
-	  cp $(LANE_RESULTS)/$$view $(HANDOFF)/spl_lane/spl_lane.$${view#6_final.}; \
+	  cp $(LANE_ECO_RESULTS)/$$view $(HANDOFF)/spl_lane/spl_lane.$${view#6_final.}; \
 	  cp $(TOP_RESULTS)/$$view $(HANDOFF)/spl_top/spl_top.$${view#6_final.}; \
 	done
 	cp $(LANE_VIEWS)/spl_lane.lef $(LANE_VIEWS)/spl_lane_*.lib $(HANDOFF)/spl_lane/
@@ -152,7 +152,7 @@ check-floorplan-top:
 
 # The final netlists, since timing repair swaps cells to SLVT
 check-vt:
-	python3 scripts/check_vt.py $(LANE_RESULTS)/6_final.v
+	python3 scripts/check_vt.py $(LANE_ECO_RESULTS)/6_final.v
 	python3 scripts/check_vt.py $(TOP_RESULTS)/6_final.v
 
 check-xprop:
@@ -163,7 +163,7 @@ check-latency:
 
 # Scan shift through every chain of the final netlists. The top run takes
 # the lane netlist for its four lanes.
-SCAN_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+SCAN_LANE_NETLIST ?= $(LANE_ECO_RESULTS)/6_final.v
 SCAN_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 
 check-scan-shift:

@@ -46,10 +46,11 @@ LANE_FLOORPLAN_IN = $(LANE_STAMPS)/synth $(SCRIPTS)/macro_procs.tcl $(SCRIPTS)/l
 LANE_PLACE_IN = $(LANE_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
                 $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl
 LANE_CTS_IN    = $(LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
-                 $(SCRIPTS)/port_leaves.tcl
+                 $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl
 LANE_ROUTE_IN  = $(LANE_STAMPS)/cts
 LANE_FINISH_IN = $(LANE_STAMPS)/route
-LANE_VIEWS_IN  = $(LANE_STAMPS)/finish $(SCRIPTS)/lane_abstract.tcl
+LANE_ECO_IN    = $(LANE_STAMPS)/finish $(SCRIPTS)/eco.tcl
+LANE_VIEWS_IN  = $(LANE_STAMPS)/eco $(SCRIPTS)/lane_abstract.tcl
 
 TOP_SYNTH_IN = flow/spl_top/config.mk \
                $(sort $(wildcard rtl/top/*.v rtl/lane/*.v rtl/common/*.v constraints/spl_top_*.sdc)) \
@@ -61,7 +62,7 @@ TOP_FLOORPLAN_IN = $(TOP_STAMPS)/synth $(LANE_VIEWS)/spl_lane.lef $(LANE_VIEWS)/
 TOP_PLACE_IN  = $(TOP_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
                 $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl
 TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
-                $(SCRIPTS)/port_leaves.tcl
+                $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl
 TOP_ROUTE_IN  = $(TOP_STAMPS)/cts $(SCRIPTS)/top_fastroute.tcl
 TOP_FINISH_IN = $(TOP_STAMPS)/route
 
@@ -101,13 +102,33 @@ lane-finish-run:
 	$(LANE_ORFS) do-finish
 	$(LANE_ORFS) do-gds
 
-# Views of the routed lane, each corner in a session of its own, since a
+# Last fixes on the routed lane (flow/scripts/eco.tcl), written as the fill
+# stage of the eco variant, whose final report and GDS the flow then makes.
+# The flow's own extraction read hold 3 ps worse than sign-off on run
+# lane-05, so a small margin covers the gap.
+LANE_ECO_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco
+
+lane-eco: lane-finish
+	$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run
+
+.PHONY: lane-eco lane-eco-run
+lane-eco-run:
+	mkdir -p $(LANE_ECO_RESULTS)
+	SPL_ECO_DB=$(LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(LANE_RESULTS)/6_final.sdc \
+	SPL_ECO_SPEF=$(LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=2 SPL_ECO_TOP_LAYER=M6 \
+	$(LANE_ORFS) FLOW_VARIANT=eco CORNERS="slow fast typical" \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report
+	$(LANE_ORFS) FLOW_VARIANT=eco do-gds
+
+# Views of the finished lane, each corner in a session of its own, since a
 # session with several corners loaded gives the fast view the slow
 # clock-to-output.
-lane-views: lane-finish
+lane-views: lane-eco
 	$(STAGE) $(LANE_STAMPS)/views "$(LANE_VIEWS_IN)" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-abstract \
-	  LANE_VIEW_DB=$(LANE_RESULTS)/6_final.odb LANE_VIEW_SPEF=$(LANE_RESULTS)/6_final.spef
+	  LANE_VIEW_DB=$(LANE_ECO_RESULTS)/6_final.odb LANE_VIEW_SPEF=$(LANE_ECO_RESULTS)/6_final.spef
 
 lane-report:
 	SPL_LEVEL=lane SPL_DB=$(LANE_RESULTS)/3_place.odb \

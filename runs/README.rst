@@ -16,9 +16,9 @@ its record. Timing is taken at SS (slow) for setup and FF (fast) for hold,
 with scan flops, clock gates, 5% derates (10% on the SRAMs), uncertainty
 and ideal clocks (propagated from run lane-04 on), on estimated placement
 or global-route parasitics, with the functional SDC unless the row says
-otherwise. Figures of the top rest on the lane
-views and the typical-only SRAM views, so they are estimates. No run has
-reached routing, so no DRC count exists yet.
+otherwise. Figures of the top rest on the lane views and the typical-only
+SRAM views, so they are estimates. Routed runs (lane-05 on) give the
+sign-off command's own figures, on its own extraction.
 
 The table lists each run and the stage it reached.
 
@@ -50,6 +50,11 @@ top-06  top   trial clock tree  -127.3     -        -18.6     0          -   -  
               and global route  (gate               after
               of top-04         enable)             12,263
                                                     buffers
+lane-05 lane  GDS, sign-off     +54.7      0        -8.2      0          0   6,001 um2, 38,281
+              FAIL (4 checks)                                                58.7%
+top-07  top   clock tree,       -          -        -         -          -   -          -
+              stopped (hold
+              buffers)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -78,4 +83,6 @@ top-05-groute    top global route held to M2 to M7 with no overflow
 lane-04-cts      hold margin and SRAM clock pins on the lane's clock tree
 top-06-cts       top clock tree against the lane views, gate enable from
                  line_ready
+lane-05-route    first routed lane and its sign-off run
+top-07-cts       the top's tree balanced to the lanes, and an own lane trunk
 ================ ==============================================================

@@ -13,6 +13,7 @@ patience = 2
 [vars]
 variant = "base"
 stage   = "6_final"
+result  = "eco"
 
 # ------------------------------------------------------------------------------
 # Flow results
@@ -20,8 +21,8 @@ stage   = "6_final"
 
 [files]
 synth = "build/flow/lane/results/asap7/spl_lane/base/1_2_yosys.v"
-odb   = "build/flow/lane/results/asap7/spl_lane/base/$stage.odb"
-gds   = "build/flow/lane/results/asap7/spl_lane/base/6_final.gds"
+odb   = "build/flow/lane/results/asap7/spl_lane/$result/$stage.odb"
+gds   = "build/flow/lane/results/asap7/spl_lane/$result/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Memories (the kit's models are wrong or missing)

@@ -110,5 +110,5 @@ reason = "scan flops replace plain flops at the floorplan, and the chains are st
 [[macro]]
 name = "spl_lane"
 lef  = "build/flow/views/spl_lane.lef"
-gds  = "build/flow/lane/results/asap7/spl_lane/base/6_final.gds"
+gds  = "build/flow/lane/results/asap7/spl_lane/eco/6_final.gds"
 lib  = { slow = "build/flow/views/spl_lane_slow.lib", typical = "build/flow/views/spl_lane_typical.lib", fast = "build/flow/views/spl_lane_fast.lib" }

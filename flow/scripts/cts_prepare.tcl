@@ -14,8 +14,7 @@ set_wire_rc -clock -layer M5
 # The tree builder puts SRAM clock pins on a macro tree of their own, which
 # clocks them well ahead of the registers they talk to. Each SRAM clock pin
 # is taken off its net here and hung on the leaf that clocks its nearest
-# register once the tree is built (cts_repair.tcl). Hardened lanes stay on
-# the tree, since their Liberty views carry their own insertion delay.
+# register once the tree is built (cts_repair.tcl).
 set ::spl_macro_clocks {}
 set block [ord::get_db_block]
 
@@ -61,3 +60,29 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 910 "cts_prepare: [llength $::spl_macro_clocks] macro clock pins held off the tree"
+
+# ----------------------------------------------------------------------------
+# Hardened block clock pins
+# ----------------------------------------------------------------------------
+
+# Balanced against a lane's insertion delay, the tree builder put about
+# 1 ns of delay ahead of every top register (run top-07). The lane clock
+# pins are taken off the tree here and fed by a trunk of their own once the
+# register tree is built (lane_trunk.tcl).
+set ::spl_block_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fake* [$master getName]]} {
+    continue
+  }
+  # the abstract LEF marks no pin as a clock, so the timer decides
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [sta::is_clock $pin] && [$iterm getNet] ne "NULL"} {
+      lappend ::spl_block_clocks [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+utl::info FLW 912 "cts_prepare: [llength $::spl_block_clocks] block clock pins held off the tree"

@@ -16,6 +16,10 @@ foreach entry $::spl_macro_clocks {
 }
 utl::info FLW 911 "cts_repair: [llength $::spl_macro_clocks] macro clock pins hung on register leaves"
 
+if {[llength $::spl_block_clocks] > 0} {
+  source $::env(SPL_ROOT)/flow/scripts/lane_trunk.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
@@ -33,7 +37,11 @@ source $::env(SPL_ROOT)/flow/scripts/port_leaves.tcl
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+set repair_args {}
+if {[info exists ::env(SPL_REPAIR_ARGS)]} {
+  set repair_args $::env(SPL_REPAIR_ARGS)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 global_connect

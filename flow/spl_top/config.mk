@@ -94,6 +94,10 @@ export POST_CTS_TCL           = $(SPL_ROOT)/flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SPL_FLOW_SDC           = $(SDC_FILE)
 
+# Hold repair after the tree needed more than the default fifth of the
+# instance count in buffers (RSZ-0060 at 12,619 in run top-07).
+export SPL_REPAIR_ARGS        = -max_buffer_percent 30
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

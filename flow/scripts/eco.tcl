@@ -1,0 +1,126 @@
+# ============================================================================
+# eco.tcl
+# Last fixes on the routed database, routed again in place
+# ============================================================================
+
+# Reads the finished database with the sign-off parasitics, repairs what a
+# sign-off run of it missed, and routes only the nets that changed. The
+# result is written as the fill stage of its own flow variant, from which
+# the flow's final report and GDS steps run as usual.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SPL_ECO_DB)
+read_sdc $::env(SPL_ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SPL_ECO_SPEF)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Unchanged cells stay where they are while the new ones are legalized
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed $inst
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Output ports without a buffer
+# ----------------------------------------------------------------------------
+
+# A scan output stitched straight to the last flop of its chain
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr port_buffers
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4f_ASAP7_75t_R \
+        -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+    }
+  }
+}
+utl::info FLW 970 "eco: $port_buffers output ports given a buffer"
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 60 ps at TT. Registers over a fraction of
+# that at the typical corner are moved onto a buffer of their own at their
+# centre, one for each leaf that has such registers.
+set slew_limit 54.0
+set typical    [list [sta::find_scene typical]]
+set split      [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+  set slew   [$vertex slew_scenes_string rise $typical max 0 2]
+  if {$slew > $slew_limit} {
+    dict lappend split [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+set leaf_buffers 0
+dict for {leaf insts} $split {
+  set sum_x 0
+  set sum_y 0
+  set pins  {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  incr leaf_buffers
+  set x [expr {double($sum_x) / [llength $insts] / $dbu}]
+  set y [expr {double($sum_y) / [llength $insts] / $dbu}]
+  insert_buffer -load_pins $pins -buffer_cell BUFx24_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name eco_clock_buffer_$leaf_buffers -net_name eco_clock_net_$leaf_buffers
+}
+utl::info FLW 971 "eco: [llength [concat {*}[dict values $split]]] clock pins over $slew_limit ps at TT, $leaf_buffers leaf buffers"
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(SPL_ECO_HOLD_MARGIN) -verbose
+
+# ----------------------------------------------------------------------------
+# Legalize and route the changes
+# ----------------------------------------------------------------------------
+
+foreach inst $fixed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(SPL_ECO_TOP_LAYER)
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(SPL_ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(SPL_ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
