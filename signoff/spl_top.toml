@@ -65,11 +65,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Scan ports carry data only in shift mode
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -22,6 +22,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+remove_fillers
+global_route -start_incremental
+
 # Unchanged cells stay where they are while the new ones are legalized
 set fixed {}
 foreach inst [$block getInsts] {
@@ -29,9 +32,6 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
-
-remove_fillers
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Output ports without a buffer
