@@ -139,7 +139,7 @@ handoff: lane-views top-finish
 # ----------------------------------------------------------------------------
 
 .PHONY: check-floorplan check-floorplan-top check-vt check-xprop check-latency check-faults
-.PHONY: check-scan-shift
+.PHONY: check-scan-shift check-flat-timing
 
 # The lane pin script places the scan pins on the west edge
 check-floorplan:
@@ -169,6 +169,14 @@ SCAN_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 check-scan-shift:
 	python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --out $(CHECK_OUT)/scan_shift/lane
 	python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) --out $(CHECK_OUT)/scan_shift/top
+
+# Top and lane final netlists with their own SPEF, the lane's read once per
+# instance. Slack is listed, and the check fails only when it cannot run.
+check-flat-timing:
+	FLAT_NO_SPEF=0 OUT=$(CHECK_OUT)/flat_timing JOBS=2 THREADS=2 \
+	FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	FLAT_LANE_NETLIST=$(LANE_ECO_RESULTS)/6_final.v FLAT_LANE_SPEF=$(LANE_ECO_RESULTS)/6_final.spef \
+	scripts/check_flat_timing.sh
 
 # Each own check must fail on its bad input, and for the expected reason
 FAULT_OUT := $(CHECK_OUT)/faults
@@ -216,5 +224,12 @@ check-faults:
 	! python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --fault se-low \
 	  --out $(FAULT_OUT)/scan_shift >$(FAULT_OUT)/scan_shift.log 2>&1
 	grep -q "wrong scan_out on chains 3" $(FAULT_OUT)/scan_shift.log
+
+# flat timing, a lane SPEF without one net
+	! FLAT_TOP_NETLIST=tests/cases/flat/spl_top.v FLAT_LANE_NETLIST=tests/cases/flat/spl_lane.v \
+	  FLAT_TOP_SPEF=tests/cases/flat/spl_top.spef FLAT_LANE_SPEF=tests/cases/flat/spl_lane_unannotated.spef \
+	  FLAT_MODES=func FLAT_CORNERS=slow OUT=$(FAULT_OUT)/flat_timing \
+	  scripts/check_flat_timing.sh >$(FAULT_OUT)/flat_timing.log 2>&1
+	grep -q "unannotated drivers: 4" $(FAULT_OUT)/flat_timing.log
 
 	@echo "every own check failed on its bad input"

@@ -51,6 +51,22 @@ cells with 8 entries, so every legal value leaves it above the estimate
 and the smallest is used. The value is the default of both ``spl_lane``
 and ``spl_top``, because a hardened lane takes no parameter override.
 
+1.3 RTL freeze
+--------------
+
+The RTL of the base revision is frozen at commit e815bcf. A later change
+of the RTL needs a reason from a report, a review or a failing test, and
+the late change ``keyx`` is applied as a patch to a copy of the frozen
+RTL. The table gives the synthesized size of each level at the freeze, from
+which the outlines are fixed.
+
+========= ======== ===================== =====================
+Level     Cells    Standard cells (um2)  With macros (um2)
+========= ======== ===================== =====================
+spl_lane  30,845   4,368                 11,096
+spl_top   45,737   6,582                 9,332
+========= ======== ===================== =====================
+
 2. Records, keys and buckets
 ============================
 
