@@ -83,15 +83,22 @@ modes  = ["func"]
 reason = "asynchronous reset pins into the three-flop reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "host_rst_n"]
-modes  = ["shift"]
-reason = "test mode takes the reset pins past the synchronizers for scan control"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_skew.u_fifo.take_gray*", "u_skew.u_fifo.write_gray*", "u_skew.u_fifo.host_need*", "u_skew.u_fifo.host_ack*", "u_skew.u_fifo.core_req*"]
 reason = "Gray pointers and reset handshake levels of the skew FIFO"
+
+# The top bit of a Gray pointer equals the top bit of its binary count, and
+# synthesis keeps one register for both.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_skew.u_fifo.take_bin[3]", "u_skew.u_fifo.write_bin[3]"]
+reason = "top bit of the skew FIFO's Gray pointers, merged with the binary count's top bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_skew.u_fifo.entry[*].data"]
+to     = ["u_skew.u_port.data_q"]
+reason = "skew FIFO words, read by the host side only once the synchronized write pointer shows them written"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -103,6 +110,24 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops at the floorplan, and the chains are stitched after placement"
 
+
+# ------------------------------------------------------------------------------
+# Constant outputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["skew_data[9]", "skew_data[10]", "skew_data[11]", "skew_data[12]",
+          "skew_data[13]", "skew_data[14]", "skew_data[15]", "skew_data[32]",
+          "skew_data[33]", "skew_data[34]", "skew_data[35]", "skew_data[36]",
+          "skew_data[37]", "skew_data[38]", "skew_data[39]", "skew_data[40]",
+          "skew_data[41]", "skew_data[42]", "skew_data[43]", "skew_data[44]",
+          "skew_data[45]", "skew_data[46]", "skew_data[47]", "skew_data[48]",
+          "skew_data[49]", "skew_data[50]", "skew_data[51]", "skew_data[52]",
+          "skew_data[53]", "skew_data[54]", "skew_data[55]", "skew_data[56]",
+          "skew_data[57]", "skew_data[58]", "skew_data[59]", "skew_data[60]",
+          "skew_data[61]", "skew_data[62]", "skew_data[63]"]
+reason = "reserved fields of the skew report word (bits 15:9 and 63:32) are 0 by the interface"
 
 # ------------------------------------------------------------------------------
 # Lane partition

@@ -10,30 +10,30 @@ The picture is the placed top of run top-04 (four lanes stacked north to south, 
 
 The design is not signed off. Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs it off. Open items are listed in `signoff/pending`.
 
-Both levels of the base revision are placed on the designed floorplan. The clock trees, routing, GDS, the hand-off views and a full `signoff run` of either level have not been run yet, and the late change (`keyx`) is specified but not built. The RTL is not frozen.
+The RTL of the base revision is frozen at commit e815bcf (specification, section 1.3). The lane has been taken to GDS and through a full `signoff run` (run lane-05): every check passed except electrical (seven scan outputs without a buffer), hold (-8.2 ps on 21 SRAM data inputs at FF), clock pin slew at TT (102.7 ps against 60 ps on nine pins) and static IR drop (1.96% against 1%). A scripted ECO stage on the routed lane (`flow/scripts/eco.tcl`, `make lane-eco`) repairs the first three; the IR drop needs a stronger grid over the lane's macros and a new lane run. TOP_STATUS The late change (`keyx`) is specified but not built.
 
 ## Targets and results
 
-All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also checked at FF. The table below gives each target against its measured result.
+All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also checked at FF. The table below gives each target against its measured result. Lane figures are the sign-off command's own, from run lane-05 at commit 27949c2 (before the ECO).
 
 | Target | Value | Measured |
 |---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane +112.0 ps setup after placement (run lane-03); top -13.0 ps WNS, -19.4 ps TNS after placement with setup repair (run top-04), ideal clocks, estimate; no clock tree or hold repair yet |
-| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | constrained; no host path among the worst of run top-04 |
-| Scan shift clock | 100 MHz | constrained (shift-mode SDC); chains not yet stitched |
-| Record port (west) | 430 ps input and output delay | constrained; timed with the functional SDC in run top-04 |
-| Line port (east) | 620 ps input and output delay | constrained; timed with the functional SDC in run top-04 |
-| Skew report port (north) | 1.25 ns input and output delay | constrained; timed with the functional SDC in run top-04 |
-| Modes | functional and scan shift, full scan, clock gating | both SDC modes written; scan flops swapped in from the floorplan; 45 clock gates in the lane, 28 in the top |
-| Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 51.4% at the floorplan, 54.1% placed (run lane-03) |
-| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels; global route with no overflow and no net above M7 (run top-05) |
-| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 30,596 placed; top 52,646 synthesized, 56,194 placed (runs lane-03, top-04); the top is over its size ceiling |
-| SLVT share | at most 35% of cells | lane 10.6%, top 10.0% of synthesized cells (`make check-vt` on the netlists of runs lane-03 and top-04) |
-| Static IR drop | 3% per rail (1% lane, 2% top) | not yet measured |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +54.7 ps at SS, hold -8.2 ps at FF (21 SRAM inputs), clock latency 327 ps and skew 71 ps at SS (run lane-05); TOP_CORE |
+| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | TOP_HOST |
+| Scan shift clock | 100 MHz | lane: setup +5,421 ps at SS in shift mode (run lane-05); 8 chains of 1,042 and 1,043 flops shift through in simulation (`make check-scan-shift` on the run lane-05 netlist); top: 8 core chains of 1,285 and 1,286 flops and a host chain of 48 (run top-08) |
+| Record port (west) | 430 ps input and output delay | TOP_PORTS |
+| Line port (east) | 620 ps input and output delay | TOP_PORTS |
+| Skew report port (north) | 1.25 ns input and output delay | TOP_PORTS |
+| Modes | functional and scan shift, full scan, clock gating | both modes signed off on the lane (run lane-05); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
+| Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 51.4% at the floorplan, 58.7% routed (run lane-05) |
+| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels; TOP_ROUTE |
+| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,281 placed with 5,709 hold buffers (run lane-05); top 45,737 synthesized (commit e815bcf), over its size ceiling of 45,000 |
+| SLVT share | at most 35% of cells | lane 6.2% of the routed netlist (`make check-vt`, run lane-05); TOP_VT |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 1.96% VDD, 1.91% VSS at the level-6 register file (run lane-05), over its 1%; TOP_IR |
 | Latency | staging SRAM write within 15 cycles of acceptance | 13 edges for every record under back-pressure (`make check-latency`) |
-| Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high, 3.55 for a periodic key order (bench runs `test=workload` and `test=periodic`, commit 12f048e) |
+| Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high, 3.55 for a periodic key order (bench runs `test=workload` and `test=periodic`, commit e815bcf) |
 
-Figures of the top rest on the lane's placed views and the typical-only SRAM views, so they are estimates.
+Figures that rest on the SRAMs' typical-only views (their paths, power and IR drop) are estimates.
 
 ## Test
 
