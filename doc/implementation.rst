@@ -145,8 +145,8 @@ The top pins are placed by ``flow/scripts/top_pins.tcl``. The record data
 pins of slot p lie on the west edge within the height of lane p, the clock,
 reset and record control pins at the middle of the west edge (the channel
 between lanes 1 and 2), the line pins within 35 um of the middle of the
-east edge, the host clock and the skew port in the middle of the north edge,
-and the scan pins along the south edge.
+east edge, the host clock, the skew port and the host scan chain's pins in
+the middle of the north edge, and the other scan pins along the south edge.
 
 3. Clocking
 ===========
