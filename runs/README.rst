@@ -55,6 +55,10 @@ lane-05 lane  GDS, sign-off     +54.7      0        -8.2      0          0   6,0
 top-07  top   clock tree,       -          -        -         -          -   -          -
               stopped (hold
               buffers)
+top-08  top   global route      -383.0     -32,102  -36.4     0          -   -          -
+              (own lane         (scan_out,          (after
+              trunk)            old budget)         10,464
+                                                    buffers)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -85,4 +89,5 @@ top-06-cts       top clock tree against the lane views, gate enable from
                  line_ready
 lane-05-route    first routed lane and its sign-off run
 top-07-cts       the top's tree balanced to the lanes, and an own lane trunk
+top-08-cts       top tree with the lane trunk, global route, partial sign-off
 ================ ==============================================================
