@@ -55,6 +55,9 @@ lane-05 lane  GDS, sign-off     +54.7      0        -8.2      0          0   6,0
 top-07  top   clock tree,       -          -        -         -          -   -          -
               stopped (hold
               buffers)
+lane-06 lane  ECO of lane-05,   -          -        -         -          -   -          -
+              stopped in
+              detailed route
 top-08  top   global route      -383.0     -32,102  -36.4     0          -   -          -
               (own lane         (scan_out,          (after
               trunk)            old budget)         10,464
@@ -90,4 +93,5 @@ top-06-cts       top clock tree against the lane views, gate enable from
 lane-05-route    first routed lane and its sign-off run
 top-07-cts       the top's tree balanced to the lanes, and an own lane trunk
 top-08-cts       top tree with the lane trunk, global route, partial sign-off
+lane-06-eco      first ECO round on the routed lane, DRT-1231 in the router
 ================ ==============================================================

@@ -97,7 +97,6 @@ utl::info FLW 971 "eco: [llength [concat {*}[dict values $split]]] clock pins ov
 # Hold
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(SPL_ECO_HOLD_MARGIN) -verbose
 
 # ----------------------------------------------------------------------------
@@ -115,8 +114,27 @@ check_placement -verbose
 global_connect
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(SPL_ECO_TOP_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SPL_ECO_TOP_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(SPL_ECO_TOP_LAYER)
+
+# The router can stop on a pin with no access point (DRT-1231) on a net
+# that the ECO did not touch. That net's wires are destroyed and the route
+# is started again, a few times at most.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    utl::error FLW 972 "eco: detailed route failed: $message"
+  }
+  set split [string last / $pin_name]
+  set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set net   [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::warn FLW 973 "eco: no access point on $pin_name, routing again without the wires of [$net getName]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -10,7 +10,7 @@ The picture is the routed lane partition of run lane-05 (four staging SRAMs alon
 
 The design is not signed off. Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs it off. Open items are listed in `signoff/pending`.
 
-The RTL of the base revision is frozen at commit e815bcf (specification, section 1.3). The lane has been taken to GDS and through a full `signoff run` (run lane-05): every check passed except electrical (seven scan outputs without a buffer), hold (-8.2 ps on 21 SRAM data inputs at FF), clock pin slew at TT (102.7 ps against 60 ps on nine pins) and static IR drop (1.96% against 1%). A scripted ECO stage on the routed lane (`flow/scripts/eco.tcl`, `make lane-eco`) is written for the first three (output buffers, own leaf buffers for the slow clock pins, hold repair on extracted parasitics); its first run was still in detailed routing when these figures were taken, so its effect is not yet measured. The IR drop needs a stronger grid over the lane's macros and a new lane run. The top (run top-08) has its clock tree, built with an own trunk to the lane clock pins, and a global route with no overflow, and was still being repaired when these figures were taken; its full `signoff run` has not been made yet. A partial run on its clock-tree database passed placement, grid, equivalence, structure, crossings and size, and found the top floorplanned with the placed lane's LEF, which the routed lane replaced. The late change (`keyx`) is specified but not built.
+The RTL of the base revision is frozen at commit e815bcf (specification, section 1.3). The lane has been taken to GDS and through a full `signoff run` (run lane-05): every check passed except electrical (seven scan outputs without a buffer), hold (-8.2 ps on 21 SRAM data inputs at FF), clock pin slew at TT (102.7 ps against 60 ps on nine pins) and static IR drop (1.96% against 1%). A scripted ECO stage on the routed lane (`flow/scripts/eco.tcl`, `make lane-eco`) is written for the first three (output buffers, own leaf buffers for the slow clock pins, hold repair on extracted parasitics); its first run (lane-06) stopped in detailed routing on a pin without an access point (DRT-1231) on an untouched net, so its effect is not yet measured. The IR drop needs a stronger grid over the lane's macros and a new lane run. The top (run top-08) has its clock tree, built with an own trunk to the lane clock pins, and a global route with no overflow, and was still being repaired when these figures were taken; its full `signoff run` has not been made yet. A partial run on its clock-tree database passed placement, grid, equivalence, structure, crossings and size, and found the top floorplanned with the placed lane's LEF, which the routed lane replaced. The late change (`keyx`) is specified but not built.
 
 ## Targets and results
 
