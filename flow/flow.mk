@@ -44,7 +44,7 @@ LANE_SYNTH_IN = flow/spl_lane/config.mk \
 LANE_FLOORPLAN_IN = $(LANE_STAMPS)/synth $(SCRIPTS)/macro_procs.tcl $(SCRIPTS)/lane_macros.tcl \
                     $(SCRIPTS)/lane_pins.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/lane_pdn.tcl
 LANE_PLACE_IN = $(LANE_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
-                $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl
+                $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_root.tcl $(SCRIPTS)/supply_connect.tcl
 LANE_CTS_IN    = $(LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
                  $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl
 LANE_ROUTE_IN  = $(LANE_STAMPS)/cts
@@ -60,7 +60,7 @@ TOP_FLOORPLAN_IN = $(TOP_STAMPS)/synth $(LANE_VIEWS)/spl_lane.lef $(LANE_VIEWS)/
                    $(SCRIPTS)/top_macros.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/scan_swap.tcl \
                    $(SCRIPTS)/top_pdn.tcl
 TOP_PLACE_IN  = $(TOP_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
-                $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl
+                $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_root.tcl $(SCRIPTS)/supply_connect.tcl
 TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
                 $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl
 TOP_ROUTE_IN  = $(TOP_STAMPS)/cts $(SCRIPTS)/top_fastroute.tcl

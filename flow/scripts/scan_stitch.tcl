@@ -16,41 +16,9 @@ switch [$block getName] {
 # Clock domains
 # ----------------------------------------------------------------------------
 
-# Walks a clock net back through clock gates, buffers and inverters to the
-# clock port, and returns the port name or an empty string.
-proc scan_clock_root {net} {
-  set id [$net getId]
-  if {[info exists ::scan_clock_roots($id)]} {
-    return $::scan_clock_roots($id)
-  }
-  set root ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set root [$bterm getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {$root ne "" || [$iterm getIoType] ne "OUTPUT"} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "GCLK"} {
-      set upstream [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-      set upstream [[$inst findITerm A] getNet]
-    } else {
-      break
-    }
-    if {$upstream ne "NULL"} {
-      set root [scan_clock_root $upstream]
-    }
-  }
-  set ::scan_clock_roots($id) $root
-  return $root
-}
+source $::env(SPL_ROOT)/flow/scripts/clock_root.tcl
 
-array unset ::scan_clock_roots
+array unset ::clock_roots
 set flops   {}
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -60,7 +28,7 @@ foreach inst [$block getInsts] {
   set clock_net [[$inst findITerm CLK] getNet]
   set domain    ""
   if {$clock_net ne "NULL"} {
-    set domain [scan_clock_root $clock_net]
+    set domain [clock_root $clock_net]
   }
   if {![dict exists $chain_ports $domain]} {
     utl::error FLW 931 "scan_stitch: [$inst getName] has no clock domain with chains (clock root '$domain')"
