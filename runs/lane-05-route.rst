@@ -8,7 +8,8 @@ Run lane-05: lane to GDS and full sign-off
 =====================================
 
 The lane was built from a clean build folder with ``make lane-views`` on
-8 threads at commit 27949c2: synthesis, floorplan, placement with the scan
+8 threads with the flow of commit 27949c2 (the final supply connection of
+commit 8940ad6 was in place when the finishing stage ran): synthesis, floorplan, placement with the scan
 chains stitched after detailed placement, clock tree with the SRAM clock
 pins hung on register leaves, global and detailed route, fill, GDS and
 the three views. The stitch gave 8 chains of 1,042 and 1,043 flops

@@ -10,11 +10,11 @@ The picture is the routed lane partition of run lane-05 (four staging SRAMs alon
 
 The design is not signed off. Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs it off. Open items are listed in `signoff/pending`.
 
-The RTL of the base revision is frozen at commit e815bcf (specification, section 1.3). The lane has been taken to GDS and through a full `signoff run` (run lane-05): every check passed except electrical (seven scan outputs without a buffer), hold (-8.2 ps on 21 SRAM data inputs at FF), clock pin slew at TT (102.7 ps against 60 ps on nine pins) and static IR drop (1.96% against 1%). A scripted ECO stage on the routed lane (`flow/scripts/eco.tcl`, `make lane-eco`) is written for the first three (output buffers, own leaf buffers for the slow clock pins, hold repair on extracted parasitics); its first run (lane-06) stopped in detailed routing on a pin without an access point (DRT-1231) on an untouched net, so its effect is not yet measured. The IR drop needs a stronger grid over the lane's macros and a new lane run. The top (run top-08) has its clock tree, built with an own trunk to the lane clock pins, and a global route with no overflow, and was still being repaired when these figures were taken; its full `signoff run` has not been made yet. A partial run on its clock-tree database passed placement, grid, equivalence, structure, crossings and size, and found the top floorplanned with the placed lane's LEF, which the routed lane replaced. The late change (`keyx`) is specified but not built.
+The RTL of the base revision is frozen at commit e815bcf (specification, section 1.3). The lane has been taken to GDS and through a full `signoff run` (run lane-05): every check passed except electrical (seven scan outputs without a buffer), hold (-8.2 ps on 21 SRAM data inputs at FF), clock pin slew at TT (102.7 ps against 60 ps on nine pins) and static IR drop (1.96% against 1%). A scripted ECO stage on the routed lane (`flow/scripts/eco.tcl`, `make lane-eco`) is written for the first three (output buffers, own leaf buffers for the slow clock pins, hold repair on extracted parasitics); its first run (lane-06) stopped in detailed routing on a pin without an access point (DRT-1231) on an untouched net, so its effect is not yet measured. The IR drop needs a stronger grid over the lane's macros and a new lane run. The top (run top-08) has its clock tree, built with an own trunk to the lane clock pins, and a global route with no overflow, and its global-route repair was stopped at the end of the session; its full `signoff run` has not been made yet. A partial run on its clock-tree database passed placement, grid, equivalence, structure, crossings and size, and found the top floorplanned with the placed lane's LEF, which the routed lane replaced. The late change (`keyx`) is specified but not built.
 
 ## Targets and results
 
-All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also checked at FF. The table below gives each target against its measured result. Lane figures are the sign-off command's own, from run lane-05 at commit 27949c2 (before the ECO).
+All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also checked at FF. The table below gives each target against its measured result. Lane figures are the sign-off command's own, from run lane-05 (the flow of commit 27949c2 with the final supply connection of commit 8940ad6, before the ECO).
 
 | Target | Value | Measured |
 |---|---|---|
@@ -24,7 +24,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 | Record port (west) | 430 ps input and output delay | constrained with the specification's budget; not yet timed on a routed top |
 | Line port (east) | 620 ps input and output delay | constrained with the specification's budget; not yet timed on a routed top |
 | Skew report port (north) | 1.25 ns input and output delay | constrained with the specification's budget; not yet timed on a routed top |
-| Modes | functional and scan shift, full scan, clock gating | both modes signed off on the lane (run lane-05); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed in the lane's sign-off run (run lane-05); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
 | Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 51.4% at the floorplan, 58.7% routed (run lane-05) |
 | Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels; global route of run top-08 with no overflow and nothing above M7; not yet routed in detail |
 | Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,281 placed with 5,709 hold buffers (run lane-05); top 45,737 synthesized (commit e815bcf); the size check counts 45,729 and passes |
