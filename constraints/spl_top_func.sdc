@@ -91,11 +91,12 @@ for {set chain 0} {$chain < 41} {incr chain} {
 }
 
 # The scan ports carry data only in shift mode, at 10 ns. In this mode they
-# keep their paths and hold checks but no outside budget, because the core
-# chains of the lanes end at lane pins up to 600 um from the south edge.
-set_input_delay  {*}$core_edge -max 0    $core_scan_in
+# keep their paths and hold checks with a nominal outside budget of 50 ps,
+# because the core chains of the lanes end at lane pins up to 600 um from
+# the south edge.
+set_input_delay  {*}$core_edge -max 50   $core_scan_in
 set_input_delay  {*}$core_edge -min 0    $core_scan_in
-set_output_delay {*}$core_edge -max 0    $core_scan_out
+set_output_delay {*}$core_edge -max 50   $core_scan_out
 set_output_delay {*}$core_edge -min 0    $core_scan_out
 set_input_delay  {*}$host_edge -max 1000 [get_ports {scan_in[8]}]
 set_input_delay  {*}$host_edge -min 0    [get_ports {scan_in[8]}]

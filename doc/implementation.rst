@@ -230,8 +230,8 @@ The budgets of the record, line and skew ports are the specification's
 and apply as input and output delay, with a minimum of 0. The scan ports
 carry data only in shift mode, where every port has 4 ns at the 10 ns
 shift clock. In the functional mode the core scan ports keep their paths
-but no outside budget, because a lane's chains end at its west pins up to
-600 um from the south edge (run top-08).
+with a nominal outside budget of 50 ps, because a lane's chains end at its
+west pins up to 600 um from the south edge (run top-08).
 
 ========================================= ========= ==========
 Ports                                     Clock     Budget
@@ -241,7 +241,7 @@ rec_ready
 line_valid, line_ready, line_data,        core_clk  620 ps
 line_bucket, line_lane, line_fill
 skew_valid, skew_ready, skew_data         host_clk  1,250 ps
-scan_in, scan_out (core chains)           core_clk  0 ps
+scan_in, scan_out (core chains)           core_clk  50 ps
 scan_in[8], scan_out[8] (host chain)      host_clk  1,000 ps
 ========================================= ========= ==========
 

@@ -27,8 +27,9 @@ Repair after the tree ended at::
 The setup misses are the core scan outputs, whose chains end at the lane
 pins or deep in the core up to 600 um from the south scan pins. They were
 held to a 400 ps outside budget in the functional mode, where no tester
-uses them; the functional SDC now gives them none (shift mode keeps 4 ns at
-10 ns). The flow of this run still carried the old budget. The hold miss
+uses them; the functional SDC now gives them a nominal 50 ps (shift mode
+keeps 4 ns at 10 ns). A budget of 0 failed the early sdc check, which asks
+for a maximum above 0. The flow of this run still carried the old budget. The hold miss
 that repair cannot mend is ``line_ready`` into the line queue's read
 pointer, whose clock leaf lies late against the mean arrival.
 
