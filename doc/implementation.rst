@@ -350,8 +350,8 @@ clock tree   HOLD_SLACK_MARGIN = 5                        over the 8 ps hold
 routing      top: MAX_ROUTING_LAYER = M8, FASTROUTE_TCL   M7 usable over the
              and PRE_GLOBAL_ROUTE_TCL = top_fastroute.tcl lanes, M8 empty
                                                           (run top-05)
-routing      top: DETAILED_ROUTE_ARGS with                no signal above M7
-             -top_routing_layer M7
+routing      top: PRE_DETAIL_ROUTE_TCL =                  no signal above M7
+             top_detail_route.tcl (M2 to M7)
 ============ ============================================ =====================
 
 The top routes signals on M2 to M7, as its limit requires. The lanes hold
@@ -360,8 +360,8 @@ the channels and bands. With M7 as the router's top layer, the global
 router gives M7 no capacity over the lanes (run top-04). The flow
 therefore names M8 as the top layer and ``flow/scripts/top_fastroute.tcl``
 removes every M8 track, which keeps M7 usable over the lanes and leaves M8
-empty. The detailed router must be held to M7 as well before the top is
-routed.
+empty. ``flow/scripts/top_detail_route.tcl`` holds the detailed router to
+M7 as well.
 
 The scan swap replaces every DFFHQN flop by the SDFH flop of the same
 drive, in odb, because ``scan_replace`` crashes on ASAP7. After detailed

@@ -110,10 +110,9 @@ export MAX_ROUTING_LAYER    = M8
 export FASTROUTE_TCL        = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
 
-# The detailed router is held to M7 explicitly, since the global router's
-# top layer is M8.
-export DETAILED_ROUTE_ARGS  = -bottom_routing_layer M2 -top_routing_layer M7 \
-                              -drc_report_iter_step 5 -verbose 1
+# The detailed router takes its layers from set_routing_layers, since its
+# own layer options are deprecated (DRT-0509, run lane-06).
+export PRE_DETAIL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing
