@@ -22,3 +22,16 @@ set_input_delay {*}$core_edge -min 0   [get_ports scan_en]
 # on the launch edge.
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9  -hold  -from [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Hold margin at the SRAMs
+# ----------------------------------------------------------------------------
+
+# Hold into the SRAM data pins was repaired to a 5 ps margin at global
+# route in run lane-05 and read -8.2 ps at sign-off on 21 staging-SRAM
+# inputs after detailed routing (-11.3 ps on the flow's own extraction).
+# The cause of the 16 ps shift was not traced. The flow therefore repairs
+# every SRAM input against 16 ps more hold uncertainty at the SRAM clock
+# pins. Sign-off's own constraints carry no such margin.
+set spl_sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
+set_clock_uncertainty -hold 24 $spl_sram_clock_pins

@@ -13,8 +13,9 @@ set_wire_rc -clock -layer M5
 
 # The tree builder puts SRAM clock pins on a macro tree of their own, which
 # clocks them well ahead of the registers they talk to. Each SRAM clock pin
-# is taken off its net here and hung on the leaf that clocks its nearest
-# register once the tree is built (cts_repair.tcl).
+# is taken off its net here, with the registers of that net as candidates,
+# and hung on the candidates' leaf whose driver stands nearest to it once
+# the tree is built (cts_repair.tcl).
 set ::spl_macro_clocks {}
 set block [ord::get_db_block]
 
@@ -33,8 +34,9 @@ foreach inst [$block getInsts] {
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
 
-    set nearest  ""
-    set distance 1e18
+    set nearest    ""
+    set distance   1e18
+    set candidates {}
     foreach sink [$net getITerms] {
       set sink_inst [$sink getInst]
       if {[[$sink_inst getMaster] isBlock] || ![$sink isInputSignal]} {
@@ -43,6 +45,7 @@ foreach inst [$block getInsts] {
       if {![string match SDF* [[$sink_inst getMaster] getName]]} {
         continue
       }
+      lappend candidates [$sink_inst getName]
       lassign [$sink_inst getLocation] x y
       set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$d < $distance} {
@@ -54,12 +57,12 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    lappend ::spl_macro_clocks [list [$inst getName] [[$iterm getMTerm] getName] $nearest]
+    lappend ::spl_macro_clocks [list [$inst getName] [[$iterm getMTerm] getName] $nearest $candidates]
     $iterm disconnect
   }
 }
 
-utl::info FLW 910 "cts_prepare: [llength $::spl_macro_clocks] macro clock pins held off the tree"
+utl::info FLW 913 "cts_prepare: [llength $::spl_macro_clocks] macro clock pins held off the tree"
 
 # ----------------------------------------------------------------------------
 # Hardened block clock pins

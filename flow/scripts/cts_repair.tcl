@@ -7,14 +7,42 @@
 # Macro clock pins
 # ----------------------------------------------------------------------------
 
+# The leaf of the nearest register can be driven from far away: in run
+# lane-05 a register-file clock pin 45 um from its leaf's driver took the
+# far end of that leaf to 103 ps of slew at TT. Each pin therefore goes on
+# the candidate leaf whose driver stands nearest to the pin.
 set block [ord::get_db_block]
+set hung_distance 0.0
 foreach entry $::spl_macro_clocks {
-  lassign $entry macro_name pin_name register_name
-  set register [$block findInst $register_name]
-  set leaf     [[$register findITerm CLK] getNet]
-  [[$block findInst $macro_name] findITerm $pin_name] connect $leaf
+  lassign $entry macro_name pin_name register_name candidates
+  set iterm [[$block findInst $macro_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set leaves [dict create]
+  foreach name $candidates {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict set leaves [$net getName] $net
+  }
+  set best     [[[$block findInst $register_name] findITerm CLK] getNet]
+  set distance 1e18
+  dict for {name net} $leaves {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best     $net
+      }
+    }
+  }
+  $iterm connect $best
+  set hung_distance [expr {max($hung_distance, $distance)}]
 }
-utl::info FLW 911 "cts_repair: [llength $::spl_macro_clocks] macro clock pins hung on register leaves"
+utl::info FLW 914 "cts_repair: [llength $::spl_macro_clocks] macro clock pins hung on register leaves,\
+  farthest [format %.1f [expr {$hung_distance / [$block getDbUnitsPerMicron]}]] um from the leaf driver"
 
 if {[llength $::spl_block_clocks] > 0} {
   source $::env(SPL_ROOT)/flow/scripts/lane_trunk.tcl

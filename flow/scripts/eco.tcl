@@ -3,10 +3,11 @@
 # Last fixes on the routed database, routed again in place
 # ============================================================================
 
-# Reads the finished database with the sign-off parasitics, repairs what a
-# sign-off run of it missed, and routes only the nets that changed. The
-# result is written as the fill stage of its own flow variant, from which
-# the flow's final report and GDS steps run as usual.
+# Reads the finished database with the flow's own extracted parasitics
+# (6_final.spef, SPL_ECO_SPEF), repairs what a sign-off run of it missed,
+# and routes again the nets that changed. The result is written as the fill
+# stage of its own flow variant, from which the flow's final report and
+# GDS steps run as usual.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -27,7 +28,9 @@ global_route -start_incremental
 
 # Unchanged cells stay where they are while the new ones are legalized
 set fixed {}
+set old_insts [dict create]
 foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend fixed $inst
   }
@@ -112,6 +115,30 @@ foreach inst $fixed {
 }
 check_placement -verbose
 global_connect
+
+# Every net that reaches a new or resized cell loses its wires, so that the
+# router draws it again from its new guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 974 "eco: [dict size $touched] nets touched, wires of $destroyed destroyed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SPL_ECO_TOP_LAYER) \

@@ -248,6 +248,8 @@ dict for {domain members} $domains {
 
 set stitched 0
 set wire     0
+set added_buffers      0
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 foreach index [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $index] domain order
 
@@ -301,25 +303,46 @@ foreach index [lsort -integer [dict keys $chains]] {
       utl::error FLW 936 "scan_stitch: scan_out\[$index\] is driven by [$driver getName] ($master), not by a tie cell"
     }
   }
+  # A port driven straight by the last flop fails the electrical check's
+  # port buffer rule (seven lane scan outputs in run lane-05), so a port
+  # without a buffer gets one where the tie cell stood.
+  if {$buffer eq ""} {
+    set tie_box [$tie getBBox]
+    set buffer  [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$index]
+    $buffer setLocation [$tie_box xMin] [$tie_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect [$out_bterm getNet]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        $iterm disconnect
+      }
+    }
+    incr added_buffers
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $previous
+  set tie_net "NULL"
   foreach iterm [$tie getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       set tie_net [$iterm getNet]
     }
   }
-  if {$buffer ne ""} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $previous
-  } else {
-    $out_bterm disconnect
-    $out_bterm connect $previous
-  }
-  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+  if {$tie_net eq "NULL"} {
+    odb::dbInst_destroy $tie
+  } elseif {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
 
   set xy [scan_pin_center $block "scan_out\[$index\]"]
   set wire [expr {$wire + abs([lindex $xy 0] - [lindex $previous_xy 0]) + abs([lindex $xy 1] - [lindex $previous_xy 1])}]
+}
+
+# New port buffers stand where the smaller tie cells stood
+if {$added_buffers > 0} {
+  detailed_placement
+  check_placement -verbose
+  utl::info FLW 929 "scan_stitch: $added_buffers scan outputs given a port buffer"
 }
 
 # ----------------------------------------------------------------------------
