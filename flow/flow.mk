@@ -115,7 +115,8 @@ lane-eco: lane-finish
 .PHONY: lane-eco lane-eco-run
 lane-eco-run:
 	mkdir -p $(LANE_ECO_RESULTS)
-	SPL_ECO_DB=$(LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(LANE_RESULTS)/6_final.sdc \
+	SPL_ECO_DB=$(LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
+	SPL_ECO_FLOW_SDC=$(LANE_RESULTS)/6_final.sdc \
 	SPL_ECO_SPEF=$(LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=0 SPL_ECO_TOP_LAYER=M6 \
 	$(LANE_ORFS) FLOW_VARIANT=eco CORNERS="slow fast typical" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run

@@ -4,20 +4,25 @@
 # ============================================================================
 
 # Reads the finished database with the flow's own extracted parasitics
-# (6_final.spef, SPL_ECO_SPEF), repairs what a sign-off run of it missed,
-# and routes again the nets that changed. The result is written as the fill
-# stage of its own flow variant, from which the flow's final report and
-# GDS steps run as usual.
+# (6_final.spef, SPL_ECO_SPEF) and the sign-off functional constraints
+# (SPL_ECO_SDC), repairs what a sign-off run of it missed, and routes again
+# the nets that changed. The flow's own margins, such as the extra hold
+# uncertainty at the SRAMs, are left out here, so that a block that passes
+# sign-off is not changed. The result is written as the fill stage of its
+# own flow variant, from which the flow's final report and GDS steps run as
+# usual with the flow's constraints (SPL_ECO_FLOW_SDC).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SPL_ECO_DB)
-read_sdc $::env(SPL_ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SPL_ECO_SPEF)
 }
+# The port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SPL_ECO_SDC)
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -147,11 +152,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SPL_ECO_TOP_LAYER) \
 # The router can stop on a pin with no access point (DRT-1231) on a net
 # that the ECO did not touch. That net's wires are destroyed and the route
 # is started again, a few times at most.
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
+# With nothing changed, the routed wires stand as they are.
+set attempts [expr {[dict size $touched] > 0 ? 4 : 0}]
+if {$attempts == 0} {
+  utl::info FLW 975 "eco: no change, detailed route skipped"
+}
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     break
   }
-  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt == $attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
     utl::error FLW 972 "eco: detailed route failed: $message"
   }
   set split [string last / $pin_name]
@@ -167,5 +177,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(SPL_ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(SPL_ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
+file copy -force $::env(SPL_ECO_FLOW_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(SPL_ECO_FLOW_SDC) $::env(RESULTS_DIR)/6_final.sdc
