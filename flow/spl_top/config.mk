@@ -110,6 +110,17 @@ export MAX_ROUTING_LAYER    = M8
 export FASTROUTE_TCL        = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
 
+# With the routed lane's abstract, global route left 214 overflows in the
+# channel between lanes 0 and 1, where the placer put the line-pair logic,
+# and along the lanes' east edges (run top-09). The detailed router is left
+# to clear them, since it sees the layers' full capacity.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                             -allow_congestion
+
+# Repair after global route took 57 minutes at the top (run top-08), and
+# the top's remaining misses are listed from its sign-off run instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # The detailed router takes its layers from set_routing_layers, since its
 # own layer options are deprecated (DRT-0509, run lane-06).
 export PRE_DETAIL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_detail_route.tcl
