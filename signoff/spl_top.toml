@@ -13,6 +13,8 @@ patience = 4
 [vars]
 variant = "base"
 stage   = "6_final"
+# flow variant of the lane that the top takes (the ECO result by default)
+lane    = "eco"
 
 # ------------------------------------------------------------------------------
 # Flow results
@@ -136,5 +138,5 @@ reason = "reserved fields of the skew report word (bits 15:9 and 63:32) are 0 by
 [[macro]]
 name = "spl_lane"
 lef  = "build/flow/views/spl_lane.lef"
-gds  = "build/flow/lane/results/asap7/spl_lane/eco/6_final.gds"
+gds  = "build/flow/lane/results/asap7/spl_lane/$lane/6_final.gds"
 lib  = { slow = "build/flow/views/spl_lane_slow.lib", typical = "build/flow/views/spl_lane_typical.lib", fast = "build/flow/views/spl_lane_fast.lib" }

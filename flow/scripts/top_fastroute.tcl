@@ -17,3 +17,17 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The flow passes GLOBAL_ROUTE_ARGS, with -allow_congestion, to the first
+# global_route only. Its later incremental routes (after power recovery)
+# would stop on the same congestion (GRT-0116, run top-09), so they are
+# given -allow_congestion too.
+if {[info commands ::spl_global_route] eq ""} {
+  rename ::global_route ::spl_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::spl_global_route {*}$args]
+  }
+}
