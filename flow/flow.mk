@@ -105,7 +105,8 @@ lane-finish-run:
 # Last fixes on the routed lane (flow/scripts/eco.tcl), written as the fill
 # stage of the eco variant, whose final report and GDS the flow then makes.
 # The flow's own extraction read hold 3 ps worse than sign-off on run
-# lane-05, so hold is repaired without a margin.
+# lane-05, and no miss on a scan input that sign-off read at -4.0 ps on
+# run lane-07, so hold is repaired with a 5 ps margin.
 LANE_ECO_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco
 
 lane-eco: lane-finish
@@ -117,7 +118,7 @@ lane-eco-run:
 	mkdir -p $(LANE_ECO_RESULTS)
 	SPL_ECO_DB=$(LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
 	SPL_ECO_FLOW_SDC=$(LANE_RESULTS)/6_final.sdc \
-	SPL_ECO_SPEF=$(LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=0 SPL_ECO_TOP_LAYER=M6 \
+	SPL_ECO_SPEF=$(LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=5 SPL_ECO_TOP_LAYER=M6 \
 	$(LANE_ORFS) FLOW_VARIANT=eco CORNERS="slow fast typical" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report
