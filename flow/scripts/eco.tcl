@@ -114,7 +114,12 @@ repair_timing -hold -hold_margin $::env(SPL_ECO_HOLD_MARGIN) -verbose
 foreach inst $fixed {
   $inst setPlacementStatus LOCKED
 }
+# A new cell set flush against a flop can leave one of its pins without an
+# access point (DRT-1231 on a scan-enable pin, run lane-08), so the new
+# cells keep a site free on each side.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
@@ -161,9 +166,19 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     break
   }
-  if {$attempt == $attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  # The error's text goes to the log only; the Tcl message is its ID.
+  set log_text ""
+  set log_name [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {[file exists $log_name]} {
+    set log_file [open $log_name]
+    set log_text [read $log_file]
+    close $log_file
+  }
+  set found [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$log_text"]
+  if {$attempt == $attempts || [llength $found] == 0} {
     utl::error FLW 972 "eco: detailed route failed: $message"
   }
+  set pin_name [lindex $found end]
   set split [string last / $pin_name]
   set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
   set net   [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
