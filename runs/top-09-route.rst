@@ -69,3 +69,52 @@ At an adjustment of 0.15 the overflow fell to 214 (34 on M2, 43 on M4, 137
 on M6) after two rounds of 30 extra iterations. The flow now lets global
 route finish with that congestion and leaves it to the detailed router,
 and skips repair after global route.
+
+The flow's own global-route stage then stopped once more: its later
+incremental route (after power recovery) is called without
+``-allow_congestion`` and gave GRT-0116 on the same overflow, and the
+flow's check before the detailed router reads the guides that the router
+marks as congested as no route at all. Both are handled now in the top's
+hooks (``top_fastroute.tcl`` gives the incremental routes
+``-allow_congestion``; ``top_detail_route.tcl`` writes the 635,127 guides
+again unmarked). In this run the detailed router was started on the
+database that the global-route stage saved when it stopped
+(``5_1_grt-failed.odb``, copied to ``5_1_grt.odb``), so this run had
+neither the global-route stage's antenna repair nor its repair, and the
+first hook was tested only in a scratch session, not in a flow run.
+
+Detailed route
+--------------
+
+The detailed router (8 threads) took 9 minutes for pin access and 52
+minutes for its first iteration, which ended with 27,230 violations,
+most on M2 and M3 (eolKeepOut 6,630 and shorts 2,136 on M2)::
+
+    Completing 100% with 20464 violations.
+    [INFO DRT-0199]   Number of violations = 27230.
+
+The second iteration was at 15,258 violations at 60% when the session's
+runs were stopped. The top has no routed database, GDS or full sign-off
+run from this run.
+
+Partial sign-off
+----------------
+
+``signoff run signoff/spl_top.toml -D stage=5_1_grt -D lane=base --only
+size,structure,crossings,equiv,placement,macros,grid,sdc,constrained,exceptions``
+on the global-route database passed size (45,729 cells), structure,
+equivalence, grid, crossings, placement and macros: the abstract that the
+top was floorplanned with is the routed lane's, and
+``spl_top:macros:lef/spl_lane`` no longer fails (its pending row was
+removed). The checks sdc, constrained and exceptions need a routed
+database and stopped with "extraction found no routed net".
+
+Causes and next steps
+---------------------
+
+- The line-pair logic belongs in the east column beside the lanes' line
+  pins. A region for it there, or soft blockages over the channels
+  between the lanes, would keep the channels for routing.
+- The late leaf under ``read_entry`` is the tree builder's; the top's
+  port registers need a tree that meets the port skew rule at the east
+  edge.
