@@ -93,8 +93,8 @@ most on M2 and M3 (eolKeepOut 6,630 and shorts 2,136 on M2)::
     Completing 100% with 20464 violations.
     [INFO DRT-0199]   Number of violations = 27230.
 
-The second iteration was at 15,258 violations at 60% when the session's
-runs were stopped. The top has no routed database, GDS or full sign-off
+The second iteration stood at 11,969 violations at 70% when the run was
+stopped, to leave the machine to the lane's ECO and a clean-clone CI run. The top has no routed database, GDS or full sign-off
 run from this run.
 
 Partial sign-off
