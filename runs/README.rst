@@ -65,10 +65,13 @@ top-08  top   global route      -383.0     -32,102  -36.4     0          -   -  
 lane-07 lane  GDS, sign-off     +53.1      0        -4.0      0          0   6,010 um2, 38,428
               FAIL (1 miss,                                                  58.7%
               3 stale rows)
+lane-08 lane  ECO of lane-07,   -          -        -         -          -   -          -
+              stopped in
+              detailed route
 top-09  top   detailed route    -55.4      -15,202  -28.9     214        -   -          -
-              from a congested  (after              (after    (allowed)
-              global route      tree)               9,552
-                                                    buffers)
+              of a congested    (after              (after    (allowed)
+              global route,     tree)               9,552
+              stopped                               buffers)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -102,5 +105,6 @@ top-07-cts       the top's tree balanced to the lanes, and an own lane trunk
 top-08-cts       top tree with the lane trunk, global route, partial sign-off
 lane-06-eco      first ECO round on the routed lane, DRT-1231 in the router
 lane-07-route    lane rebuilt with the macro grid, its sign-off run
+lane-08-eco      ECO on lane-07, DRT-1231 retry read from the log
 top-09-route     top on the routed lane's views, global route overflow
 ================ ==============================================================
