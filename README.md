@@ -12,7 +12,7 @@ The design is not signed off. Only a `SIGNOFF PASS` from the `signoff` command a
 
 The RTL of the base revision is frozen at commit e815bcf (specification, section 1.3).
 
-The lane was rebuilt (run lane-07) with M5 straps 1.08 um apart over its SRAMs, a port buffer on every scan output, SRAM clock pins on the nearest leaf driver and more hold margin at the SRAMs in the flow. Its full `signoff run` passed every check of the four misses of run lane-05: static IR drop 0.54% (was 1.96%), clock pin slew 55.3 ps at TT (was 102.7), port buffers, and the SRAM hold paths. One real miss is left, hold of -4.0 ps at FF on two scan-input endpoints; the verdict was `SIGNOFF FAIL` also because three pending rows no longer matched a miss (since removed) and `runs/signoff.csv` had no row. The scripted ECO stage (`make lane-eco`) repairs hold against the sign-off constraints with a 5 ps margin. Its run on lane-07 (run lane-08) inserted 76 hold buffers and one clock leaf buffer, got past a pin without an access point (DRT-1231) by routing that net again, and was stopped in detailed routing at the end of the session, so its effect is not measured and run lane-07 stays the lane of record.
+The lane was rebuilt (run lane-07) with M5 straps 1.08 um apart over its SRAMs, a port buffer on every scan output, SRAM clock pins on the nearest leaf driver and more hold margin at the SRAMs in the flow. Its full `signoff run` passed every check of the four misses of run lane-05: static IR drop 0.54% (was 1.96%), clock pin slew 55.3 ps at TT (was 102.7), port buffers, and the SRAM hold paths. One real miss is left, hold of -4.0 ps at FF on two scan-input endpoints; the verdict was `SIGNOFF FAIL` also because three pending rows no longer matched a miss and `runs/signoff.csv` had no row. With those rows removed, a second run with `--record` gave `SIGNOFF OPEN` (26 passed, open: slack) and wrote the lane's figures to `runs/signoff.csv`. The scripted ECO stage (`make lane-eco`) repairs hold against the sign-off constraints with a 5 ps margin. Its run on lane-07 (run lane-08) inserted 76 hold buffers and one clock leaf buffer, got past a pin without an access point (DRT-1231) by routing that net again, and was stopped in detailed routing at the end of the session, so its effect is not measured and run lane-07 stays the lane of record.
 
 The top was floorplanned again on the routed lane's views (run top-09) and taken through placement, its clock tree (own trunk to the lane clock pins) and global route. With the routed lane's abstract, which blocks M1 to M6 over each lane, global route kept 214 overflows at the lanes' east edges and in the channel between lanes 0 and 1, where the placer put the line-pair logic while the east column beside the lanes' line pins stayed nearly empty. The flow now passes that congestion to the detailed router, whose first iteration ended with 27,230 violations; the run was stopped in its second iteration at 11,969. The top has no routed database, GDS or full `signoff run` yet. A partial run on its global-route database passed size, structure, equivalence, grid, crossings, placement and macros (the routed lane's abstract). The late change (`keyx`) is specified but not built.
 
