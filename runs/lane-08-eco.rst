@@ -36,7 +36,7 @@ On the second attempt the retry destroyed the wires of the pin's net
     [WARNING FLW-0973] eco: no access point on u_classify.u_tree_flops.u_level4.g_node\[15\].splitter\[25\]$_DFF_P_/SE, routing again without the wires of net3969
         Completing 50% with 174 violations.
 
-The router was revisiting the whole lane at about 20 minutes an
-iteration, and the run was stopped at the end of the session before it
-finished. Not measured: the lane after the ECO, its GDS, views and
+The router revisited the whole lane at about 20 to 25 minutes an
+iteration; its first iteration ended with 480 violations, and the run was
+stopped at the end of the session in its second. Not measured: the lane after the ECO, its GDS, views and
 sign-off run. The lane of record stays run lane-07.
