@@ -114,9 +114,9 @@ repair_timing -hold -hold_margin $::env(SPL_ECO_HOLD_MARGIN) -verbose
 foreach inst $fixed {
   $inst setPlacementStatus LOCKED
 }
-# A new cell set flush against a flop can leave one of its pins without an
-# access point (DRT-1231 on a scan-enable pin, run lane-08), so the new
-# cells keep a site free on each side.
+# The new cells keep a site free on each side. This was meant against
+# DRT-1231, a pin without an access point, but it did not prevent one on
+# an untouched scan-enable pin in run lane-08; the retry below handles it.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
