@@ -69,3 +69,32 @@ foreach sampler $samplers bottom $lane_bottoms lane $lanes orientation {R0 MX R0
   }
   place_one $sampler $core_left $y MY
 }
+
+# ----------------------------------------------------------------------------
+# Channel blockages
+# ----------------------------------------------------------------------------
+
+# The line pins of each lane pair face the channel between the two lanes,
+# and the pair logic that merges them sits in the east column. With the
+# channel open, the placer drew that logic into the channel's east half,
+# midway between the two lanes' pins, and the line nets then crowded the
+# channel mouth: run top-09 left 214 global-route overflows there and at
+# the lanes' east edges. The east half of every channel is therefore kept
+# free of cells; the west half stays open for the logic beside the lanes'
+# west and skew pins.
+foreach upper [lrange $lanes 0 end-1] lower [lrange $lanes 1 end] {
+  set upper_box [$upper getBBox]
+  set lower_box [$lower getBBox]
+  set x_west [expr {([$upper_box xMin] + [$upper_box xMax]) / 2}]
+  set x_east [$upper_box xMax]
+  set y_south [$lower_box yMax]
+  set y_north [$upper_box yMin]
+  if {$y_north <= $y_south} {
+    utl::error FLW 922 "top_macros: no channel between [$upper getName] and [$lower getName]"
+  }
+  odb::dbBlockage_create $block $x_west $y_south $x_east $y_north
+  utl::info FLW 923 [format "top_macros: placement blockage %.3f %.3f %.3f %.3f between %s and %s" \
+    [expr {$x_west / double($dbu)}] [expr {$y_south / double($dbu)}] \
+    [expr {$x_east / double($dbu)}] [expr {$y_north / double($dbu)}] \
+    [$upper getName] [$lower getName]]
+}

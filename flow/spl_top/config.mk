@@ -69,7 +69,13 @@ export PDN_TCL              = $(SPL_ROOT)/flow/scripts/top_pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.60
+# The top's cells fill about a fifth of the area outside the lanes, but at a
+# target density of 0.60 the placer packed them into clusters at 60%, and
+# hold repair then put 10,900 buffers among them (run top-09, 9,140 um2 of
+# cells after the clock tree). The detailed router ended its first pass
+# with 27,230 violations, most of them on M2 and M3. A target of 0.40
+# leaves room for the hold buffers beside their registers.
+export PLACE_DENSITY         = 0.40
 
 # Timing-driven global placement stops with RSZ-2008 (wire step options
 # empty) while it buffers the scan_en net, whose 11,000 loads include the
