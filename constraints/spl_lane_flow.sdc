@@ -35,3 +35,15 @@ set_multicycle_path 9  -hold  -from [get_ports scan_en]
 # pins. Sign-off's own constraints carry no such margin.
 set spl_sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
 set_clock_uncertainty -hold 24 $spl_sram_clock_pins
+
+# ----------------------------------------------------------------------------
+# Hold margin at the scan inputs
+# ----------------------------------------------------------------------------
+
+# Run lane-07 repaired hold to the flow's 5 ps margin, yet sign-off read
+# -4.0 ps on two paths from scan_in to the first flop of a chain, so the
+# flow reads these port paths at least 9 ps too kindly. Its repair
+# therefore sees the scan inputs arrive 12 ps early. The scan inputs feed
+# eight flops, so the margin costs a few buffers. Sign-off's own
+# constraints keep an input delay of 0.
+set_input_delay {*}$core_edge -min -12 [get_ports {scan_in[*]}]
