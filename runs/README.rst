@@ -72,6 +72,12 @@ top-09  top   detailed route    -55.4      -15,202  -28.9     214        -   -  
               of a congested    (after              (after    (allowed)
               global route,     tree)               9,552
               stopped                               buffers)
+lane-10 lane  detailed route,   +13.8      0        -         0          0   -          -
+              finish not        (global                       (DRT)
+              ended             route)
+top-10  top   placement,        -          -        -         -          -   -          -
+              failed (DPL-0033
+              on 117 taps)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
