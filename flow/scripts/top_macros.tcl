@@ -81,7 +81,10 @@ foreach sampler $samplers bottom $lane_bottoms lane $lanes orientation {R0 MX R0
 # channel mouth: run top-09 left 214 global-route overflows there and at
 # the lanes' east edges. The east half of every channel is therefore kept
 # free of cells; the west half stays open for the logic beside the lanes'
-# west and skew pins.
+# west and skew pins. The blockages are soft: they keep the global placer
+# out, while the tap cells that the floorplan puts in the channel rows
+# stand. As hard blockages they failed the placement check on 117 of
+# those taps (DPL-0004, DPL-0033, run top-10).
 foreach upper [lrange $lanes 0 end-1] lower [lrange $lanes 1 end] {
   set upper_box [$upper getBBox]
   set lower_box [$lower getBBox]
@@ -92,8 +95,9 @@ foreach upper [lrange $lanes 0 end-1] lower [lrange $lanes 1 end] {
   if {$y_north <= $y_south} {
     utl::error FLW 922 "top_macros: no channel between [$upper getName] and [$lower getName]"
   }
-  odb::dbBlockage_create $block $x_west $y_south $x_east $y_north
-  utl::info FLW 923 [format "top_macros: placement blockage %.3f %.3f %.3f %.3f between %s and %s" \
+  set blockage [odb::dbBlockage_create $block $x_west $y_south $x_east $y_north]
+  $blockage setSoft
+  utl::info FLW 923 [format "top_macros: soft placement blockage %.3f %.3f %.3f %.3f between %s and %s" \
     [expr {$x_west / double($dbu)}] [expr {$y_south / double($dbu)}] \
     [expr {$x_east / double($dbu)}] [expr {$y_north / double($dbu)}] \
     [$upper getName] [$lower getName]]
