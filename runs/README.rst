@@ -78,6 +78,7 @@ lane-10 lane  detailed route,   +13.8      0        -         0          0   -  
 top-10  top   placement,        -          -        -         -          -   -          -
               failed (DPL-0033
               on 117 taps)
+top-11  top   placement         -135.2     -6,394   -         -          -   -          -
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
