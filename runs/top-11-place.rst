@@ -8,7 +8,7 @@ Run top-11: top placement with soft channel blockages
 =====================================
 
 ``make -f flow/flow.mk top-place LANE_AS_BUILT=1 NUM_CORES=8`` with the
-flow of commit that makes the channel blockages soft, on the lane views of
+flow of commit 2ec0a7c (soft channel blockages), on the lane views of
 run top-10 (placed lane of run lane-10, trial clock tree). Placement
 passed its checks; the figures are the flow's own, from its placement
 report, on estimated parasitics and typical-only SRAM views, so they are
