@@ -81,10 +81,11 @@ foreach sampler $samplers bottom $lane_bottoms lane $lanes orientation {R0 MX R0
 # channel mouth: run top-09 left 214 global-route overflows there and at
 # the lanes' east edges. The east half of every channel is therefore kept
 # free of cells; the west half stays open for the logic beside the lanes'
-# west and skew pins. The blockages are soft: they keep the global placer
-# out, while the tap cells that the floorplan puts in the channel rows
-# stand. As hard blockages they failed the placement check on 117 of
-# those taps (DPL-0004, DPL-0033, run top-10).
+# west and skew pins. The blockages are soft, meant to keep the global
+# placer out while the tap cells that the floorplan puts in the channel
+# rows stand: as hard blockages they failed the placement check on 117 of
+# those taps (DPL-0004, DPL-0033, run top-10). Run top-11 placed with them
+# soft; how many cells it left in the channels has not been read.
 foreach upper [lrange $lanes 0 end-1] lower [lrange $lanes 1 end] {
   set upper_box [$upper getBBox]
   set lower_box [$lower getBBox]
