@@ -7,7 +7,10 @@
 # Usage: stage.sh STAMP "INPUT FILES" COMMAND...
 # The stamp holds a digest of the input files' content, the earlier stages'
 # stamps among them, and of the command line. File dates are not used,
-# because a checkout lays every file anew.
+# because a checkout lays every file anew. The thread count (NUM_CORES=N)
+# is left out of the command's digest: a later stage started with another
+# count would otherwise run every earlier stage again (the lane's finish
+# stage restarted its detailed route that way).
 
 set -euo pipefail
 
@@ -34,7 +37,12 @@ digest=$(
       echo "$file"
       sha256sum <"$file"
     done
-    echo "$*"
+    for word in "$@"; do
+      case $word in
+        NUM_CORES=*) ;;
+        *) echo "$word" ;;
+      esac
+    done
   } | sha256sum | cut -c1-32
 )
 

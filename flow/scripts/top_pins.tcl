@@ -52,8 +52,13 @@ set_io_pin_constraint -pin_names {line_valid line_ready line_data[*] line_bucket
 # ----------------------------------------------------------------------------
 
 # The host scan chain starts and ends here, beside the host-clock logic.
+# The pins sit at the west end, above the west column that holds the skew
+# maps: centred on the edge (run top-12) they drew the skew FIFO to the
+# north-east corner, 170 um east and 100 um north of the maps, and the path
+# from a FIFO entry through the delivered-bucket decoder into the maps
+# missed setup by 137 ps before the clock tree.
 set_io_pin_constraint -pin_names {host_clk host_rst_n skew_valid skew_ready skew_data[*] scan_in[8] scan_out[8]} \
-  -region top:[span [expr {$width / 2.0 - 30.0}] [expr {$width / 2.0 + 30.0}]]
+  -region top:[span 5.0 65.0]
 
 # ----------------------------------------------------------------------------
 # South edge (scan)

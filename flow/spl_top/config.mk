@@ -83,7 +83,7 @@ export PLACE_DENSITY         = 0.40
 # placement buffers that net without trouble.
 export GPL_TIMING_DRIVEN     = 0
 export POST_RESIZE_TCL       = $(SPL_ROOT)/flow/scripts/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(SPL_ROOT)/flow/scripts/detail_place_done.tcl
+export POST_DETAIL_PLACE_TCL = $(SPL_ROOT)/flow/scripts/top_place_done.tcl
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 5
 export SKIP_REPORT_METRICS  ?= 0
