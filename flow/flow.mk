@@ -60,7 +60,7 @@ TOP_FLOORPLAN_IN = $(TOP_STAMPS)/synth $(LANE_VIEWS)/spl_lane.lef $(LANE_VIEWS)/
                    $(SCRIPTS)/top_macros.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/scan_swap.tcl \
                    $(SCRIPTS)/top_pdn.tcl
 TOP_PLACE_IN  = $(TOP_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
-                $(SCRIPTS)/top_place_done.tcl \
+                $(SCRIPTS)/top_place_done.tcl $(SCRIPTS)/top_port_buffers.tcl \
                 $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_root.tcl $(SCRIPTS)/supply_connect.tcl
 TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
                 $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl
