@@ -193,10 +193,14 @@ top-finish: top-route
 	$(STAGE) $(TOP_STAMPS)/finish "$(TOP_FINISH_IN)" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-finish-run
 
+# The top's GDS merge takes the lane's own GDS for the four lane
+# instances, the ECO result unless LANE_GDS names another.
+LANE_GDS ?= $(LANE_ECO_RESULTS)/6_final.gds
+
 .PHONY: top-finish-run
 top-finish-run:
 	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) ADDITIONAL_GDS=$(LANE_GDS) do-gds
 
 top-report:
 	SPL_LEVEL=top SPL_DB=$(TOP_RESULTS)/3_place.odb \
