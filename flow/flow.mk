@@ -106,20 +106,26 @@ lane-finish-run:
 # Last fixes on the routed lane (flow/scripts/eco.tcl), written as the fill
 # stage of the eco variant, whose final report and GDS the flow then makes.
 # The flow's own extraction read hold 3 ps worse than sign-off on run
-# lane-05, and no miss on a scan input that sign-off read at -4.0 ps on
-# run lane-07, so hold is repaired with a 5 ps margin.
-LANE_ECO_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco
+# lane-05. At a 5 ps margin the ECO of run lane-11 inserted 81 hold
+# buffers, and its detailed route stopped three times on a pin without an
+# access point (DRT-1231) and was cut off after 1 h 50 min, while sign-off
+# of the unrepaired lane read one miss of 0.5 ps and four endpoints within
+# 2.5 ps. Hold is repaired with a 2 ps margin. The margin is part of the
+# stage's command, so that a new margin runs the stage again.
+LANE_ECO_RESULTS     = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco
+LANE_ECO_HOLD_MARGIN = 2
 
 lane-eco: lane-finish
 	$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_IN)" \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run \
+	  LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN)
 
 .PHONY: lane-eco lane-eco-run
 lane-eco-run:
 	mkdir -p $(LANE_ECO_RESULTS)
 	SPL_ECO_DB=$(LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
 	SPL_ECO_FLOW_SDC=$(LANE_RESULTS)/6_final.sdc \
-	SPL_ECO_SPEF=$(LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=5 SPL_ECO_TOP_LAYER=M6 \
+	SPL_ECO_SPEF=$(LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) SPL_ECO_TOP_LAYER=M6 \
 	$(LANE_ORFS) FLOW_VARIANT=eco CORNERS="slow fast typical" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report
