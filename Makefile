@@ -103,9 +103,11 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # The command's verdict is its last line; only SIGNOFF PASS counts as passed.
+# The lane's run goes where the top's levels check reads it (its [[macro]]
+# report, named after the lane's flow result).
 signoff-lane: lane-views
 	@mkdir -p build/release
-	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane.toml | tee build/release/spl_lane.log
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane.toml --out build/signoff/spl_lane-eco | tee build/release/spl_lane.log
 	tail -n 1 build/release/spl_lane.log | grep -q "SIGNOFF PASS"
 
 signoff-top: top-finish

@@ -60,8 +60,8 @@ lane-06 lane  ECO of lane-05,   -          -        -         -          -   -  
               detailed route
 top-08  top   global route      -383.0     -32,102  -36.4     0          -   -          -
               (own lane         (scan_out,          (after
-              trunk)            old budget)         10,464
-                                                    buffers)
+              trunk)            old                 10,464
+                                budget)             buffers)
 lane-07 lane  GDS, sign-off     +53.1      0        -4.0      0          0   6,010 um2, 38,428
               FAIL (1 miss,                                                  58.7%
               3 stale rows)
@@ -79,11 +79,24 @@ top-10  top   placement,        -          -        -         -          -   -  
               failed (DPL-0033
               on 117 taps)
 top-11  top   placement         -135.2     -6,394   -         -          -   -          -
+lane-11 lane  GDS, sign-off     +40.1      0        -0.5      0          0   6,011 um2, 38,444
+              OPEN (1 hold                                                   58.7%
+              miss), ECO
+              stopped
+top-12  top   placement read,   -137.2     -20,279  -69.2     526        -   7,941 um2, 49,654
+              tree stopped                                    (trial)        71.3%
+top-13  top   placement, skew   -138.2     -733     -69.1     -          -   -          -
+              pins moved
+top-14  top   GDS, sign-off     -217.3     -        -54.3     0          0   9,354 um2, 65,027
+              FAIL (6 checks)                                                72.6%
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
-and the percentage the utilization of the core with the macros. Hold is
-shown before any clock tree and has not been repaired.
+and the percentage the utilization of the core with the macros. On
+placement rows hold is shown before any clock tree and has not been
+repaired; rows that reach sign-off give its worst hold (FF for the lane,
+SS for the top). The overflow of run top-12 is that of a trial global
+route of ten rounds.
 
 2. Records
 ==========
@@ -114,4 +127,12 @@ lane-06-eco      first ECO round on the routed lane, DRT-1231 in the router
 lane-07-route    lane rebuilt with the macro grid, its sign-off run
 lane-08-eco      ECO on lane-07, DRT-1231 retry read from the log
 top-09-route     top on the routed lane's views, global route overflow
+lane-10-route    lane routed with the scan-input hold margin
+top-10-place     hard channel blockages fail placement on taps
+top-11-place     soft channel blockages, placement passes
+top-12-place     setup misses of the placed top read: skew FIFO far from the
+                 maps, stitched nets without repair
+top-13-place     skew pins at the west end, repair after the stitch
+lane-11-route    lane rebuilt and signed off OPEN, ECO margin
+top-14-route     first routed top, GDS and full sign-off run
 ================ ==============================================================

@@ -3,9 +3,9 @@
 .. Trial lane clock tree and global route
 .. ============================================================================
 
-=====================================
+===================================================
 Run lane-04: trial lane clock tree and global route
-=====================================
+===================================================
 
 The placed database of run lane-03 (no scan chains yet) was taken through
 the clock tree and global route with the new hooks, on 8 threads:

@@ -3,9 +3,9 @@
 .. First routed lane and its first full sign-off run
 .. ============================================================================
 
-=====================================
+==========================================
 Run lane-05: lane to GDS and full sign-off
-=====================================
+==========================================
 
 The lane was built from a clean build folder with ``make lane-views`` on
 8 threads with the flow of commit 27949c2 (the final supply connection of

@@ -3,9 +3,9 @@
 .. ECO on the routed lane of run lane-07
 .. ============================================================================
 
-=====================================
+==================================================
 Run lane-08: ECO on the routed lane of run lane-07
-=====================================
+==================================================
 
 ``make lane-eco-run`` (6 threads) read the routed lane of run lane-07 with
 the flow's extracted parasitics and, since commit 78122d3, the functional

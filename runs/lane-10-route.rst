@@ -3,9 +3,9 @@
 .. Lane rebuilt with the scan-input hold margin, routed
 .. ============================================================================
 
-=====================================
+========================================================
 Run lane-10: lane routed with the scan-input hold margin
-=====================================
+========================================================
 
 The lane was rebuilt from synthesis on a new build folder with
 ``make -f flow/flow.mk lane-route NUM_CORES=6`` and then ``lane-finish``

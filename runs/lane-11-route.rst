@@ -3,9 +3,9 @@
 .. Lane rebuilt, routed and signed off without the ECO stage
 .. ============================================================================
 
-=====================================
+=============================================
 Run lane-11: routed lane and its sign-off run
-=====================================
+=============================================
 
 The build folder was empty, so the lane was rebuilt from synthesis with
 ``make -f flow/flow.mk lane-route NUM_CORES=6`` on the flow of commit

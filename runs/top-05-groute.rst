@@ -3,9 +3,9 @@
 .. Top global route with M8 left empty
 .. ============================================================================
 
-=====================================
+========================================
 Run top-05: top global route on M2 to M7
-=====================================
+========================================
 
 Run top-04 removed the overflow over lane 0 by enabling M8, but it left
 10,342 tracks of signal demand on M8 outside the lanes, which the top's

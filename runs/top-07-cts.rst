@@ -3,9 +3,9 @@
 .. Top clock tree balanced to the lanes, and an own lane trunk
 .. ============================================================================
 
-=====================================
+=================================================
 Run top-07: top clock tree against the lane views
-=====================================
+=================================================
 
 The reduced top RTL (43,900 cells in the earlier count, 45,737 with the
 two-entry line queue) was synthesized, placed and stitched with

@@ -3,9 +3,9 @@
 .. Top clock tree with the own lane trunk, and global route
 .. ============================================================================
 
-=====================================
+==============================================
 Run top-08: top clock tree with the lane trunk
-=====================================
+==============================================
 
 The placement of run top-07 (placed-lane views, 45,737 synthesized cells)
 went through the clock tree, global route and its repair on 8 threads,

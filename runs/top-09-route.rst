@@ -4,9 +4,9 @@
 .. detailed route
 .. ============================================================================
 
-=====================================
+==========================================
 Run top-09: top on the routed lane's views
-=====================================
+==========================================
 
 The top was floorplanned again on the views of the routed lane of run
 lane-05 (``build/flow/views``, one corner a session), with the flow of

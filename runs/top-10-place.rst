@@ -3,9 +3,9 @@
 .. Top placement with channel blockages and a lower target density
 .. ============================================================================
 
-=====================================
+========================================================
 Run top-10: top placement with channel blockages, failed
-=====================================
+========================================================
 
 The top was synthesized and placed with ``make -f flow/flow.mk top-place
 LANE_AS_BUILT=1 NUM_CORES=8`` on lane views written from the placed lane

@@ -3,9 +3,9 @@
 .. Top placement with soft channel blockages
 .. ============================================================================
 
-=====================================
+=====================================================
 Run top-11: top placement with soft channel blockages
-=====================================
+=====================================================
 
 ``make -f flow/flow.mk top-place LANE_AS_BUILT=1 NUM_CORES=8`` with the
 flow of commit 2ec0a7c (soft channel blockages), on the lane views of

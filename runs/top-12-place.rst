@@ -3,9 +3,9 @@
 .. Top placement read: long scan and skew nets, stitched nets unrepaired
 .. ============================================================================
 
-=====================================
+==============================================
 Run top-12: the placed top's setup misses read
-=====================================
+==============================================
 
 The build folder was empty, so the lane was placed again (run lane-11)
 and its placed-lane views written with ``make -f flow/flow.mk

@@ -3,9 +3,9 @@
 .. Top placement with the skew pins at the west end and repair after stitch
 .. ============================================================================
 
-=====================================
+====================================================
 Run top-13: skew pins moved, repair after the stitch
-=====================================
+====================================================
 
 ``make -f flow/flow.mk top-place LANE_AS_BUILT=1 NUM_CORES=8`` with the
 flow of commit 8ec3e04 (skew port pins at the west end of the north edge,

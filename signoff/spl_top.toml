@@ -140,3 +140,6 @@ name = "spl_lane"
 lef  = "build/flow/views/spl_lane.lef"
 gds  = "build/flow/lane/results/asap7/spl_lane/$lane/6_final.gds"
 lib  = { slow = "build/flow/views/spl_lane_slow.lib", typical = "build/flow/views/spl_lane_typical.lib", fast = "build/flow/views/spl_lane_fast.lib" }
+# the lane's own sign-off run of the same GDS (signoff run
+# signoff/spl_lane.toml -D result=$lane --out build/signoff/spl_lane-$lane)
+report = "build/signoff/spl_lane-$lane/report.json"

@@ -2,9 +2,9 @@
 
 Euphonia-SPL is a four-lane sample-sort splitter and record classifier in ASAP7 at 1.05 GHz, with 36 SRAMs in four hardened lane partitions under a top. It samples the keys of a pass, sorts the sample, picks 255 splitters and up to `HEAVY_KEYS` (4) heavy keys, and then writes every record of the stream into a 64-byte line of its bucket at four records per cycle.
 
-![spl_lane routed, run lane-07](runs/lane-07-routed.png)
+![spl_top routed, run top-14](runs/top-14-routed.png)
 
-The picture is the routed lane partition of run lane-07 (four staging SRAMs along the south edge, the tree SRAMs and the bucket-count register file along the north, classification logic between them). The top's cell density after its clock tree is shown in `runs/top-09-placed.png`.
+The picture is the routed top of run top-14 (218.3 x 656.6 um): the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 (vertical, pink) the only layer that crosses the lanes. The routed lane is shown in `runs/lane-07-routed.png`.
 
 ## Status
 
@@ -12,28 +12,28 @@ The design is not signed off. Only a `SIGNOFF PASS` from the `signoff` command a
 
 The RTL of the base revision is frozen at commit e815bcf (specification, section 1.3).
 
-The lane was rebuilt (run lane-07) with M5 straps 1.08 um apart over its SRAMs, a port buffer on every scan output, SRAM clock pins on the nearest leaf driver and more hold margin at the SRAMs in the flow. Its full `signoff run` passed every check of the four misses of run lane-05: static IR drop 0.54% (was 1.96%), clock pin slew 55.3 ps at TT (was 102.7), port buffers, and the SRAM hold paths. One real miss is left, hold of -4.0 ps at FF on two scan-input endpoints; the verdict was `SIGNOFF FAIL` also because three pending rows no longer matched a miss and `runs/signoff.csv` had no row. With those rows removed, a second run with `--record` gave `SIGNOFF OPEN` (26 passed, open: slack) and wrote the lane's figures to `runs/signoff.csv`. The scripted ECO stage (`make lane-eco`) repairs hold against the sign-off constraints with a 5 ps margin. Its run on lane-07 (run lane-08) inserted 76 hold buffers and one clock leaf buffer, got past a pin without an access point (DRT-1231) by routing that net again, and was stopped in detailed routing at the end of the session, so its effect is not measured and run lane-07 stays the lane of record.
+Lane: run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations. Its full `signoff run` (base result, without the ECO stage) gave `SIGNOFF OPEN`: 26 checks passed and one item is open, hold -0.5 ps at FF on one scan-shift endpoint, with setup +40.1 ps, static IR drop 0.54% and 0 DRC violations. The scan-input hold miss of run lane-07 is gone. The scripted ECO stage (`make lane-eco`) repairs hold against the sign-off constraints, now at a 2 ps margin; on run lane-11 its detailed route stopped on a pin without an access point (DRT-1231) on nets it had not touched, so the lane of record is the unrepaired base result.
 
-The top was floorplanned again on the routed lane's views (run top-09) and taken through placement, its clock tree (own trunk to the lane clock pins) and global route. With the routed lane's abstract, which blocks M1 to M6 over each lane, global route kept 214 overflows at the lanes' east edges and in the channel between lanes 0 and 1, where the placer put the line-pair logic while the east column beside the lanes' line pins stayed nearly empty. The flow now passes that congestion to the detailed router, whose first iteration ended with 27,230 violations; the run was stopped in its second iteration at 11,969. The top has no routed database, GDS or full `signoff run` yet. A partial run on its global-route database passed size, structure, equivalence, grid, crossings, placement and macros (the routed lane's abstract). The late change (`keyx`) is specified but not built.
+Top: run top-14 is the first routed top: placement with the skew pins at the west end of the north edge and the port buffers moved beside their pins, clock tree, global route with no overflow and nothing above M7, detailed route to 0 violations in 67 minutes, and GDS with the lane's GDS merged. Its full `signoff run` gave `SIGNOFF FAIL`: drc, routing, ir drop (0.68%), equivalence, gate simulation and 17 more passed; macros, lvs (3 shorts), slack (setup -217.3 ps, hold -54.3 ps), clocks (port skew and clock pin slew), electrical (334 slew misses) and levels failed, and mutants stands on its tool row. Most of these come from building the top on the placed lane's trial views and signing it off with the routed lane's (run record `runs/top-14-route.rst`). Run top-15 rebuilds the top on the routed lane's views. The late change (`keyx`) is specified but not built.
 
 ## Targets and results
 
-All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also checked at FF. The table below gives each target against its measured result. Lane figures are the sign-off command's own, from run lane-07 (the flow of commit a9ea3f4, before the ECO stage).
+All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also checked at FF. The table below gives each target against its measured result. Figures are the sign-off command's own where a run's sign-off is named, and the flow's where it says so. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Value | Measured |
 |---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +53.1 ps at SS, hold -4.0 ps at FF (2 scan inputs), clock latency 326 ps and skew 56 ps at SS, clock pin slew 55.3 ps at TT (run lane-07); top: mean register arrival 584 ps at SS with the own lane trunk, against 1,005 ps when balanced to the lanes by the tree builder (run top-07); after the tree setup -55.4 ps on a line output and hold -28.9 ps on one line-queue register fed by a late leaf, with 9,552 hold buffers (run top-09), not yet signed off |
-| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | constrained (functional and shift SDC); not yet timed on a routed top |
-| Scan shift clock | 100 MHz | lane: setup +5,401 ps at SS in shift mode (run lane-07); 8 chains of 1,042 and 1,043 flops shift through in simulation (`scripts/check_scan_shift.py --lane` on the run lane-07 netlist); top: 8 core chains of 1,285 and 1,286 flops and a host chain of 48 (run top-09), not yet simulated |
-| Record port (west) | 430 ps input and output delay | constrained with the specification's budget; not yet timed on a routed top |
-| Line port (east) | 620 ps input and output delay | constrained with the specification's budget; not yet timed on a routed top |
-| Skew report port (north) | 1.25 ns input and output delay | constrained with the specification's budget; not yet timed on a routed top |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed in the lane's sign-off run (run lane-07); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
-| Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 51.4% at the floorplan, 58.7% routed (run lane-07) |
-| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels; global route of run top-09 on the routed lane's abstract with 214 overflows and nothing above M7, handed to the detailed router |
-| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,428 placed with 6,017 hold buffers after the tree (run lane-07); top 45,737 synthesized (commit e815bcf); the size check counts 45,729 and passes |
-| SLVT share | at most 35% of cells | lane 6.2% of the routed netlist (`scripts/check_vt.py`, run lane-07); top not yet routed |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% VDD, 0.52% VSS at the level-6 register file (run lane-07, estimate: SRAM powers from the specification); top not yet routed |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.1 ps at SS, hold -0.5 ps at FF (one scan-shift endpoint), clock latency 327 ps and skew 56.5 ps at SS, clock pin slew 54.65 ps at TT (run lane-11, commit 585399a); top: setup -217.3 ps into the lanes' record pins, hold -54.3 ps at SS and -42.0 ps at FF, clock latency 590 ps and skew 144 ps at SS, clock pin slew 66.1 ps at TT (run top-14, commit 270e52c, on the routed lane's views while built on the placed lane's); flat timing of the hierarchy -342.4 ps setup, -106.3 ps hold (run top-14 with run lane-11) |
+| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | top: setup +830.8 ps at SS on the worst host-clock path (`skew_ready` in), run top-14 sign-off |
+| Scan shift clock | 100 MHz | lane: setup +5,388 ps at SS in shift mode (run lane-11); top: +5,188 ps (run top-14); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops (run lane-07 netlist), and 41 top chains of 48 to 1,286 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-14 and lane-11 netlists, 411 s) |
+| Record port (west) | 430 ps input and output delay | constrained with the specification's budget and timed in the run top-14 sign-off; the port paths were not read apart from the worst paths, which are internal |
+| Line port (east) | 620 ps input and output delay | line outputs -17.7 ps at SS after the top's clock tree, flow estimate (run top-14); not read apart in sign-off |
+| Skew report port (north) | 1.25 ns input and output delay | `skew_ready` paths +830.8 ps at SS (run top-14 sign-off) |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed in the sign-off runs of both levels (runs lane-11 and top-14); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
+| Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 51.4% at the floorplan, 58.7% routed (run lane-11) |
+| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 72.6% utilization routed, 843 mm of wire and none above M7, 0 DRC violations (run top-14) |
+| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,444 placed with its hold buffers (run lane-11); top 45,729 synthesized, 65,027 placed with 11,453 hold buffers (run top-14) |
+| SLVT share | at most 35% of cells | lane 6.2% of 38,444 cells, top 8.3% of 65,027 (`scripts/check_vt.py` on the final netlists of runs lane-11 and top-14) |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (run lane-11), top 0.68% with ideal supplies at its M7 pin shapes (run top-14); estimates, since the SRAM powers are the specification's |
 | Latency | staging SRAM write within 15 cycles of acceptance | 13 edges for every record under back-pressure (`make check-latency`) |
 | Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high, 3.55 for a periodic key order (bench runs `test=workload` and `test=periodic`, commit e815bcf) |
 
