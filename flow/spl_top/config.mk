@@ -127,6 +127,10 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_
 # the top's remaining misses are listed from its sign-off run instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Slew and capacitance are still repaired after global route, without
+# timing repair, for the 334 slew misses that sign-off read on run top-14.
+export POST_GLOBAL_ROUTE_TCL   = $(SPL_ROOT)/flow/scripts/top_grt_repair.tcl
+
 # The detailed router takes its layers from set_routing_layers, since its
 # own layer options are deprecated (DRT-0509, run lane-06).
 export PRE_DETAIL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_detail_route.tcl
