@@ -41,8 +41,19 @@ Its detailed route then stopped three times on a pin without an access
 point (DRT-1231), each time on a pin of a net that the ECO had not
 touched, and the script's retry routed again after destroying that net's
 wires (415, 335; 750, 672; 1,109, 1,011 violations in the first two
-iterations of each attempt). The stage was stopped after 1 h 50 min. The
-flow now repairs at a 2 ps margin (below).
+iterations of each attempt). The stage was stopped after 1 h 50 min, in
+its fourth attempt.
+
+At a 2 ps margin (below) the stage inserted 3 hold buffers and the same
+clock leaf buffer, touched 8 nets, and its detailed route stopped on the
+same pins in the same order (``queue_entry[26].data[12]/D``, then
+``leaf_candidates[87]/SI`` and ``supply[1][3]/SE`` together), so the
+failure does not follow the number of hold buffers. The log shows why the
+retries did not converge: when an attempt named two pins, the script
+destroyed the wires of the last one only, and the other failed again in
+the next attempt. ``eco.tcl`` now destroys the wires of every net whose pin
+the router has named. The stage was stopped again; the lane of record is
+the unrepaired base result.
 
 Sign-off
 --------

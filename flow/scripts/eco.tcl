@@ -178,14 +178,18 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   if {$attempt == $attempts || [llength $found] == 0} {
     utl::error FLW 972 "eco: detailed route failed: $message"
   }
-  set pin_name [lindex $found end]
-  set split [string last / $pin_name]
-  set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  set net   [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # Every pin that the router has named so far loses its net's wires: an
+  # attempt can name two pins, and run lane-11 took only the last one, so
+  # the other failed again in the next attempt.
+  foreach {match pin_name} $found {
+    set split [string last / $pin_name]
+    set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net   [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      utl::warn FLW 973 "eco: no access point on $pin_name, routing again without the wires of [$net getName]"
+    }
   }
-  utl::warn FLW 973 "eco: no access point on $pin_name, routing again without the wires of [$net getName]"
 }
 
 filler_placement $::env(FILL_CELLS)
