@@ -89,6 +89,10 @@ top-13  top   placement, skew   -138.2     -733     -69.1     -          -   -  
               pins moved
 top-14  top   GDS, sign-off     -217.3     -        -54.3     0          0   9,354 um2, 65,027
               FAIL (6 checks)                                                72.6%
+top-15  top   detailed route,   -50.5      -16,273  -17.6     0          -   -          -
+              stopped (out of   (after              (after
+              memory)           tree)               10,711
+                                                    buffers)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -135,4 +139,5 @@ top-12-place     setup misses of the placed top read: skew FIFO far from the
 top-13-place     skew pins at the west end, repair after the stitch
 lane-11-route    lane rebuilt and signed off OPEN, ECO margin
 top-14-route     first routed top, GDS and full sign-off run
+top-15-route     top on the routed lane's views, route stopped
 ================ ==============================================================

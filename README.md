@@ -14,7 +14,7 @@ The RTL of the base revision is frozen at commit e815bcf (specification, section
 
 Lane: run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations. Its full `signoff run` (base result, without the ECO stage) gave `SIGNOFF OPEN`: 26 checks passed and one item is open, hold -0.5 ps at FF on one scan-shift endpoint, with setup +40.1 ps, static IR drop 0.54% and 0 DRC violations. The scan-input hold miss of run lane-07 is gone. The scripted ECO stage (`make lane-eco`) repairs hold against the sign-off constraints, now at a 2 ps margin; on run lane-11 its detailed route stopped on a pin without an access point (DRT-1231) on nets it had not touched, so the lane of record is the unrepaired base result.
 
-Top: run top-14 is the first routed top: placement with the skew pins at the west end of the north edge and the port buffers moved beside their pins, clock tree, global route with no overflow and nothing above M7, detailed route to 0 violations in 67 minutes, and GDS with the lane's GDS merged. Its full `signoff run` gave `SIGNOFF FAIL`: drc, routing, ir drop (0.68%), equivalence, gate simulation and 17 more passed; macros, lvs (3 shorts), slack (setup -217.3 ps, hold -54.3 ps), clocks (port skew and clock pin slew), electrical (334 slew misses) and levels failed, and mutants stands on its tool row. Most of these come from building the top on the placed lane's trial views and signing it off with the routed lane's (run record `runs/top-14-route.rst`). Run top-15 rebuilds the top on the routed lane's views. The late change (`keyx`) is specified but not built.
+Top: run top-14 is the first routed top: placement with the skew pins at the west end of the north edge and the port buffers moved beside their pins, clock tree, global route with no overflow and nothing above M7, detailed route to 0 violations in 67 minutes, and GDS with the lane's GDS merged. Its full `signoff run` gave `SIGNOFF FAIL`: drc, routing, ir drop (0.68%), equivalence, gate simulation and 17 more passed; macros, lvs (3 shorts), slack (setup -217.3 ps, hold -54.3 ps), clocks (port skew and clock pin slew), electrical (334 slew misses) and levels failed, and mutants stands on its tool row. Most of these come from building the top on the placed lane's trial views and signing it off with the routed lane's (run record `runs/top-14-route.rst`). Run top-15 rebuilt the top on the routed lane's views (lane trunk balanced to the routed lane's latency, no global-route overflow); its detailed route was stopped by the kernel for lack of memory when a CI run started beside it, so it has no routed database yet. The late change (`keyx`) is specified but not built.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ Figures that rest on the SRAMs' typical-only views (their paths, power and IR dr
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 23b5744 took 23 minutes on this machine's 15 cores, beside a 6-thread flow run, and ended with `4 passed, 0 failed`; the top's mutant draw is open (25 of 30) and listed. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 6c080bd took 16 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`; the top's mutant draw is open (25 of 30) and listed. Beside it, an 8-thread detailed route of the top (21 GB) was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
