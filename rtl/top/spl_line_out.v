@@ -84,7 +84,16 @@ module spl_line_out (
   reg  spare_valid;
   reg  last_south;
   reg  write_entry;
-  reg  read_entry;
+
+  // The read pointer selects the head entry for all 524 output bits. As one
+  // register it drove about 530 multiplexers, which made the line outputs
+  // miss setup behind its fan-out tree and left its own hold unrepaired,
+  // since the same input was setup-critical (run top-15). It is kept as one
+  // copy for each slice of the line, so that each output bit sees one flop
+  // and one multiplexer. The copies are written alike and never differ.
+  localparam READ_COPIES = 16;
+  localparam READ_SLICE  = (LINE_BITS + READ_COPIES - 1) / READ_COPIES;
+  (* keep *) reg [READ_COPIES-1:0] read_entry;
 
   // The buffer takes a line only while the spare entry is empty. That flag is
   // a register, so line_ready never reaches the grant or the skids.
@@ -142,11 +151,20 @@ module spl_line_out (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_entry <= 1'b0;
+      read_entry <= {READ_COPIES{1'b0}};
     end else if (pop) begin
       read_entry <= ~read_entry;
     end
   end
+
+`ifndef SYNTHESIS
+  // The copies never differ
+  always @(posedge clk) begin
+    if (rst_n && read_entry !== {READ_COPIES{1'b0}} && read_entry !== {READ_COPIES{1'b1}}) begin
+      $error("spl_line_out: read pointer copies differ: %b", read_entry);
+    end
+  end
+`endif
 
   // Output buffer entries
   // The selects include the push, so chosen is zero without a push
@@ -179,7 +197,16 @@ module spl_line_out (
     .q       (entry1_line_n)
   );
 
-  wire [LINE_BITS-1:0] head_line = read_entry ? ~entry1_line_n : ~entry0_line_n;
+  wire [LINE_BITS-1:0] head_line;
+
+  genvar slice;
+  generate
+    for (slice = 0; slice < READ_COPIES; slice = slice + 1) begin : g_read
+      localparam LOW  = slice * READ_SLICE;
+      localparam HIGH = (LOW + READ_SLICE > LINE_BITS) ? LINE_BITS - 1 : LOW + READ_SLICE - 1;
+      assign head_line[HIGH:LOW] = read_entry[slice] ? ~entry1_line_n[HIGH:LOW] : ~entry0_line_n[HIGH:LOW];
+    end
+  endgenerate
 
   assign line_valid  = head_valid;
   assign line_data   = head_line[511:0];
