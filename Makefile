@@ -235,3 +235,36 @@ check-faults:
 	grep -q "unannotated drivers: 4" $(FAULT_OUT)/flat_timing.log
 
 	@echo "every own check failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# Late change (keyx)
+# ----------------------------------------------------------------------------
+
+# The revision keyx is a patch on a fresh copy of the committed base RTL,
+# bench and scripts, so that the base tree still rebuilds the base. The
+# sign-off configurations read the copy through design files whose paths
+# start at the project root. Add mutants to KEYX_CHECKS for a full bench run.
+KEYX_PATCH  := eco/keyx.patch
+KEYX_DIR    := build/keyx
+KEYX_SRC    := $(KEYX_DIR)/src
+KEYX_TREE   := design.json designs model rtl scripts tb tests
+KEYX_CHECKS ?= lock,design,bench,coverage
+KEYX_CORES  ?= 3
+
+.PHONY: keyx-src keyx-bench check-latency-keyx
+
+# A hunk that needs fuzz, or that was applied before, fails the target
+keyx-src:
+	rm -rf $(KEYX_DIR)
+	mkdir -p $(KEYX_SRC) $(KEYX_DIR)/designs
+	git archive HEAD -- $(KEYX_TREE) | tar -x -C $(KEYX_SRC)
+	patch -d $(KEYX_SRC) -p1 -F0 -N --batch --no-backup-if-mismatch -i $(abspath $(KEYX_PATCH))
+	sed -E 's#"(rtl|tb|model)/#"$(KEYX_SRC)/\1/#' $(KEYX_SRC)/design.json >$(KEYX_DIR)/designs/spl_top.json
+	sed -E 's#"(rtl|tb|model)/#"$(KEYX_SRC)/\1/#' $(KEYX_SRC)/designs/spl_lane.json >$(KEYX_DIR)/designs/spl_lane.json
+
+keyx-bench: keyx-src
+	signoff run -j $(KEYX_CORES) signoff/spl_top_keyx.toml --only $(KEYX_CHECKS) --out build/signoff/keyx-bench
+
+# The base script and latency bench, run from the copy on the patched RTL
+check-latency-keyx: keyx-src
+	cd $(KEYX_SRC) && OUT=$(CURDIR)/$(CHECK_OUT)/latency-keyx $(CURDIR)/scripts/check_latency.sh design.json
