@@ -65,7 +65,7 @@ TOP_PLACE_IN  = $(TOP_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/d
 TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
                 $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl
 TOP_ROUTE_IN  = $(TOP_STAMPS)/cts $(SCRIPTS)/top_fastroute.tcl $(SCRIPTS)/top_detail_route.tcl \
-                $(SCRIPTS)/top_grt_repair.tcl
+                $(SCRIPTS)/top_grt_repair.tcl $(SCRIPTS)/top_clock_balance.tcl
 TOP_FINISH_IN = $(TOP_STAMPS)/route
 
 # ----------------------------------------------------------------------------
@@ -115,22 +115,35 @@ lane-finish-run:
 # stage's command, so that a new margin runs the stage again.
 LANE_ECO_RESULTS     = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco
 LANE_ECO_HOLD_MARGIN = 2
+LANE_ECO_VARIANT    ?= eco
+LANE_ECO_REROUTE    ?=
+LANE_ECO_SPEF_DIR   ?=
 
-lane-eco: lane-finish
-	$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_IN)" \
+# The ECO reads sign-off's own extraction of the finished lane, one SPEF a
+# corner, made by a sign-off run of the base result limited to parasitics.
+LANE_BASE_RC = build/signoff/spl_lane-base-rc
+
+lane-base-rc: lane-finish
+	$(STAGE) $(LANE_STAMPS)/base-rc "$(LANE_STAMPS)/finish signoff/spl_lane.toml" \
+	  signoff run -j $(NUM_CORES) signoff/spl_lane.toml -D result=base --only parasitics --out $(LANE_BASE_RC)
+
+lane-eco: lane-base-rc
+	$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_IN) $(LANE_STAMPS)/base-rc" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run \
-	  LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN)
+	  LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) LANE_ECO_REROUTE=$(LANE_ECO_REROUTE) \
+	  LANE_ECO_SPEF_DIR=$(CURDIR)/$(LANE_BASE_RC)/parasitics
 
-.PHONY: lane-eco lane-eco-run
+.PHONY: lane-base-rc lane-eco lane-eco-run
 lane-eco-run:
-	mkdir -p $(LANE_ECO_RESULTS)
+	mkdir -p $(FLOW_BUILD)/lane/results/asap7/spl_lane/$(LANE_ECO_VARIANT)
 	SPL_ECO_DB=$(LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
-	SPL_ECO_FLOW_SDC=$(LANE_RESULTS)/6_final.sdc \
+	SPL_ECO_FLOW_SDC=$(LANE_RESULTS)/6_final.sdc SPL_ECO_SPEF_DIR=$(LANE_ECO_SPEF_DIR) \
 	SPL_ECO_SPEF=$(LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) SPL_ECO_TOP_LAYER=M6 \
-	$(LANE_ORFS) FLOW_VARIANT=eco CORNERS="slow fast typical" \
+	SPL_ECO_REROUTE=$(LANE_ECO_REROUTE) \
+	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) CORNERS="slow fast typical" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
-	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report
-	$(LANE_ORFS) FLOW_VARIANT=eco do-gds
+	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) do-6_report
+	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) do-gds
 
 # Views of the finished lane, each corner in a session of its own, since a
 # session with several corners loaded gives the fast view the slow

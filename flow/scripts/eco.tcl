@@ -3,8 +3,8 @@
 # Last fixes on the routed database, routed again in place
 # ============================================================================
 
-# Reads the finished database with the flow's own extracted parasitics
-# (6_final.spef, SPL_ECO_SPEF) and the sign-off functional constraints
+# Reads the finished database with sign-off's own extraction of it, one
+# SPEF a corner (SPL_ECO_SPEF_DIR), and the sign-off functional constraints
 # (SPL_ECO_SDC), repairs what a sign-off run of it missed, and routes again
 # the nets that changed. The flow's own margins, such as the extra hold
 # uncertainty at the SRAMs, are left out here, so that a block that passes
@@ -16,8 +16,19 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SPL_ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Sign-off's own extraction, one SPEF a corner, where SPL_ECO_SPEF_DIR names
+# a sign-off run's parasitics folder; else the flow's one SPEF for all.
+set spef_names [dict create slow SS.spef fast FF.spef typical TT.spef]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPL_ECO_SPEF)
+  if {[info exists ::env(SPL_ECO_SPEF_DIR)] && $::env(SPL_ECO_SPEF_DIR) ne ""} {
+    set spef [file join $::env(SPL_ECO_SPEF_DIR) [dict get $spef_names $corner]]
+  } else {
+    set spef $::env(SPL_ECO_SPEF)
+  }
+  if {![file exists $spef]} {
+    utl::error FLW 976 "eco: no parasitics for corner $corner at $spef"
+  }
+  read_spef -corner $corner $spef
 }
 # The port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
@@ -154,11 +165,32 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SPL_ECO_TOP_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(SPL_ECO_TOP_LAYER)
 
+# In this session the router assigns tracks to the guides of every net and
+# reads the old wires beside them (run lane-11: 988 violations after its
+# first pass for 8 touched nets), and it stopped on DRT-1231, a pin without
+# an access point, on three flops 40 um from the nearest new cell, the same
+# three whatever the number of hold buffers. With SPL_ECO_REROUTE = all the
+# wires of every signal net are destroyed here and the nets are routed
+# again from their guides, as the flow's own detailed route does.
+if {[info exists ::env(SPL_ECO_REROUTE)] && $::env(SPL_ECO_REROUTE) eq "all" && [dict size $touched] > 0} {
+  set destroyed_all 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed_all
+    }
+  }
+  utl::info FLW 977 "eco: wires of all $destroyed_all routed signal nets destroyed"
+}
+
 # The router can stop on a pin with no access point (DRT-1231) on a net
 # that the ECO did not touch. That net's wires are destroyed and the route
 # is started again, a few times at most.
 # With nothing changed, the routed wires stand as they are.
-set attempts [expr {[dict size $touched] > 0 ? 4 : 0}]
+set attempts [expr {[dict size $touched] > 0 ? 6 : 0}]
 if {$attempts == 0} {
   utl::info FLW 975 "eco: no change, detailed route skipped"
 }

@@ -95,6 +95,15 @@ if {$insertion eq ""} {
   utl::error FLW 960 "lane_trunk: no lane insertion delay in the slow view"
 }
 
+proc ::spl_trunk_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Mean late arrival of the top's registers, and of the lanes' registers
 proc ::spl_trunk_means {insertion} {
   set sum   0.0
@@ -120,23 +129,38 @@ proc ::spl_trunk_means {insertion} {
 lassign [::spl_trunk_means $insertion] top_mean lane_mean
 utl::info FLW 961 [format "lane_trunk: top registers %.1f ps, lane registers %.1f ps at SS before balancing" $top_mean $lane_mean]
 
+# A delay buffer goes ahead of whichever side arrives early: the register
+# tree (every load of the source but the lane side's head) or the lane
+# side, whose head is then the new buffer. The loop stops once the sides
+# cross, since one BUFx24 moves a side by more than twice the tolerance:
+# run top-16 went on across them for 24 steps and put every one of them
+# ahead of both sides, to 1.13 ns of insertion.
+set lane_head lane_clock_1
 set step 0
+set was_late [expr {$lane_mean > $top_mean}]
 while {abs($lane_mean - $top_mean) > $trunk_tolerance && $step < $trunk_limit} {
   incr step
   if {$lane_mean > $top_mean} {
     set loads {}
     foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "lane_clock_1"} {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $lane_head} {
         lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
     }
   } else {
-    set loads [get_pins lane_clock_1/A]
+    set loads [get_pins $lane_head/A]
   }
   insert_buffer -buffer_cell $trunk_buffer -load_pins $loads \
     -buffer_name clock_delay_$step -net_name clock_delay_net_$step
+  if {$lane_mean <= $top_mean} {
+    set head_net  [[[$block findInst $lane_head] findITerm A] getNet]
+    set lane_head [[[::spl_trunk_driver $head_net] getInst] getName]
+  }
   estimate_parasitics -placement
   lassign [::spl_trunk_means $insertion] top_mean lane_mean
+  if {($lane_mean > $top_mean) != $was_late} {
+    break
+  }
 }
 utl::info FLW 962 [format "lane_trunk: top registers %.1f ps, lane registers %.1f ps at SS after %d delay buffers" \
   $top_mean $lane_mean $step]

@@ -9,9 +9,17 @@
 # and line-output registers in the east column) and 3 drivers over their
 # capacitance limit, on the routed wires. Slew and capacitance are repaired
 # here on the global-route parasitics, and the changed nets routed again.
+# The slew and capacitance repair keeps the flow's margins (SLEW_MARGIN,
+# CAP_MARGIN), and hold is repaired on the same parasitics.
 estimate_parasitics -global_routing
 repair_design_helper
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(SPL_REPAIR_ARGS) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 global_connect
+
+# The clock's SRAM branches and port-register arrivals come last, since
+# repair_design and repair_timing stopped on inconsistent parasitics
+# (EST-0104) after their odb edits and incremental routes.
+source $::env(SPL_ROOT)/flow/scripts/top_clock_balance.tcl

@@ -131,6 +131,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # timing repair, for the 334 slew misses that sign-off read on run top-14.
 export POST_GLOBAL_ROUTE_TCL   = $(SPL_ROOT)/flow/scripts/top_grt_repair.tcl
 
+# The flow's parasitic estimate is optimistic on the long wires of the east
+# column: repair after global route of run top-15 found 5 slew misses,
+# where sign-off of the routed run top-14 read 334 (0.46 ns against 0.32).
+# Slew and capacitance are repaired to 80% of their limits.
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
+
 # The detailed router takes its layers from set_routing_layers, since its
 # own layer options are deprecated (DRT-0509, run lane-06).
 export PRE_DETAIL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_detail_route.tcl
