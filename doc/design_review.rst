@@ -118,8 +118,9 @@ The findings and their coverage are listed below.
 |         | per lane and bucket.                         |           | threshold field has the width of the     | saturation                         |
 |         |                                              |           | count (section 6.3).                     |                                    |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
-| DR-19   | NaN and negative zero normalize to           | minor     | The key stage gives the IEEE total order | planned: keyx bench cases with     |
-|         | unexpected places.                           |           | (section 9).                             | both NaN signs and both zeros,     |
+| DR-19   | NaN and negative zero normalize to           | minor     | The key stage gives the IEEE total order | test=keyx of the keyx bench: order |
+|         | unexpected places.                           |           | (section 9).                             | passes with both NaN signs, both   |
+|         |                                              |           |                                          | infinities and both zeros,         |
 |         |                                              |           |                                          | ascending and descending           |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
 | DR-20   | A pass that ends in a beat with one record   | minor     | rec_keep[3:0] on the west port marks the | test=partial_beats with passes     |
@@ -147,7 +148,7 @@ The findings and their coverage are listed below.
 | R2-5    | Splitter index -1 for fewer than 256 sampled | serious   | Index max(0, floor((k+1)n/256) - 1)      | test=sample_sizes with passes of   |
 |         | keys.                                        |           | (section 5.6).                           | 1, 2 and 255 keys                  |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
-| R2-6    | keyx splitters can be read as raw or as      | minor     | Splitters and heavy keys in              | planned: keyx bench case loading   |
-|         | normalized keys.                             |           | configuration words are normalized       | splitters by word                  |
-|         |                                              |           | (section 9).                             |                                    |
+| R2-6    | keyx splitters can be read as raw or as      | minor     | Splitters and heavy keys in              | test=keyx of the keyx bench: byte  |
+|         | normalized keys.                             |           | configuration words are normalized       | offset passes with splitters and a |
+|         |                                              |           | (section 9).                             | heavy key loaded by word           |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+

@@ -216,7 +216,7 @@ s[0..254]      SPLITTER, SAMPLE_END    Unchanged (undefined Splitter tree of eve
 heavy[e]       HEAVY, SAMPLE_END       Invalid              Heavy key, bucket and valid, per lane
 threshold      THRESHOLD               3FFFFF (hex)         Skew threshold on each lane's own count
 seed           SEED                    0                    Sampler generators at SAMPLE_START
-key format     KEYFMT                  Not yet specified    Key stage (keyx only)
+key format     KEYFMT                  0                    Key stage (keyx only)
 mode           SAMPLE_START,           Classify             Where records go (section 6.1)
                SAMPLE_END
 pass           Each completed flush    0                    Pass field of skew reports
@@ -238,9 +238,10 @@ descending  6       Invert the normalized key
 
 Signed keys have their sign bit inverted. IEEE doubles have every bit
 inverted when the sign is 1 and only the sign inverted otherwise, which
-gives the IEEE total order. Splitters and heavy keys in configuration words
-are in normalized form, and the key stage passes configuration words
-unchanged.
+gives the IEEE total order. Offsets 9 to 15 and type 3 are reserved. An
+offset above 8 reads bytes past the end of the record as 0, and type 3 is
+read as unsigned. Splitters and heavy keys in configuration words are in
+normalized form, and the key stage passes configuration words unchanged.
 
 5.5 Stopping words and the trailer
 ----------------------------------

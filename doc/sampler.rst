@@ -62,9 +62,12 @@ about 28,436 + 2 ``HEAVY_KEYS`` cycles (28,452 with eight entries).
 are registered once more in ``spl_sample``, with a clock gate for each slot
 enabled by that slot's ``key_valid``. The register takes keys only in the
 IDLE state. Keys offered in the cycle of ``select_start`` are still taken,
-and keys offered later are dropped until the load is complete. The
-normalization stage of the keyx revision is inserted between this register
-and the samplers.
+and keys offered later are dropped until the load is complete. In the
+keyx revision the key stage ``spl_key_stage`` sits between the top input
+register and this register, because it takes the key from the whole
+record. It adds one edge before the samplers and needs no change to the
+DRAIN state, because the last key of a pass still reaches this register
+no later than the edge at which ``select_start`` rises.
 
 2.2 Acceptance pipeline
 -----------------------

@@ -558,7 +558,18 @@ signed two's complement, 2 IEEE double) and ``value[6]`` (descending).
 The key is bytes ``offset`` to ``offset+7`` of the record, that is
 ``record[8*offset+63:8*offset]``. Signed keys have their sign bit
 inverted. IEEE doubles have every bit inverted when the sign is 1 and
-only the sign inverted otherwise, which gives the IEEE total order.
-Descending order inverts the normalized key. Splitters and heavy keys in
-configuration words are in normalized form, as the selector's are, and
-the lane's key stage passes configuration words unchanged.
+only the sign inverted otherwise, which gives the IEEE total order: a
+negative NaN sorts below negative infinity (the larger its payload, the
+lower), negative zero below positive zero, and a positive NaN above
+positive infinity. Descending order inverts the normalized key, which
+reverses all of these. Offsets 9 to 15 and type 3 are reserved. The key
+stage reads bytes past the end of the record as 0 and type 3 as
+unsigned.
+
+The key stage is the lane's edge 2 (section 6.1), and in the top it
+registers the keys of a sampling pass ahead of the sampler, so the
+sample, the splitters and the heavy keys of the selector are normalized
+keys. Splitters and heavy keys in configuration words are in normalized
+form too, and the key stage passes configuration words unchanged. The
+records in the lines are never changed. A core reset sets the format to
+0 in both places.

@@ -240,6 +240,48 @@ of 40 s. Probe records test the loaded splitters directly. A key equal to
 value, and a key one above goes to the next bucket, so one wrong splitter
 moves at least one probe.
 
+4.1 Revision keyx
+-----------------
+
+The bench of the revision ``keyx`` is part of its patch (``eco/keyx.patch``)
+and runs on the patched copy (``make keyx-bench``). The model keeps the key
+format written by KEYFMT and normalizes the key of every record that it
+samples or classifies. Three runs change. The workload run sets IEEE
+doubles in descending order before its sampling pass, which maps random
+keys to random keys, so its rate is still judged at four records per
+cycle. Its splitter probes and heavy-key drops are turned back into raw
+keys. The ``partial_beats`` run sends a KEYFMT word with only reserved
+bits set, in place of the KEYFMT word that the base must ignore.
+
+A twelfth run, ``keyx``, takes 256,262 cycles. Its parts are listed below.
+
+================ ===========================================================
+Part             What it does and checks
+================ ===========================================================
+Reset            KEYFMT 67 (hex), a core reset, and a sampling pass with no
+                 KEYFMT, which must take the format of 0
+Order passes     For each type in both orders, a sampling pass with 16
+                 copies of each value of an ordered list, so each value
+                 becomes a run of four splitters. The doubles include both
+                 NaN signs, both infinities, both zeros and both smallest
+                 subnormals. Probe records of the values must leave in
+                 strictly rising buckets (falling when descending) in every
+                 lane. This check does not use the model's transform
+Byte offsets     Offsets 0 to 8 with the types and orders in turn, then the
+                 reserved offset 12 with type 3. Each pass sends 4,096
+                 random records, whose normalized keys give 255 splitters
+                 and one heavy key, loaded by word before the records
+Sampled offsets  Sampling passes at offset 7 (signed, descending) and 8
+                 (double), which use every step of the byte shift of the
+                 top's key stage
+Words            A heavy key loaded by word under a normalizing format, and
+                 a KEYFMT word between records of one pass, which applies
+                 to the records behind it
+================ ===========================================================
+
+The latency script runs on the patched RTL with ``make check-latency-keyx``
+and measured the staging write of every record at edge 14.
+
 5. Figures
 ==========
 
@@ -295,8 +337,9 @@ DR-16    Cell counts, recorded in the run table
 DR-17    Cell counts, recorded in the run table
 DR-18    A count reaching 3FFFFF needs 4.2 million records to one bucket
          of one lane, far beyond the run budget
-DR-19    The key stage exists only in the ``keyx`` revision. The base
-         ignores KEYFMT, which ``partial_beats`` checks
+DR-19    The key stage exists only in the ``keyx`` revision, whose run
+         ``keyx`` covers it (section 4.1). The base ignores KEYFMT, which
+         ``partial_beats`` checks
 DR-21    Macro orientation, checked by the floorplan rules
 ======== ===================================================================
 
@@ -356,6 +399,31 @@ several points while the rows run short, and all four still pass it.
 They are taken to be unobservable, because the top's own ready stops the
 input at every stopping word and a bank that moves every row by the same
 address still returns every record.
+
+The revision ``keyx`` was run on its patched copy with ``make keyx-bench``
+(mutants added) and with its lane configuration. The results are listed
+below.
+
+============== ========= ======================================================
+Level          Check     Result
+============== ========= ======================================================
+spl_top-keyx   bench     12 of 12 runs pass, 10 to 13 s of simulation, 4.00
+                         records per cycle
+spl_top-keyx   coverage  100% of 969 lines, 99.1% of 470 branches
+spl_top-keyx   mutants   26 of 30 caught, 18 of 20 in control logic
+spl_lane-keyx  bench     12 of 12 runs pass through ``dut.u_lane0`` to ``u_lane3``
+spl_lane-keyx  coverage  100% of 339 lines, 100% of 130 branches
+============== ========= ======================================================
+
+The uncovered branches are those of the base. Three of the drawn mutants
+lie in the key logic (a key register bit of the top's key stage, the
+double decode of a normalizer and the KEYFMT decode of a lane), and all
+three are caught. The survivors are four of the five general survivors of
+the base and its two control survivors. Three faults were also planted by
+hand in a scratch copy, and the run ``keyx`` caught each: configuration
+words normalized in the lane, the offset ignored in the top's key stage,
+and IEEE doubles normalized by their sign alone in both the RTL and the
+model, which only the order check saw.
 
 A scratch unit bench of the skew unit, with a second reset nested inside
 the reset handshake, reported a bucket as delivered without a take after
