@@ -158,9 +158,15 @@ module spl_line_out (
   end
 
 `ifndef SYNTHESIS
-  // The copies never differ
+  // The copies never differ once reset. Gate-level runs start every flop
+  // at a random value, so the check waits for the first reset.
+  reg read_copies_reset = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && read_entry !== {READ_COPIES{1'b0}} && read_entry !== {READ_COPIES{1'b1}}) begin
+    if (!rst_n) begin
+      read_copies_reset <= 1'b1;
+    end else if (read_copies_reset && read_entry !== {READ_COPIES{1'b0}} &&
+                 read_entry !== {READ_COPIES{1'b1}}) begin
       $error("spl_line_out: read pointer copies differ: %b", read_entry);
     end
   end
