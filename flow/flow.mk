@@ -112,11 +112,15 @@ lane-finish-run:
 # access point (DRT-1231) and was cut off after 1 h 50 min, while sign-off
 # of the unrepaired lane read one miss of 0.5 ps and four endpoints within
 # 2.5 ps. Hold is repaired with a 2 ps margin. The margin is part of the
-# stage's command, so that a new margin runs the stage again.
+# stage's command, so that a new margin runs the stage again. Every signal
+# net is routed again from its guides (LANE_ECO_REROUTE = all): with the
+# old wires kept the router stopped on the same three pins in each attempt,
+# and routed again from the guides the lane of run lane-12 reached 0
+# violations in 57 minutes without a stop.
 LANE_ECO_RESULTS     = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco
 LANE_ECO_HOLD_MARGIN = 2
 LANE_ECO_VARIANT    ?= eco
-LANE_ECO_REROUTE    ?=
+LANE_ECO_REROUTE    ?= all
 LANE_ECO_SPEF_DIR   ?=
 
 # The ECO reads sign-off's own extraction of the finished lane, one SPEF a

@@ -128,8 +128,9 @@ foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
   if {[get_ports -quiet [get_full_name $pin]] ne ""} {
     continue
   }
+  # odb keeps the bus brackets of an instance name escaped
   regsub {/[^/]*$} [get_full_name $pin] {} name
-  set inst [$block findInst $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   if {[dict exists $seen $name] || $inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
