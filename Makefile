@@ -75,7 +75,8 @@ ci-bench-top:
 # the full sign-off of the lane and then of the top, and then every own
 # check. Each step is reported and the target fails if any step failed.
 SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top check-vt \
-                 check-xprop check-latency check-scan-shift check-flat-timing check-faults
+                 check-xprop check-latency check-scan-shift check-flat-timing check-faults \
+                 check-internal-runs
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-lane signoff-top
@@ -141,7 +142,7 @@ handoff: lane-views top-finish
 # ----------------------------------------------------------------------------
 
 .PHONY: check-floorplan check-floorplan-top check-vt check-xprop check-latency check-faults
-.PHONY: check-scan-shift check-flat-timing
+.PHONY: check-scan-shift check-flat-timing check-internal-runs
 
 # The lane pin script places the scan pins on the west edge
 check-floorplan:
@@ -162,6 +163,11 @@ check-xprop:
 
 check-latency:
 	OUT=$(CHECK_OUT)/latency scripts/check_latency.sh $(TOP_DESIGN)
+
+# Top bench runs that set state inside the design, and runs kept out of the
+# sign-off list, with the saturation run also on a count that wraps
+check-internal-runs:
+	OUT=$(CHECK_OUT)/internal tests/internal/run_internal.sh
 
 # Scan shift through every chain of the final netlists. The top run takes
 # the lane netlist for its four lanes.

@@ -156,6 +156,13 @@ module spl_tb;
   int unsigned serial = 0;
   bit [15:0]   phase  = '0;
 
+  // Count preload, served only by the bench wrapper in tests/internal
+  int          preload_asked  = 0;
+  int          preload_served = 0;
+  int          preload_lane   = 0;
+  int          preload_bucket = 0;
+  bit [21:0]   preload_count  = '0;
+
   // ==========================================================================
   // Fault reporting
   // ==========================================================================
@@ -546,6 +553,17 @@ module spl_tb;
       fatal($sformatf("only %0d of %0d skew reports arrived", reports_taken, count));
   endtask
 
+  task automatic wait_offered(int limit);
+    int waited;
+    waited = 0;
+    while (!skew_valid && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!skew_valid)
+      fatal("no skew report was offered");
+  endtask
+
   task automatic flush_pass(int trailer_kind, int limit);
     put_stop(OP_FLUSH, trailer_kind);
     wait_drained(limit, "flush");
@@ -598,6 +616,13 @@ module spl_tb;
     core_rst_n = 1'b0;
     repeat (edges) @(negedge core_clk);
     core_rst_n = 1'b1;
+  endtask
+
+  task automatic host_reset_pulse(int edges);
+    @(negedge host_clk);
+    host_rst_n = 1'b0;
+    repeat (edges) @(negedge host_clk);
+    host_rst_n = 1'b1;
   endtask
 
   task automatic start_up();
@@ -680,6 +705,7 @@ module spl_tb;
     bit [63:0] keys [4];
     beat_t     held;
     int        base;
+    int        next_bucket;
     int        pulses [3] = '{1, 2, 20};
 
     cycle_limit = 80000;
@@ -736,6 +762,20 @@ module spl_tb;
       flush_pass(0, 20000);
     end
 
+    // One-cycle core reset while the lanes and line arbiters hold full
+    // lines against a stopped line port
+    skew_mode          = SKEW_ALWAYS;
+    line_ready_percent = 0;
+    for (int b = 0; b < 16; b++)
+      put_same(bucket_key(160 + b), 4);
+    wait_idle(20000, "lines held by back-pressure");
+    wait_cycles(40);
+    core_reset_pulse(1);
+    wait_cycles(20);
+    line_ready_percent = 100;
+    put_random(50, 4'hF);
+    flush_pass(0, 20000);
+
     // Host reset with reports pending, while records keep flowing
     skew_mode = SKEW_RANDOM;
     skew_ready_percent = 20;
@@ -767,6 +807,183 @@ module spl_tb;
     skew_mode  = SKEW_ALWAYS;
     put_random(100, 4'hF);
     flush_pass(0, 20000);
+
+    // Resets nested inside the skew report handshake, each order of host and
+    // core reset, with the second one swept across the first one's handshake
+    next_bucket = 0;
+    for (int order = 0; order < 4; order++)
+      for (int delay = 0; delay < 14; delay++)
+        nested_case(order[1], order[0], delay, next_bucket);
+  endtask
+
+  // One-cycle core resets while full lines stream out at full rate. The run
+  // stays out of the sign-off list while the line port still offers a line
+  // in the reset window.
+  task automatic run_pulse_lines();
+    bit [63:0] values [255];
+
+    cycle_limit = 20000;
+    uniform_splitters(values);
+    put_splitters(values);
+    for (int offset = 0; offset < 3; offset++) begin
+      for (int b = 0; b < 32; b++)
+        put_same(bucket_key(100 + b), 4);
+      wait_idle(20000, "full lines");
+      wait_cycles(offset);
+      core_reset_pulse(1);
+      wait_cycles(40);
+      flush_pass(0, 20000);
+    end
+  endtask
+
+  // Six skewed buckets whose reports wait in the FIFO, after the host has
+  // taken at least one of them, so both pointers have moved
+  task automatic queue_reports(inout int next_bucket);
+    put_config(OP_THRESHOLD, 8'd0, 1'b0, 8'd0, 64'd2);
+    skew_mode = SKEW_LOW;
+    for (int b = 0; b < 6; b++) begin
+      put_same(bucket_key(next_bucket % 256), 3);
+      next_bucket++;
+    end
+    wait_idle(5000, "skewed records");
+    wait_offered(2000);
+    skew_mode          = SKEW_RANDOM;
+    skew_ready_percent = 50;
+    wait_reports(reports_taken + 1, 2000);
+  endtask
+
+  // A second reset of either side while the first one's handshake runs
+  task automatic nested_case(bit first_core, bit second_core, int delay, inout int next_bucket);
+    queue_reports(next_bucket);
+    fork
+      if (first_core)
+        core_reset_pulse(2);
+      else
+        host_reset_pulse(2);
+      begin
+        @(negedge host_clk);
+        repeat (delay) @(negedge host_clk);
+        if (second_core)
+          core_reset_pulse(1);
+        else
+          host_reset_pulse(1);
+      end
+    join
+    repeat (40) @(negedge host_clk);
+    skew_mode = SKEW_ALWAYS;
+
+    // Reports made after the resets
+    put_config(OP_THRESHOLD, 8'd0, 1'b0, 8'd0, 64'd2);
+    for (int b = 0; b < 2; b++) begin
+      put_same(bucket_key(next_bucket % 256), 3);
+      next_bucket++;
+    end
+    flush_pass(0, 20000);
+  endtask
+
+
+  // Runs below need the bench wrapper in tests/internal, which sets state
+  // inside the design that no port reaches
+
+  // Start after power-up with the handshake levels that the wrapper set,
+  // with reports queued at once (+queued) or with no report at all
+  // Records go to heavy buckets, since the splitters are undefined after
+  // power-up and loading them would take 255 cycles
+  task automatic run_power_up();
+    bit queued;
+
+    cycle_limit = 20000;
+    queued      = $test$plusargs("queued");
+    for (int entry = 0; entry < 4; entry++)
+      put_config(OP_HEAVY, 8'(entry), 1'b1, 8'(40 * entry + 7), {8'(40 * entry + 7), 56'h77});
+    if (queued) begin
+      put_config(OP_THRESHOLD, 8'd0, 1'b0, 8'd0, 64'd2);
+      skew_mode = SKEW_LOW;
+    end
+    for (int entry = 0; entry < 4; entry++)
+      put_same({8'(40 * entry + 7), 56'h77}, 3);
+    wait_idle(2000, "heavy records");
+    if (queued) begin
+      wait_offered(2000);
+      skew_mode          = SKEW_RANDOM;
+      skew_ready_percent = 50;
+      wait_reports(reports_taken + 1, 2000);
+    end
+    skew_mode = SKEW_ALWAYS;
+    flush_pass(0, 20000);
+    if (reports_taken != (queued ? 4 : 0))
+      fail($sformatf("%0d reports after power-up, expected %0d", reports_taken, queued ? 4 : 0));
+  endtask
+
+  // The wrapper writes the count of one lane's bucket into its state file
+  task automatic preload(int lane, int bucket, bit [21:0] count);
+    int waited;
+    preload_lane   = lane;
+    preload_bucket = bucket;
+    preload_count  = count;
+    preload_asked++;
+    waited = 0;
+    while (preload_served != preload_asked && waited < 10) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (preload_served != preload_asked)
+      fatal("count preload not served: this run needs the wrapper bench of tests/internal");
+    model.count[lane][bucket] = count;
+  endtask
+
+  // Counts near 3FFFFF, one bucket in each lane
+  task automatic run_saturation();
+    bit [63:0] values [255];
+    bit [63:0] keys [4];
+    int        bucket [4] = '{90, 91, 92, 93};
+    int        reports_before;
+
+    cycle_limit = 20000;
+    uniform_splitters(values);
+    put_splitters(values);
+
+    // One record in each bucket sets its valid bit and opens its row
+    foreach (keys[p])
+      keys[p] = bucket_key(bucket[p]);
+    put_keys(keys, 4'hF);
+    wait_idle(2000, "first records");
+    wait_cycles(30);
+    preload(0, bucket[0], 22'h3F_FFFD);
+    preload(1, bucket[1], 22'h3F_FFFD);
+    preload(2, bucket[2], 22'h3F_FFFD);
+    preload(3, bucket[3], 22'h3F_FFFC);
+
+    // Threshold off: lane 0 back to back through the forwarding path, lane 1
+    // spaced out through the state file, both past 3FFFFF
+    put_config(OP_THRESHOLD, 8'd0, 1'b0, 8'd0, 64'h3F_FFFF);
+    foreach (keys[p])
+      keys[p] = bucket_key(bucket[0]);
+    for (int t = 0; t < 4; t++)
+      put_keys(keys, 4'b0001);
+    foreach (keys[p])
+      keys[p] = bucket_key(bucket[1]);
+    for (int t = 0; t < 4; t++) begin
+      put_keys(keys, 4'b0010);
+      for (int gap = 0; gap < 6; gap++)
+        put_config(OP_NOP, 8'd0, 1'b0, 8'd0, 64'd0);
+    end
+
+    // A saturated count stays above a low threshold, so no event
+    put_config(OP_THRESHOLD, 8'd0, 1'b0, 8'd0, 64'd1);
+    foreach (keys[p])
+      keys[p] = bucket_key(bucket[p]);
+    put_keys(keys, 4'b0011);
+
+    // The step to 3FFFFF passes a threshold of 3FFFFE, once
+    reports_before = reports_taken;
+    put_config(OP_THRESHOLD, 8'd0, 1'b0, 8'd0, 64'h3F_FFFE);
+    for (int t = 0; t < 5; t++)
+      put_keys(keys, 4'b1100);
+    flush_pass(0, 20000);
+    if (reports_taken - reports_before != 2)
+      fail($sformatf("%0d reports in the saturation pass, expected buckets %0d and %0d",
+                     reports_taken - reports_before, bucket[2], bucket[3]));
   endtask
 
   // Beats whose four slots take keys 4t to 4t+3, wrapping at 1,024
@@ -955,14 +1172,16 @@ module spl_tb;
     put_random(200, 4'hF);
     flush_pass(0, 20000);
 
-    // Three and then five runs near the top of the sample, fewer than the
-    // entries. Entries are filled in order of run start, so entry 1 holds the
-    // second run and the last entry the run that starts last.
+    // Three and then five runs near the top of the sample. Entries are filled
+    // in order of run start, so entry 1 holds the second run and the last
+    // entry the run that starts last. Of the three runs the first is the
+    // shortest, so the selector meets them in length order as the second,
+    // the third and the first, and must sort all three by start.
     foreach (few_runs[pass]) begin
       keys.delete();
       for (int v = 0; v < few_runs[pass]; v++) begin
         repeated[v] = {8'(8'hD8 + 8 * v), 24'($urandom), $urandom};
-        copies = (v == 1) ? 12 : 8;
+        copies = (v == 1 || (few_runs[pass] == 3 && v == 2)) ? 12 : 8;
         for (int c = 0; c < copies; c++)
           keys.push_back(repeated[v]);
       end
@@ -1251,6 +1470,9 @@ module spl_tb;
     case (test_name)
       "workload":      run_workload();
       "resets":        run_resets();
+      "pulse_lines":   run_pulse_lines();
+      "power_up":      run_power_up();
+      "saturation":    run_saturation();
       "in_turn":       run_in_turn();
       "backpressure":  run_backpressure();
       "heavy":         run_heavy();
