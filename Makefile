@@ -76,7 +76,7 @@ ci-bench-top:
 # check. Each step is reported and the target fails if any step failed.
 SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top check-vt \
                  check-xprop check-latency check-scan-shift check-flat-timing check-faults \
-                 check-internal-runs
+                 check-internal-runs check-mutant-proofs
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-lane signoff-top
@@ -142,7 +142,7 @@ handoff: lane-views top-finish
 # ----------------------------------------------------------------------------
 
 .PHONY: check-floorplan check-floorplan-top check-vt check-xprop check-latency check-faults
-.PHONY: check-scan-shift check-flat-timing check-internal-runs
+.PHONY: check-scan-shift check-flat-timing check-internal-runs check-mutant-proofs
 
 # The lane pin script places the scan pins on the west edge
 check-floorplan:
@@ -168,6 +168,11 @@ check-latency:
 # sign-off list, with the saturation run also on a count that wraps
 check-internal-runs:
 	OUT=$(CHECK_OUT)/internal tests/internal/run_internal.sh
+
+# Surviving mutants that change no port, each proved equal to the original,
+# and an observable mutant of each module, which the proof must reject
+check-mutant-proofs:
+	python3 tests/mutants/prove_mutants.py --out $(CHECK_OUT)/mutant_proofs
 
 # Scan shift through every chain of the final netlists. The top run takes
 # the lane netlist for its four lanes.
