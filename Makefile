@@ -18,6 +18,7 @@ CHECK_OUT    := build/checks
 TOP_DESIGN   := design.json
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -115,27 +116,6 @@ signoff-top: top-finish
 	@mkdir -p build/release
 	signoff run -j $(SIGNOFF_CORES) signoff/spl_top.toml | tee build/release/spl_top.log
 	tail -n 1 build/release/spl_top.log | grep -q "SIGNOFF PASS"
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# GDS, netlist, SPEF and SDC of both levels, and the lane's LEF and Liberty
-# at each corner, gathered for chip integration.
-HANDOFF := build/handoff
-
-.PHONY: handoff
-
-handoff: lane-views top-finish
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/spl_lane $(HANDOFF)/spl_top
-	for view in 6_final.gds 6_final.v 6_final.spef; do \
-	  cp $(LANE_ECO_RESULTS)/$$view $(HANDOFF)/spl_lane/spl_lane.$${view#6_final.}; \
-	  cp $(TOP_RESULTS)/$$view $(HANDOFF)/spl_top/spl_top.$${view#6_final.}; \
-	done
-	cp $(LANE_VIEWS)/spl_lane.lef $(LANE_VIEWS)/spl_lane_*.lib $(HANDOFF)/spl_lane/
-	cp constraints/spl_lane_func.sdc constraints/spl_lane_shift.sdc $(HANDOFF)/spl_lane/
-	cp constraints/spl_top_func.sdc constraints/spl_top_shift.sdc $(HANDOFF)/spl_top/
 
 # ----------------------------------------------------------------------------
 # Own checks

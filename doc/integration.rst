@@ -10,108 +10,257 @@ Euphonia-SPL Integration Notes
 1. Block
 ========
 
-Euphonia-SPL is a hardened block (``spl_top``) that holds four copies of the
-lane partition ``spl_lane`` and 36 SRAM macros of the ASAP7 PDK. It serves one
-DDR5-8400 channel at four records per cycle on the core clock. The ports and
-their behaviour are given in the Euphonia-SPL Interface Description. This
-note covers what the surrounding chip must provide.
+Euphonia-SPL is delivered as the hardened block ``spl_top``, which holds
+four copies of the hardened lane partition ``spl_lane`` (``u_lane0`` to
+``u_lane3``) and 36 SRAM macros of the ASAP7 PDK. It takes four records per
+cycle on the core clock, which serves one DDR5-8400 channel. The behaviour
+at the ports is given in the Euphonia-SPL Interface Description, and the
+floorplan, clocking and constraints in the Euphonia-SPL Implementation.
+
+The outlines and layers of the two levels are listed below.
+
+=========== ===================== ============== ====================
+Level       Die (um)              Signal layers  Supply pins
+=========== ===================== ============== ====================
+spl_top     218.268 x 656.64      M1 to M7       M7 straps
+spl_lane    150.12 x 150.12       M1 to M6       M6 straps
+=========== ===================== ============== ====================
+
+Both revisions, ``base`` and ``keyx``, have the same outline and the same
+pins at both levels. The design is not signed off. The lane's base
+database passes sign-off (run lane-12, ``SIGNOFF PASS``), and the top's
+last full sign-off run fails (run top-14, ``SIGNOFF FAIL``). Section 10
+lists what is open.
 
 2. Ports and budgets
 ====================
 
-The interfaces are grouped by edge as below. Budgets are input and output
-delays, counted from the mean clock arrival at the port registers.
+The top ports are grouped by interface below. A budget is the input or
+output delay outside the block, counted from the mean clock arrival at the
+port registers, with a minimum of 0. Every input is driven by a
+BUFx2_ASAP7_75t_R and every output drives 5 fF in the constraints.
 
-========== ====== ========= ======== =============================================
-Prefix     Edge   Clock     Budget   Notes
-========== ====== ========= ======== =============================================
-rec\_      west   core_clk  430 ps   Registered at the pin
-line\_     east   core_clk  620 ps   line_ready reaches the output buffer enables
-skew\_     north  host_clk  1.25 ns  skew_ready reaches the output register enables
-scan\_     south  -         -        Shift mode only, with test_mode
-========== ====== ========= ======== =============================================
+================================================ ====== ========= ========= ==========
+Ports                                            Edge   Clock     Budget    Shift mode
+================================================ ====== ========= ========= ==========
+rec_valid, rec_data[511:0], rec_keep[3:0],       west   core_clk  430 ps    4 ns
+rec_cfg, rec_ready
+line_valid, line_data[511:0], line_bucket[7:0],  east   core_clk  620 ps    4 ns
+line_lane[1:0], line_fill[1:0], line_ready
+skew_valid, skew_data[63:0], skew_ready          north  host_clk  1,250 ps  4 ns
+scan_in, scan_out, core chains (all but bit 8)   south  core_clk  50 ps     4 ns
+scan_in[8], scan_out[8], host chain              north  host_clk  1,000 ps  4 ns
+core_clk, core_rst_n                             west   -         -         -
+host_clk, host_rst_n                             north  -         -         -
+scan_en, test_mode                               south  -         -         -
+================================================ ====== ========= ========= ==========
 
-``line_ready`` and ``skew_ready`` are the only budgeted inputs with logic
-between the pin and a register. The source of ``line_ready`` must meet the
-620 ps budget with that logic in mind, because it pops the output buffer in
-the cycle in which it is seen.
+Every budgeted port is registered at the pin except ``line_ready`` and
+``skew_ready``. Each of these pops its own output buffer in the cycle in
+which it is seen and reaches only that buffer's valid logic, so its source
+must meet the budget with that logic behind the pin. The scan ports carry
+data only in the shift mode. Their functional budgets are nominal and keep
+their hold checks.
 
-3. Clocks
-=========
+Inside the top each lane port meets a register next to the lane, and the
+register-to-register path of 922 ps is split between the two sides. The
+lane SDC carries the outside part (Euphonia-SPL Implementation, section
+5.3).
 
-The block has two clocks, which are asynchronous to each other. The core
-clock enters at mid-height on the west edge and the host clock on the north
-edge.
+3. Clocks and latency
+=====================
 
-========== ========= ============================ ===========================
-Clock      Period    Uncertainty (setup, hold)    Shift mode
-========== ========= ============================ ===========================
-core_clk   0.952 ns  30 ps, 8 ps                  10 ns
-host_clk   2.5 ns    75 ps, 8 ps                  10 ns
-========== ========= ============================ ===========================
+The two clocks are asynchronous to each other. Both run at 10 ns in the
+shift mode.
+
+========== ========= =================== ==================================
+Clock      Period    Uncertainty         Pin
+                     (setup, hold)
+========== ========= =================== ==================================
+core_clk   952 ps    30 ps, 8 ps         Middle of the west edge, at both
+                                         levels
+host_clk   2,500 ps  75 ps, 8 ps         North edge of the top
+========== ========= =================== ==================================
+
+The table below gives the mean clock arrival at the registers from the
+clock pin, with the clock tree built, as the sign-off command measured it.
+The port budgets count from this arrival, so an integrator who balances
+the block against other logic should take it as the block's insertion
+delay.
+
+========== ========= ========= ========= ========= ============================
+Level      Clock     SS        TT        FF        Run
+========== ========= ========= ========= ========= ============================
+spl_lane   core_clk  327 ps    244 ps    198 ps    lane-12
+spl_top    core_clk  590 ps    458 ps    384 ps    top-14
+spl_top    host_clk  166 ps    121 ps    96 ps     top-14
+========== ========= ========= ========= ========= ============================
+
+The lane's clock skew is 90.5 ps and its port registers lie within 22.2 ps
+of the mean at SS (run lane-12). The top's clock skew is 144 ps, and its
+record-input port registers spread 75.9 ps from the mean at SS against the
+47.6 ps allowed (run top-14, open in section 10). The lane trunk inside the
+top is balanced against the lane views' insertion delay, so the lanes stay
+on the top's tree and need no clock of their own.
 
 4. Resets
 =========
 
-``core_rst_n`` and ``host_rst_n`` are asynchronous, active-low inputs. Each
-enters a three-flop synchronizer in its own domain, and either can be
-asserted alone. A core reset loses the records and lines in flight and
-returns the threshold, the seed and the heavy-key table to their reset
-values, but keeps the splitters. A host reset alone loses no report, because
-reports not yet taken are sent again.
+``core_rst_n`` and ``host_rst_n`` are active low and asynchronous to their
+clocks. Each must be held low for at least one cycle of its clock. Each
+enters a three-flop synchronizer in its own domain, and the logic behind it
+is reset synchronously. The port registers (``rec_ready``, ``line_valid``,
+``skew_valid``) are cleared from the second stage and all other logic from
+the third, so no port accepts or offers a transfer while the logic behind
+it is in reset. In test mode the reset pin drives the logic directly.
 
-5. Modes and scan
-=================
+Either reset can be asserted alone. A core reset loses the records and
+lines in flight and returns the threshold, the seed, the key format and the
+heavy-key table to their reset values, but keeps the splitters. A host
+reset alone loses no report, because the reports not yet taken are sent
+again after the handshake across the skew FIFO.
 
-The functional mode has ``scan_en`` and ``test_mode`` at 0, and the shift
-mode has both at 1, with both clocks at 10 ns. In test mode the reset pins
-drive the logic directly, so scan controls them. There are 41 chains, and no
-chain mixes clock domains. The chains are mapped to the scan ports as below.
+The constraints bound each reset pin to one period of its clock (952 ps
+and 2,500 ps, 10 ns in the shift mode) with no hold check. The lane's
+``core_rst_n`` is synchronous and comes from the top, with a 400 ps budget
+outside the lane.
 
-======================== ===============================
-Scan ports               Chains
-======================== ===============================
-scan_in[7:0]             Top, core clock
-scan_in[8]               Top, host clock
-scan_in[9+8k+7:9+8k]     Lane ``k`` (k = 0 to 3)
-======================== ===============================
+5. Scan
+=======
+
+In the functional mode ``scan_en`` and ``test_mode`` are 0, and in the
+shift mode both are 1. Every flop is on a scan chain, every clock gate is
+open while ``scan_en`` is 1, and no chain mixes the two clocks. The chains
+are mapped to the scan ports as below, and ``scan_out`` has the same
+numbering.
+
+======================== ================== ==========
+Scan ports               Chains             Clock
+======================== ================== ==========
+scan_in[7:0]             Top core chains    core_clk
+scan_in[8]               Top host chain     host_clk
+scan_in[9+8k+7:9+8k]     Lane ``k`` chains  core_clk
+======================== ================== ==========
+
+Every scan flop of ASAP7 has an inverting output, so each stage inverts. A
+chain of odd length returns its input inverted at ``scan_out`` and a chain
+of even length returns it unchanged. On the netlists of runs top-14 and
+lane-11 the 41 chains hold 48 to 1,286 flops, the lane's eight chains
+1,042 or 1,043 each, and a pattern shifted through every chain in
+simulation. The stitch step prints the chain lengths of each build in its
+flow log.
 
 6. Power
 ========
 
-Static IR drop is limited to 3% on each rail. The limit is divided as 1%
-inside a lane and 2% in the top, because the two drops add. The lanes route
-on M1 to M6 and bring their supply pins out on M6 straps, and the top routes
-on M1 to M7 and joins the lanes from M7 straps. Drop is computed with the
-SRAM powers below.
+The block has one supply, ``VDD`` and ``VSS``. The top brings its supply
+pins out on vertical M7 straps (0.544 um wide at a 10.8 um pitch), and the
+lanes bring theirs out on M6 straps (0.288 um at 5.4 um) that the top's M7
+straps join. The top's M5 and M6 straps stop at the lane edges, so only M7
+crosses a lane.
 
-=================== ======= ============
-Macro               Count   Power each
-=================== ======= ============
-fakeram_256x128     16      3.0 mW
-fakeram_256x64      4       1.5 mW
-fakeram7_128x64     4       1.5 mW
-fakeregfile_64x64   8       1.5 mW
-fakeregfile_128x64  4       1.5 mW
-=================== ======= ============
+The static IR-drop limit of 3% on each rail is divided between the levels,
+because their drops add. The SRAM powers of the specification are used
+(3 mW for each fakeram_256x128 and 1.5 mW for each other SRAM).
+
+========== ======== ================= ================================
+Level      Limit    Measured          Run
+========== ======== ================= ================================
+spl_lane   1%       0.54% (3.42 mV)   lane-12
+spl_top    2%       0.68% (4.26 mV)   top-14, with ideal supplies at
+                                      its M7 pins
+Both       3%       1.22% (sum)
+========== ======== ================= ================================
+
+An integrator's grid must keep the drop at the top's M7 pins within the
+remaining share of its own rail limit.
 
 7. Hand-off views
 =================
 
-Every level is delivered in both revisions (``base`` and ``keyx``), which
-share the outline and every pin. The views for each level are:
+``make handoff REVISION=base`` (or ``keyx``) gathers the views of one
+revision under ``build/handoff/REVISION``. It starts no flow stage and no
+sign-off run. It stops before writing anything when an input is missing,
+and lists every missing file. It also stops when the sign-off run that
+supplies the SPEF did not read the same database, when a delivered file
+differs from the one that run read, or when a lane view is older than the
+lane database. The views and their sources are listed below.
 
-- GDS of the routed layout,
-- LEF abstract,
-- Liberty timing model at the slow and fast corners,
-- gate-level netlist,
-- SPEF at each corner,
-- SDC for the functional and shift modes.
+============================== ==============================================
+File (under spl_lane/ and      Source
+spl_top/)
+============================== ==============================================
+LEVEL.gds                      Final GDS of the flow. The top's holds the
+                               four lanes merged from the lane's GDS
+spl_lane.lef                   Abstract of the routed lane
+spl_lane_SS.lib, _TT, _FF      Timing model of the routed lane, one corner
+                               a run, from its own parasitics
+LEVEL.v                        Final netlist of the flow
+LEVEL_SS.spef, _TT, _FF        Sign-off extraction of the final database
+LEVEL_func.sdc, _shift.sdc     Sign-off constraints resolved at SS
+timing/LEVEL_MODE_CORNER.rpt   OpenSTA reports at SS and FF in both modes
+============================== ==============================================
 
-The SRAM timing views of the PDK are typical only, so every figure that rests
-on them is an estimate.
+Beside them, ``sources.txt`` names the origin of each view,
+``timing_summary.txt`` gives the worst slack of every report, and
+``SHA256SUMS`` holds a checksum of every file. The base revision takes the
+lane of the ECO stage (run lane-12) with its sign-off run
+``build/signoff/spl_lane-eco``, and the top of the base result with its
+sign-off run ``build/signoff/spl_top-16``. The revision ``keyx`` takes the
+``keyx`` results of both levels and the sign-off runs
+``build/signoff/spl_lane-keyx`` and ``build/signoff/spl_top-keyx``, and
+another run can be named with ``HANDOFF_LANE_SIGNOFF`` and
+``HANDOFF_TOP_SIGNOFF``.
 
-8. Source obligations
+The corners are those of the kit's Liberty, listed below.
+
+======= ========= ============= ===========================================
+Corner  Supply    Temperature   Used for
+======= ========= ============= ===========================================
+SS      0.63 V    100 C         Setup, the targets of the specification
+TT      0.70 V    25 C          Clock pin slew, views only
+FF      0.77 V    0 C           Hold
+======= ========= ============= ===========================================
+
+The SPEF files are taken from the sign-off run and are not extracted
+again. The kit has one set of extraction rules, so the three files of a
+level hold the same extraction. The top's SPEF covers the top's own nets,
+and the lanes are annotated by the lane's SPEF, read once for each lane
+instance, or by the lane's Liberty.
+
+The hand-off SDC stands alone. The sign-off constraints place each port
+delay against the mean clock arrival at the registers, which they measure
+as they are read. The hand-off SDC is written with OpenSTA's ``write_sdc``
+after those constraints were read on the delivered netlist with its SS
+parasitics and propagated clocks, so every port delay is a number against
+the clock pin of one register (``-reference_pin``) whose arrival at SS is
+nearest the mean. Times are in ps and capacitance in fF, as in the kit's
+Liberty. ``make handoff`` checks that the SDC reads no file and that it
+gives the same report and the same slack at every endpoint at SS as the
+sign-off constraints.
+
+The timing reports come from one OpenSTA run for each level, mode and
+corner, on the delivered netlist and SPEF of that corner and the sign-off
+constraints. The top is timed with the lane's Liberty at the same corner.
+The sign-off command reads the database in OpenROAD instead, and its
+slack can differ slightly from these reports. The sign-off figures in
+sections 3, 6 and 10 are the figures of record.
+
+No abstract (LEF or Liberty) of ``spl_top`` is delivered. The revision
+``keyx`` has not been built, so it has no views yet.
+
+8. Estimates
+============
+
+All SRAMs are the kit's fake memories, which have typical timing views
+only. They are read at every corner with a 10% derate, twice that of the
+cells. Every figure that rests on their timing is therefore an estimate:
+the slack of paths to and from an SRAM, the lane Liberty arcs that pass
+through one, and every figure of the top, which rests on the lane's
+views. The IR-drop figures are estimates too, since they rest on the SRAM
+powers of the specification rather than on a model.
+
+9. Source obligations
 =====================
 
 The source of records and configuration words must keep the rules below.
@@ -126,3 +275,57 @@ The source of records and configuration words must keep the rules below.
 - Take skew reports on the host side. A flush completes only when every
   skewed bucket of the pass has been delivered, so a host that never raises
   ``skew_ready`` stops the record input at the next flush.
+
+10. Open items
+==============
+
+The items below stand in the project's open list and in the README. Each
+figure names its run.
+
+====================== =====================================================
+Item                   State
+====================== =====================================================
+Top sign-off           Run top-14 fails macros, lvs, slack, clocks,
+                       electrical and levels. Run top-15 was stopped in
+                       detailed route for lack of memory, and the top of
+                       run top-16 has no sign-off figures yet
+Top setup and hold     -217.3 ps setup at SS into the lanes' record pins
+                       (102 endpoints), -54.3 ps hold at SS and -42.0 ps
+                       at FF out of the lanes' line pins (1,580 endpoints),
+                       run top-14
+Top slew and load      334 pins over the 320 ps slew limit at SS (464 ps
+                       worst) and 3 drivers over their capacitance limit
+                       (63.5 fF against 46.1 fF), run top-14
+Top clocks             Port skew 75.9 ps against 47.6 ps on the record-input
+                       registers, and clock pin slew 66.1 ps at TT against
+                       60 ps on 9 registers, run top-14
+Top LVS                3 shorts where top wires cross the strip in which the
+                       lane LEF that the top was built on differs from the
+                       routed lane's, run top-14
+Lane LEF in the top    Run top-14 was built on the placed lane's LEF and
+                       signed off with the routed lane's. Run top-15 was
+                       built on the routed lane's views
+Levels                 The top's levels check needs a passing run of the
+                       lane's own GDS. Run top-14 read the lane of run
+                       lane-11, which was open on a 0.5 ps hold miss. The
+                       lane of run lane-12 passes
+Flat timing            -342.4 ps setup at SS and -106.3 ps hold at SS,
+                       -78.5 ps at FF, on the netlists of runs top-14 and
+                       lane-11
+Top mutants            25 of 30 mutants caught where 85% is needed. It is
+                       listed as a fault of the sign-off command, which
+                       does not analyse the survivors of a design this size
+Top floorplan rule     The layers rule fails because the top's flow names
+                       M8 as the global router's top layer, with every M8
+                       track removed. The routed top of run top-14 has no
+                       wire above M7
+Port paths             The record and line port paths were constrained and
+                       timed in the sign-off of run top-14 but not read
+                       apart from the worst paths. The line outputs read
+                       -17.7 ps at SS in the flow of run top-14
+Latency, keyx          The base revision writes every record to staging
+                       at edge 13. The open list still holds the
+                       ``keyx`` run of the latency check as not run
+Revision keyx          Specified and not built, so ``make handoff
+                       REVISION=keyx`` stops on its missing inputs
+====================== =====================================================

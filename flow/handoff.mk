@@ -1,0 +1,37 @@
+# ============================================================================
+# handoff.mk
+# Hand-off views of one revision for chip integration
+# ============================================================================
+
+# make handoff REVISION=keyx gathers the views of one revision under
+# build/handoff/REVISION. It starts no flow stage and no sign-off run, and
+# stops before writing anything when an input is missing. The SPEF comes
+# from each level's sign-off run, which must have read the same database.
+REVISION       ?= base
+HANDOFF_LEVELS ?= spl_lane spl_top
+HANDOFF_JOBS   ?= 2
+
+HANDOFF_LANE_RESULTS_base := build/flow/lane/results/asap7/spl_lane/eco
+HANDOFF_LANE_VIEWS_base   := build/flow/views
+HANDOFF_TOP_RESULTS_base  := build/flow/top/results/asap7/spl_top/base
+HANDOFF_LANE_SIGNOFF_base := build/signoff/spl_lane-eco
+HANDOFF_TOP_SIGNOFF_base  := build/signoff/spl_top-16
+
+HANDOFF_LANE_RESULTS_keyx := build/flow/lane/results/asap7/spl_lane/keyx
+HANDOFF_LANE_VIEWS_keyx   := build/flow/views/keyx
+HANDOFF_TOP_RESULTS_keyx  := build/flow/top/results/asap7/spl_top/keyx
+HANDOFF_LANE_SIGNOFF_keyx := build/signoff/spl_lane-keyx
+HANDOFF_TOP_SIGNOFF_keyx  := build/signoff/spl_top-keyx
+
+HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_LANE_SIGNOFF_$(REVISION))
+HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_TOP_SIGNOFF_$(REVISION))
+
+.PHONY: handoff
+
+handoff:
+	@[ -n "$(HANDOFF_LANE_RESULTS_$(REVISION))" ] || { echo "HANDOFF FAIL: unknown revision '$(REVISION)' (base or keyx)"; exit 1; }
+	REVISION=$(REVISION) LEVELS="$(HANDOFF_LEVELS)" JOBS=$(HANDOFF_JOBS) \
+	LANE_RESULTS=$(HANDOFF_LANE_RESULTS_$(REVISION)) LANE_VIEWS=$(HANDOFF_LANE_VIEWS_$(REVISION)) \
+	TOP_RESULTS=$(HANDOFF_TOP_RESULTS_$(REVISION)) \
+	LANE_SIGNOFF=$(HANDOFF_LANE_SIGNOFF) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
+	scripts/handoff.sh
