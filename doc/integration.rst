@@ -172,8 +172,8 @@ spl_top    2%       0.68% (4.26 mV)   top-14, with ideal supplies at
 Both       3%       1.22% (sum)
 ========== ======== ================= ================================
 
-An integrator's grid must keep the drop at the top's M7 pins within the
-remaining share of its own rail limit.
+The top's figure takes ideal supplies at its M7 pins, so the drop of the
+chip's grid up to those pins comes on top of it.
 
 7. Hand-off views
 =================
@@ -256,7 +256,7 @@ All SRAMs are the kit's fake memories, which have typical timing views
 only. They are read at every corner with a 10% derate, twice that of the
 cells. Every figure that rests on their timing is therefore an estimate:
 the slack of paths to and from an SRAM, the lane Liberty arcs that pass
-through one, and every figure of the top, which rests on the lane's
+through one, and every timing figure of the top, which rests on the lane's
 views. The IR-drop figures are estimates too, since they rest on the SRAM
 powers of the specification rather than on a model.
 
