@@ -81,8 +81,11 @@ The findings and their coverage are listed below.
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
 | DR-10   | A 2 ns core reset pulse takes the skew FIFO  | serious   | Reset handshake across the FIFO. Pulses  | test=resets with core pulses of 1, |
 |         | write pointer from gray(5) to 0. The host    |           | are stretched and both sides are cleared | 2 and 20 cycles on pending         |
-|         | side misses the pulse and shows three stale  |           | together (section 8.2).                  | reports, and a host reset alone    |
-|         | reports.                                     |           |                                          |                                    |
+|         | side misses the pulse and shows three stale  |           | together (section 8.2).                  | reports, and a host reset alone;   |
+|         | reports.                                     |           |                                          | a second reset inside the          |
+|         |                                              |           |                                          | handshake of the first;            |
+|         |                                              |           |                                          | test=power_up from every start of  |
+|         |                                              |           |                                          | the handshake levels               |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
 | DR-11   | rec_ready clears at the same edge as the     | serious   | Port registers clear from an earlier     | test=resets with rec_valid high    |
 |         | input register, so a beat offered in the     |           | synchronizer stage than the logic behind | through reset and traffic straight |
@@ -114,9 +117,9 @@ The findings and their coverage are listed below.
 |         |                                              |           | The estimate is held by HEAVY_KEYS and   |                                    |
 |         |                                              |           | reported.                                |                                    |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
-| DR-18   | A 22-bit count wraps at 4.2 million records  | minor     | Counts saturate at 3FFFFF, and the       | planned: bench case near           |
-|         | per lane and bucket.                         |           | threshold field has the width of the     | saturation                         |
-|         |                                              |           | count (section 6.3).                     |                                    |
+| DR-18   | A 22-bit count wraps at 4.2 million records  | minor     | Counts saturate at 3FFFFF, and the       | test=saturation, from counts of    |
+|         | per lane and bucket.                         |           | threshold field has the width of the     | 3FFFFC and 3FFFFD loaded into the  |
+|         |                                              |           | count (section 6.3).                     | state file                         |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
 | DR-19   | NaN and negative zero normalize to           | minor     | The key stage gives the IEEE total order | test=keyx of the keyx bench: order |
 |         | unexpected places.                           |           | (section 9).                             | passes with both NaN signs, both   |

@@ -21,15 +21,25 @@ and writes no file.
 
 The files are listed below.
 
-========================== =================================================
-File                       Contents
-========================== =================================================
-``model/spl_ref.sv``       Package ``spl_ref_pkg``: word formats and the
-                           class ``spl_ref``, which holds the model
-``tb/spl_tb.sv``           Clocks, resets, port drivers, monitors and runs
-``design.json``            Top design, RTL file list, clocks, resets, runs
-``designs/spl_lane.json``  Lane design, tested through the top's bench
-========================== =================================================
+=================================== ==========================================
+File                                Contents
+=================================== ==========================================
+``model/spl_ref.sv``                Package ``spl_ref_pkg``: word formats and
+                                    the class ``spl_ref``, which holds the
+                                    model
+``tb/spl_tb.sv``                    Clocks, resets, port drivers, monitors
+                                    and runs
+``design.json``                     Top design, RTL file list, clocks,
+                                    resets, runs
+``designs/spl_lane.json``           Lane design, tested through the top's
+                                    bench
+``tests/internal/spl_internal_tb``  Wrapper of ``spl_tb`` that sets state
+                                    inside the design (section 4.2)
+``tests/internal/run_internal.sh``  Runs outside the sign-off list
+                                    (``make check-internal-runs``)
+``tests/mutants/prove_mutants.py``  Proofs for surviving mutants
+                                    (``make check-mutant-proofs``, section 8)
+=================================== ==========================================
 
 1.1 Clocks and plusargs
 -----------------------
@@ -174,13 +184,24 @@ workload         DR-2, DR-13    SEED, sampling pass of 66,000 beats, so that    
                                 FLUSH, and when one lane pair sends more than
                                 16 lines in a row early in the flush. A pass
                                 of probes on every splitter follows
-resets           DR-4, DR-10,   Core reset of 20 cycles in mid-traffic with      5,531
+resets           DR-4, DR-10,   Core reset of 20 cycles in mid-traffic with      31,254
                  DR-11          ``rec_valid`` high and lanes holding open rows
                                 in bucket 7, whose next records are the first
                                 beat after the reset. Core pulses of 1, 2 and
                                 20 cycles after reports were taken and while
-                                others wait. Host resets of 6 cycles and 1
-                                cycle with reports pending and records flowing
+                                others wait. A core pulse of 1 cycle while
+                                every lane and arbiter holds full lines
+                                against ``line_ready`` low. Host resets of 6
+                                cycles and 1 cycle with reports pending and
+                                records flowing. Then 56 cases of a reset
+                                inside the handshake of another: six skewed
+                                buckets queued with the host taking some, a
+                                reset of 2 cycles and a second one of 1
+                                cycle, 0 to 13 host cycles after the first,
+                                in all four orders of host and core reset.
+                                Two more buckets follow the resets, and a
+                                FLUSH must end with every report of the pass
+                                taken once
 in_turn          DR-1, DR-13    Splitters ``4k+3`` and key = record index mod    39,358
                                 1,024, so every lane visits every bucket in
                                 turn: 1,280 beats, again with ``line_ready`` at
@@ -191,16 +212,18 @@ in_turn          DR-1, DR-13    Splitters ``4k+3`` and key = record index mod   
 backpressure     DR-2, DR-9     1,500 beats with 60% ``line_ready`` in short     13,631
                                 runs and gaps in ``rec_valid``, then 1,500
                                 beats with 20% in runs of up to 200 cycles
-heavy            DR-3, DR-6     Measures the heavy entries with 16 probe         93,097
+heavy            DR-3, DR-6     Measures the heavy entries with 16 probe         93,101
                                 records, then one key in two entries.
                                 Host-loaded runs of 2, 3 and 12 equal
                                 splitters and 16 more, with 16 HEAVY words.
                                 Sampling pass of 1,024 keys with duplicates
                                 that give runs of 2, 3, 12 and nineteen of 2.
                                 Threshold 4, so that heavy and plain buckets
-                                report with their flags. Passes with three and
-                                five runs, after which the host drops entry 1
-                                and the last entry
+                                report with their flags. Passes with three
+                                runs (of 2, 3 and 3 in order of start, so the
+                                selector must sort all three) and five runs,
+                                after which the host drops entry 1 and the
+                                last entry
 skew             DR-5           ``skew_ready`` low for a pass of 100 skewed      5,662
                                 buckets, FLUSH held for 1,500 cycles, then
                                 released. One bucket over the threshold in all
@@ -234,7 +257,7 @@ partial_beats    DR-20          Passes ending in 1, 2 and 3 records, words that 
                                 is offered only after the operation
 ================ ============== ================================================ =========
 
-All eleven runs take about 12 s of simulation together, against a limit
+All eleven runs take about 8 s of simulation together, against a limit
 of 40 s. Probe records test the loaded splitters directly. A key equal to
 ``s[k]`` goes to bucket ``k`` unless an earlier splitter has the same
 value, and a key one above goes to the next bucket, so one wrong splitter
@@ -281,6 +304,55 @@ Words            A heavy key loaded by word under a normalizing format, and
 
 The latency script runs on the patched RTL with ``make check-latency-keyx``
 and measured the staging write of every record at edge 14.
+
+4.2 Runs outside the sign-off list
+----------------------------------
+
+The runs below are in ``spl_tb`` but not in ``design.json``.
+``tests/internal/run_internal.sh`` runs them through the wrapper
+``spl_internal_tb``, which instantiates the bench and reaches into the
+design where the sign-off bench may not. The wrapper forces
+``core_req`` and ``host_ack`` at time zero and releases them 0.1 ns later,
+and it writes a count into a lane's state file when the bench asks for
+it, while the lane is idle. The bench then sets the model's count to the
+same value.
+
+================ ========= ============================================== ==========
+Run              Findings  What it does and checks                        Result
+================ ========= ============================================== ==========
+power_up         DR-10     Started with each of the four pairs of         8 of 8
+                           ``core_req`` and ``host_ack`` levels, once     pass
+                           with four heavy buckets over the threshold
+                           straight after reset (``+queued``) and once
+                           with none. Each report must arrive once, and
+                           none without a skew event
+saturation       DR-18     Counts of 3FFFFD (lanes 0 to 2) and 3FFFFC     pass
+                           (lane 3). Lane 0 goes past 3FFFFF with records
+                           back to back, lane 1 with records 7 cycles
+                           apart. A threshold of 1 must then give no
+                           event, and a threshold of 3FFFFE one report
+                           each for lanes 2 and 3
+pulse_lines      DR-11     Core pulses of 1 cycle while full lines leave  fails on
+                           at full rate                                   the RTL
+================ ========= ============================================== ==========
+
+The script also builds the bench on a copy of the RTL in which the
+count wraps instead of saturating, and the saturation run must fail
+there. It does, on unexpected reports of buckets 90 and 91.
+
+``pulse_lines`` fails on the current RTL and stays out of the
+sign-off list until the RTL is fixed, because every sign-off run must
+pass before mutants can be judged. At the edge at which the line output
+logic is reset (the first edge of the third synchronizer stage), the
+output buffer's head flag, a port register whose own clear came one edge
+earlier, loads from a push that the input skids still offer before
+their clear takes effect. ``line_valid`` is then high for one cycle
+inside the reset window, and with ``line_ready`` high that line is
+transferred. Its records were accepted before the reset. Each of the
+three pulses fails, at cycles 414, 861 and 1,309 of the run, with
+``line_valid is high while the core logic is in reset``. ``rec_ready``
+does not show this, because its register takes the third stage into its
+next value.
 
 5. Figures
 ==========
@@ -335,8 +407,6 @@ DR-9     The staging write edge under back-pressure is judged by the
          latency script. The bench checks only that no record is lost
 DR-16    Cell counts, recorded in the run table
 DR-17    Cell counts, recorded in the run table
-DR-18    A count reaching 3FFFFF needs 4.2 million records to one bucket
-         of one lane, far beyond the run budget
 DR-19    The key stage exists only in the ``keyx`` revision, whose run
          ``keyx`` covers it (section 4.1). The base ignores KEYFMT, which
          ``partial_beats`` checks
@@ -351,16 +421,20 @@ exercised.
 ==========
 
 The sign-off checks of the testbench gave the results below on the RTL
-with ``HEAVY_KEYS`` at 4 and the reduced top (the samplers three keys ahead
-and the two-entry line queue). Coverage and mutants were run with
-``signoff run --only``, and both now run in continuous integration.
+with ``HEAVY_KEYS`` at 4. The top's figures come from ``signoff run
+--only lock,design,bench,coverage,mutants`` on the base RTL with the
+sixteen read-pointer copies of the line output, whose draw is the same
+as before that change. The lane's bench was run again after the same
+bench changes, and its coverage and mutant figures are from its earlier
+run. Coverage and mutants also run in continuous integration.
 
 ========== ========= ============================================================
 Level      Check     Result
 ========== ========= ============================================================
-spl_top    bench     11 of 11 runs pass, 11.5 s of simulation
-spl_top    coverage  100% of 950 lines, 99.1% of 461 branches
-spl_top    mutants   25 of 30 caught (85% needed), 18 of 20 in control logic
+spl_top    bench     11 of 11 runs pass, about 8 s of simulation
+spl_top    coverage  100% of 954 lines, 99.1% of 463 branches
+spl_top    mutants   26 of 30 caught (85% needed), 18 of 20 in control logic
+                     (70% needed)
 spl_lane   bench     11 of 11 runs pass through ``dut.u_lane0`` to ``u_lane3``
 spl_lane   coverage  100% of 332 lines, 100% of 127 branches
 spl_lane   mutants   28 of 30 caught, 18 of 20 in control logic
@@ -368,27 +442,52 @@ spl_lane   mutants   28 of 30 caught, 18 of 20 in control logic
 
 The uncovered branches of the top are the test-mode bypass of the reset
 synchronizer and two branches of the sampler's pass start (a zero seed and
-the saturation of the sample count). The two control survivors of the top
-hold the line-output reset high in the north skid and keep a pass start
-pending after a flush. The five
-surviving mutants of the top's general draw change nothing at the ports,
-for the reasons below. The proof that would set them aside does not
-finish on a design of this size.
+the saturation of the sample count). The survivors of the top and what
+answers each are listed below. ``make check-mutant-proofs`` runs the two
+proofs. Each copies the RTL of the mutated module twice, applies the
+mutant to one copy, and proves with Yosys and ABC (signal correspondence,
+then PDR) that the outputs agree from a start of zeros. Each module also
+has an observable mutant, which the proof rejects with a counterexample.
 
-======= =====================================================================
-Mutant  Reason it cannot be seen
-======= =====================================================================
-14      The inverted clock of one level-0 splitter register writes half a
-        cycle early, while only the configuration word sits at that level
-15      The round-robin bit of a pair arbiter loses its reset, and the order
-        of lines from different lanes is free
-16      One neighbour compare of the heavy-run ordering swaps a pair that the
-        next round of the same parity swaps back
-26      A staging SRAM is enabled in idle cycles, and its read data is then
-        unused
-29      The host logic keeps its state across a host reset, and the report
-        offered on the port is still at the head of the FIFO
-======= =====================================================================
+======== ============================================ ==========================
+Mutant   Effect                                       Answer
+======== ============================================ ==========================
+14       The inverted clock of the level-4 node-11    Proved: with ``core_clk``
+         splitter gate writes that splitter half a    toggling and the words
+         cycle early, while only its own SPLITTER     moving through the
+         word is in the middle stage. That word's     classify stages, both
+         own level-5 node changes, and the tree       copies of
+         reads and the bucket state use the node and  ``spl_tree_flops`` give
+         bucket of records only                       the same level-5 node for
+                                                      every record (2 to 5
+                                                      minutes)
+15       The round-robin bit of a pair arbiter loses  Survivor. The line order
+         its reset                                    changes, which the
+                                                      specification leaves free
+16       One neighbour compare of the heavy-run       Caught by ``heavy``,
+         ordering moves a valid run behind an empty   whose three runs now
+         entry for two rounds, so three runs whose    reach the selector in the
+         earliest start comes last stay unsorted      order that needs every
+                                                      round
+26       A staging SRAM is enabled in idle cycles,    Survivor. A proof on
+         and its read data is then unused             ``spl_staging`` with its
+                                                      four banks (263,000
+                                                      registers in the two
+                                                      copies) gave no answer in
+                                                      20 minutes
+29       The host logic keeps its state across a      Survivor. The report is
+         host reset, so no handshake follows it and   offered again some host
+         the report at the head of the FIFO is        cycles earlier, which the
+         offered again at once                        specification allows
+93       The line output leaves reset one cycle       Survivor (control). It is
+         before the line pairs                        seen only in
+                                                      ``pulse_lines``, which
+                                                      fails on the RTL
+                                                      (section 4.2)
+99       The pass-start flag is written in every      Proved: ``spl_control``
+         RUN cycle, and it is read only in the        is equal to the original
+         flush that it was written for
+======== ============================================ ==========================
 
 The lane's two survivors in its general draw hold the flush's stop
 condition and invert one staging address bit at every access, which
@@ -427,6 +526,12 @@ model, which only the order check saw.
 
 A scratch unit bench of the skew unit, with a second reset nested inside
 the reset handshake, reported a bucket as delivered without a take after
-the lane events gained their entry register. The top-level bench passes
-on the same RTL, and at the top no lane event can arrive while a flush
-completes, but the case has not been explained and is listed here.
+the lane events gained their entry register. The ``resets`` run now nests
+a second reset in the handshake of a first one in 56 cases, and none
+shows it: every report of each pass is taken once, and no report of a
+pass cut short by a core reset arrives after its window. The 56 cases,
+run alone before they joined ``resets``, also passed with seeds 2 to 25,
+and with core periods from 0.9 to 3.1 ns for seeds 1 to 3. At the top
+the lanes are reset together with the skew unit, so no lane event reaches
+it during its reset, and none can arrive while a flush completes. The
+unit case therefore remains unexplained.
