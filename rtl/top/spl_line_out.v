@@ -119,13 +119,16 @@ module spl_line_out (
   wire refill = spare_valid | push;
   wire pop    = head_valid & line_ready;
 
+  // The port register leaves reset one stage before the logic behind it,
+  // so it takes no line while that logic is still in reset. Without rst_n
+  // here a one-cycle core reset offered a line from before the reset.
   always @(posedge clk) begin
     if (!port_rst_n) begin
       head_valid <= 1'b0;
     end else if (head_valid) begin
-      head_valid <= ~line_ready | refill;
+      head_valid <= rst_n & (~line_ready | refill);
     end else begin
-      head_valid <= push;
+      head_valid <= rst_n & push;
     end
   end
 
