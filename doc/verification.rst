@@ -332,27 +332,23 @@ saturation       DR-18     Counts of 3FFFFD (lanes 0 to 2) and 3FFFFC     pass
                            apart. A threshold of 1 must then give no
                            event, and a threshold of 3FFFFE one report
                            each for lanes 2 and 3
-pulse_lines      DR-11     Core pulses of 1 cycle while full lines leave  fails on
-                           at full rate                                   the RTL
+pulse_lines      DR-11     Core pulses of 1 cycle while full lines leave  pass
+                           at full rate
 ================ ========= ============================================== ==========
 
 The script also builds the bench on a copy of the RTL in which the
 count wraps instead of saturating, and the saturation run must fail
 there. It does, on unexpected reports of buckets 90 and 91.
 
-``pulse_lines`` fails on the current RTL and stays out of the
-sign-off list until the RTL is fixed, because every sign-off run must
-pass before mutants can be judged. At the edge at which the line output
-logic is reset (the first edge of the third synchronizer stage), the
-output buffer's head flag, a port register whose own clear came one edge
-earlier, loads from a push that the input skids still offer before
-their clear takes effect. ``line_valid`` is then high for one cycle
-inside the reset window, and with ``line_ready`` high that line is
-transferred. Its records were accepted before the reset. Each of the
-three pulses fails, at cycles 414, 861 and 1,309 of the run, with
-``line_valid is high while the core logic is in reset``. ``rec_ready``
-does not show this, because its register takes the third stage into its
-next value.
+``pulse_lines`` failed on the RTL before commit 7d64735. At the edge
+at which the line output logic is reset (the first edge of the third
+synchronizer stage), the output buffer's head flag, a port register
+whose own clear came one edge earlier, loaded from a push that the input
+skids still offered before their clear took effect. ``line_valid`` was
+then high for one cycle inside the reset window, at cycles 414, 861 and
+1,309 of the run. The head flag now takes the core reset into its next
+value, as ``rec_ready`` does, and the run passes. It stays outside the
+sign-off run list, which holds at most 12 runs.
 
 5. Figures
 ==========
@@ -482,7 +478,8 @@ Mutant   Effect                                       Answer
 93       The line output leaves reset one cycle       Survivor (control). It is
          before the line pairs                        seen only in
                                                       ``pulse_lines``, which
-                                                      fails on the RTL
+                                                      runs outside the
+                                                      sign-off list
                                                       (section 4.2)
 99       The pass-start flag is written in every      Proved: ``spl_control``
          RUN cycle, and it is read only in the        is equal to the original

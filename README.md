@@ -2,19 +2,21 @@
 
 Euphonia-SPL is a four-lane sample-sort splitter and record classifier in ASAP7 at 1.05 GHz, with 36 SRAMs in four hardened lane partitions under a top. It samples the keys of a pass, sorts the sample, picks 255 splitters and up to `HEAVY_KEYS` (4) heavy keys, and then writes every record of the stream into a 64-byte line of its bucket at four records per cycle.
 
-![spl_top routed, run top-14](runs/top-14-routed.png)
+![spl_top routed, run top-16](runs/top-16-routed.png)
 
-The picture is the routed top of run top-14 (218.3 x 656.6 um): the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 (vertical, pink) the only layer that crosses the lanes. The routed lane is shown in `runs/lane-07-routed.png`.
+The picture is the placement density of the routed top of run top-16 (218.3 x 656.6 um): the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 (vertical, pink) the only layer that crosses the lanes. The routed lane is shown in `runs/lane-07-routed.png`.
 
 ## Status
 
 The design is not signed off. Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs it off. Open items are listed in `signoff/pending`.
 
-The RTL of the base revision is frozen at commit e815bcf (specification, section 1.3).
+The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Two changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), and the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735, bench case `pulse_lines`). The routed top of run top-16 has the first change and not the second.
 
-Lane: run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations. Its full `signoff run` (base result, without the ECO stage) gave `SIGNOFF OPEN`: 26 checks passed and one item is open, hold -0.5 ps at FF on one scan-shift endpoint, with setup +40.1 ps, static IR drop 0.54% and 0 DRC violations. The scan-input hold miss of run lane-07 is gone. The scripted ECO stage (`make lane-eco`) repairs hold against the sign-off constraints, now at a 2 ps margin; on run lane-11 its detailed route stopped on a pin without an access point (DRT-1231) on nets it had not touched, so the lane of record is the unrepaired base result.
+Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`).
 
-Top: run top-14 is the first routed top: placement with the skew pins at the west end of the north edge and the port buffers moved beside their pins, clock tree, global route with no overflow and nothing above M7, detailed route to 0 violations in 67 minutes, and GDS with the lane's GDS merged. Its full `signoff run` gave `SIGNOFF FAIL`: drc, routing, ir drop (0.68%), equivalence, gate simulation and 17 more passed; macros, lvs (3 shorts), slack (setup -217.3 ps, hold -54.3 ps), clocks (port skew and clock pin slew), electrical (334 slew misses) and levels failed, and mutants stands on its tool row. Most of these come from building the top on the placed lane's trial views and signing it off with the routed lane's (run record `runs/top-14-route.rst`). Run top-15 rebuilt the top on the routed lane's views (lane trunk balanced to the routed lane's latency, no global-route overflow); its detailed route was stopped by the kernel for lack of memory when a CI run started beside it, so it has no routed database yet. The late change (`keyx`) is specified but not built.
+Top: `spl_top` is not signed off. Run top-16 rebuilt the top from synthesis on the routed lane's views, with the read-pointer copies, slew repair at a 20% margin and hold repair after global route, and routed it to 0 violations. Its full `signoff run` (with the ECO lane's views and GDS) gave `SIGNOFF FAIL`: macros, lvs and levels failed only on pending rows that no longer apply (the LEF difference and the three shorts of run top-14 are gone, and the lane's own run of the same GDS passes), and three checks stay open: slack (setup -79.4 ps at SS into the lanes' record pins, hold -33.2 ps at FF on line-pair scan inputs), clocks (port skew 57.6 ps, clock pin slew 74.0 ps at TT) and electrical (83 slew misses at SS, from 334). Drc, ir drop (0.90%), routing, equivalence, gate simulation, mutants (26 of 30) and 17 more passed (record `runs/top-16-route.rst`). The hold and clock misses come from the top's clock tree, whose gated branches differ by up to 142 ps; an ECO on the routed top was not run.
+
+Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). It has not been implemented in layout.
 
 ## Targets and results
 
@@ -22,19 +24,19 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured |
 |---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.1 ps at SS, hold -0.5 ps at FF (one scan-shift endpoint), clock latency 327 ps and skew 56.5 ps at SS, clock pin slew 54.65 ps at TT (run lane-11, commit 585399a); top: setup -217.3 ps into the lanes' record pins, hold -54.3 ps at SS and -42.0 ps at FF, clock latency 590 ps and skew 144 ps at SS, clock pin slew 66.1 ps at TT (run top-14, commit 270e52c, on the routed lane's views while built on the placed lane's); flat timing of the hierarchy -342.4 ps setup, -106.3 ps hold (run top-14 with run lane-11) |
-| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | top: setup +830.8 ps at SS on the worst host-clock path (`skew_ready` in), run top-14 sign-off |
-| Scan shift clock | 100 MHz | lane: setup +5,388 ps at SS in shift mode (run lane-11); top: +5,188 ps (run top-14); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops (run lane-07 netlist), and 41 top chains of 48 to 1,286 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-14 and lane-11 netlists, 411 s) |
-| Record port (west) | 430 ps input and output delay | constrained with the specification's budget and timed in the run top-14 sign-off; the port paths were not read apart from the worst paths, which are internal |
-| Line port (east) | 620 ps input and output delay | line outputs -17.7 ps at SS after the top's clock tree, flow estimate (run top-14); not read apart in sign-off |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off); top: setup -79.4 ps at SS into the lanes' record pins, hold +10.4 ps at SS, -14.9 ps at TT and -33.2 ps at FF, clock latency 547 ps and skew 156 ps at SS, clock pin slew 74.0 ps at TT (run top-16); flat timing of the hierarchy -242.9 ps setup at SS, -41.8 ps hold at FF (runs top-16 and lane-12) |
+| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | top: host-clock port skew 3.6 ps at SS, and no host-clock path among the worst paths (run top-16 sign-off); the +830.8 ps setup figure of the worst host-clock path is from run top-14 |
+| Scan shift clock | 100 MHz | lane: setup +5,389 ps at SS in shift mode (run lane-12); top: +5,271 ps (run top-16); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-16 and lane-12 netlists) |
+| Record port (west) | 430 ps input and output delay | constrained with the specification's budget and timed in the run top-16 sign-off; the port paths were not read apart from the worst paths, which are internal |
+| Line port (east) | 620 ps input and output delay | output setup -7.3 ps at SS on 14 of 593 output endpoints, from the read-pointer copies (run top-16 sign-off) |
 | Skew report port (north) | 1.25 ns input and output delay | `skew_ready` paths +830.8 ps at SS (run top-14 sign-off) |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed in the sign-off runs of both levels (runs lane-11 and top-14); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed in the sign-off runs of both levels (runs lane-12 and top-16); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
 | Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 51.4% at the floorplan, 58.7% routed (run lane-11) |
-| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 72.6% utilization routed, 843 mm of wire and none above M7, 0 DRC violations (run top-14) |
-| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,444 placed with its hold buffers (run lane-11); top 45,729 synthesized, 65,027 placed with 11,453 hold buffers (run top-14) |
-| SLVT share | at most 35% of cells | lane 6.2% of 38,444 cells, top 8.3% of 65,027 (`scripts/check_vt.py` on the final netlists of runs lane-11 and top-14) |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (run lane-11), top 0.68% with ideal supplies at its M7 pin shapes (run top-14); estimates, since the SRAM powers are the specification's |
-| Latency | staging SRAM write within 15 cycles of acceptance | 13 edges for every record under back-pressure (`make check-latency`) |
+| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 71.4% utilization at placement, 852 mm of wire and none above M7, 0 DRC violations (run top-16) |
+| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,448 routed with its hold buffers (run lane-12); top 45,721 synthesized, 71,551 routed (run top-16), 42,080 without buffers and ties by the sign-off size check |
+| SLVT share | at most 35% of cells | lane 6.2% of 38,448 cells, top 6.0% of 71,551 (`scripts/check_vt.py` on the final netlists of runs lane-12 and top-16) |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (run lane-12), top 0.90% with ideal supplies at its M7 pin shapes (run top-16); estimates, since the SRAM powers are the specification's |
+| Latency | staging SRAM write within 15 cycles of acceptance | base 13 edges, keyx 14 edges for every record under back-pressure (`make check-latency`, `make check-latency-keyx`) |
 | Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high, 3.55 for a periodic key order (bench runs `test=workload` and `test=periodic`, commit e815bcf) |
 
 Figures that rest on the SRAMs' typical-only views (their paths, power and IR drop) are estimates.
@@ -45,7 +47,7 @@ Figures that rest on the SRAMs' typical-only views (their paths, power and IR dr
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 6c080bd took 16 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`; the top's mutant draw is open (25 of 30) and listed. Beside it, an 8-thread detailed route of the top (21 GB) was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 6c080bd took 16 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`. Since then the top bench catches 26 of 30 mutants (run top-16 sign-off). Beside it, an 8-thread detailed route of the top (21 GB) was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
@@ -55,8 +57,10 @@ This runs the design, bench, coverage and mutant checks of `signoff` on both lev
 | `make check-latency` | Every record written to staging within 15 cycles under back-pressure |
 | `make check-scan-shift` | A pattern shifted through every scan chain of the final netlists, in Icarus |
 | `make check-flat-timing` | The top with the lane netlists and SPEF in all four lanes, at SS and FF, in both modes |
+| `make check-internal-runs` | Bench runs that force internal state: power-up handshake levels, count saturation, core reset pulses |
+| `make check-mutant-proofs` | Equivalence proofs of the surviving mutants that change no port |
 
-`make signoff` builds both levels to GDS from the committed files (each flow stage again only where the content of its inputs changed), runs the full `signoff run` of the lane and then of the top, and then every own check, and reports each. It takes several hours and runs outside CI. `make handoff` gathers the GDS, netlist, SPEF and SDC of both levels and the lane's LEF and Liberty views under `build/handoff`.
+`make signoff` builds both levels to GDS from the committed files (each flow stage again only where the content of its inputs changed), runs the full `signoff run` of the lane and then of the top, and then every own check, and reports each. It takes several hours and runs outside CI. `make handoff REVISION=base` writes the hand-off views of both levels under `build/handoff/base` (`doc/integration.rst`).
 
 ## Tools
 
