@@ -46,7 +46,7 @@ LANE_FLOORPLAN_IN = $(LANE_STAMPS)/synth $(SCRIPTS)/macro_procs.tcl $(SCRIPTS)/l
 LANE_PLACE_IN = $(LANE_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
                 $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_root.tcl $(SCRIPTS)/supply_connect.tcl
 LANE_CTS_IN    = $(LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
-                 $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl
+                 $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl $(SCRIPTS)/clock_procs.tcl
 LANE_ROUTE_IN  = $(LANE_STAMPS)/cts
 LANE_FINISH_IN = $(LANE_STAMPS)/route
 LANE_ECO_IN    = $(LANE_STAMPS)/finish $(SCRIPTS)/eco.tcl
@@ -63,9 +63,9 @@ TOP_PLACE_IN  = $(TOP_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/d
                 $(SCRIPTS)/top_place_done.tcl $(SCRIPTS)/top_port_buffers.tcl \
                 $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_root.tcl $(SCRIPTS)/supply_connect.tcl
 TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
-                $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl
+                $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl $(SCRIPTS)/clock_procs.tcl
 TOP_ROUTE_IN  = $(TOP_STAMPS)/cts $(SCRIPTS)/top_fastroute.tcl $(SCRIPTS)/top_detail_route.tcl \
-                $(SCRIPTS)/top_grt_repair.tcl $(SCRIPTS)/top_clock_balance.tcl
+                $(SCRIPTS)/top_grt_repair.tcl $(SCRIPTS)/top_clock_balance.tcl $(SCRIPTS)/clock_procs.tcl
 TOP_FINISH_IN = $(TOP_STAMPS)/route
 
 # ----------------------------------------------------------------------------

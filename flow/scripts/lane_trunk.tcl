@@ -95,14 +95,7 @@ if {$insertion eq ""} {
   utl::error FLW 960 "lane_trunk: no lane insertion delay in the slow view"
 }
 
-proc ::spl_trunk_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
 
 # Mean late arrival of the top's registers, and of the lanes' registers
 proc ::spl_trunk_means {insertion} {
@@ -154,7 +147,7 @@ while {abs($lane_mean - $top_mean) > $trunk_tolerance && $step < $trunk_limit} {
     -buffer_name clock_delay_$step -net_name clock_delay_net_$step
   if {$lane_mean <= $top_mean} {
     set head_net  [[[$block findInst $lane_head] findITerm A] getNet]
-    set lane_head [[[::spl_trunk_driver $head_net] getInst] getName]
+    set lane_head [[[::spl_net_driver $head_net] getInst] getName]
   }
   estimate_parasitics -placement
   lassign [::spl_trunk_means $insertion] top_mean lane_mean

@@ -16,19 +16,12 @@ set port_reach     60.0
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc ::spl_port_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
 
 # The clock gate above a clock net, or the port that drives the free tree
 proc ::spl_port_branch {net} {
   while {1} {
-    set driver [::spl_port_driver $net]
+    set driver [::spl_net_driver $net]
     if {$driver eq ""} {
       return [$net getName]
     }
@@ -79,7 +72,7 @@ set early_mean [expr {$early_sum / $count}]
 set leaf_info [dict create]
 dict for {name arrivals} $leaves {
   set net    [$block findNet $name]
-  set driver [::spl_port_driver $net]
+  set driver [::spl_net_driver $net]
   if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }

@@ -24,14 +24,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc ::spl_balance_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
 
 # Buffers are made and pins moved with odb inside an incremental global
 # route, and supplies are joined only after it. A net made before
@@ -84,7 +77,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set leaf   [$iterm getNet]
-    set driver [::spl_balance_driver $leaf]
+    set driver [::spl_net_driver $leaf]
     if {$driver eq "" || [llength [$leaf getITerms]] <= 2} {
       continue
     }
