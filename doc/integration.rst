@@ -29,7 +29,7 @@ spl_lane    150.12 x 150.12       M1 to M6       M6 straps
 Both revisions, ``base`` and ``keyx``, have the same outline and the same
 pins at both levels. The design is not signed off. The lane's base
 database passes sign-off (run lane-12, ``SIGNOFF PASS``), and the top's
-last full sign-off run fails (run top-14, ``SIGNOFF FAIL``). Section 10
+last full sign-off run fails (run top-16, ``SIGNOFF FAIL``). Section 10
 lists what is open.
 
 2. Ports and budgets
@@ -92,14 +92,14 @@ delay.
 Level      Clock     SS        TT        FF        Run
 ========== ========= ========= ========= ========= ============================
 spl_lane   core_clk  327 ps    244 ps    198 ps    lane-12
-spl_top    core_clk  590 ps    458 ps    384 ps    top-14
-spl_top    host_clk  166 ps    121 ps    96 ps     top-14
+spl_top    core_clk  547 ps    426 ps    358 ps    top-16
+spl_top    host_clk  166 ps    121 ps    96 ps     top-16
 ========== ========= ========= ========= ========= ============================
 
 The lane's clock skew is 90.5 ps and its port registers lie within 22.2 ps
-of the mean at SS (run lane-12). The top's clock skew is 144 ps, and its
-record-input port registers spread 75.9 ps from the mean at SS against the
-47.6 ps allowed (run top-14, open in section 10). The lane trunk inside the
+of the mean at SS (run lane-12). The top's clock skew is 155.5 ps, and its
+port registers lie up to 57.6 ps from the mean at SS against the 47.6 ps
+allowed (run top-16, open in section 10). The lane trunk inside the
 top is balanced against the lane views' insertion delay, so the lanes stay
 on the top's tree and need no clock of their own.
 
@@ -167,9 +167,9 @@ because their drops add. The SRAM powers of the specification are used
 Level      Limit    Measured          Run
 ========== ======== ================= ================================
 spl_lane   1%       0.54% (3.42 mV)   lane-12
-spl_top    2%       0.68% (4.26 mV)   top-14, with ideal supplies at
-                                      its M7 pins
-Both       3%       1.22% (sum)
+spl_top    2%       0.90% (5.67 mV)   top-16, VSS, with ideal supplies
+                                      at its 20 M7 pin shapes a rail
+Both       3%       1.44% (sum)
 ========== ======== ================= ================================
 
 The top's figure takes ideal supplies at its M7 pins, so the drop of the
@@ -205,8 +205,8 @@ Beside them, ``sources.txt`` names the origin of each view,
 ``timing_summary.txt`` gives the worst slack of every report, and
 ``SHA256SUMS`` holds a checksum of every file. The base revision takes the
 lane of the ECO stage (run lane-12) with its sign-off run
-``build/signoff/spl_lane-eco``, and the top of the base result with its
-sign-off run ``build/signoff/spl_top-16``. The revision ``keyx`` takes the
+``build/signoff/spl_lane-eco``, and the top of the base result (run
+top-16) with its sign-off run ``build/signoff/spl_top-16``. The revision ``keyx`` takes the
 ``keyx`` results of both levels and the sign-off runs
 ``build/signoff/spl_lane-keyx`` and ``build/signoff/spl_top-keyx``, and
 another run can be named with ``HANDOFF_LANE_SIGNOFF`` and
@@ -242,9 +242,10 @@ sign-off constraints.
 The timing reports come from one OpenSTA run for each level, mode and
 corner, on the delivered netlist and SPEF of that corner and the sign-off
 constraints. The top is timed with the lane's Liberty at the same corner.
-The sign-off command reads the database in OpenROAD instead, and its
-slack can differ slightly from these reports. The sign-off figures in
-sections 3, 6 and 10 are the figures of record.
+The sign-off command reads the database in OpenROAD instead and can pick
+another reference register for the port budgets, so its slack can differ
+from these reports, on port paths most. The sign-off figures in sections
+3, 6 and 10 are the figures of record.
 
 No abstract (LEF or Liberty) of ``spl_top`` is delivered. The revision
 ``keyx`` has not been built, so it has no views yet.
@@ -279,50 +280,38 @@ The source of records and configuration words must keep the rules below.
 10. Open items
 ==============
 
-The items below stand in the project's open list and in the README. Each
-figure names its run.
+The items below stand in the project's open list and in the README, with
+the figures of the latest run that measured each.
 
 ====================== =====================================================
 Item                   State
 ====================== =====================================================
-Top sign-off           Run top-14 fails macros, lvs, slack, clocks,
-                       electrical and levels. Run top-15 was stopped in
-                       detailed route for lack of memory, and the top of
-                       run top-16 has no sign-off figures yet
-Top setup and hold     -217.3 ps setup at SS into the lanes' record pins
-                       (102 endpoints), -54.3 ps hold at SS and -42.0 ps
-                       at FF out of the lanes' line pins (1,580 endpoints),
-                       run top-14
-Top slew and load      334 pins over the 320 ps slew limit at SS (464 ps
-                       worst) and 3 drivers over their capacitance limit
-                       (63.5 fF against 46.1 fF), run top-14
-Top clocks             Port skew 75.9 ps against 47.6 ps on the record-input
-                       registers, and clock pin slew 66.1 ps at TT against
-                       60 ps on 9 registers, run top-14
-Top LVS                3 shorts where top wires cross the strip in which the
-                       lane LEF that the top was built on differs from the
-                       routed lane's, run top-14
-Lane LEF in the top    Run top-14 was built on the placed lane's LEF and
-                       signed off with the routed lane's. Run top-15 was
-                       built on the routed lane's views
-Levels                 The top's levels check needs a passing run of the
-                       lane's own GDS. Run top-14 read the lane of run
-                       lane-11, which was open on a 0.5 ps hold miss. The
-                       lane of run lane-12 passes
+Top sign-off           Run top-16 gives ``SIGNOFF FAIL``, with slack, clocks
+                       and electrical open. Its DRC (0 violations), LVS,
+                       routing, mutants and lane LEF checks pass. Its macros,
+                       lvs and levels checks fail only because their rows
+                       in the open list still name run top-14, under which
+                       nothing fails now
+Top setup              -79.4 ps at SS from the selector's ``load_valid``
+                       into ``u_lane3`` (44 of 21,591 endpoints), and
+                       -7.3 ps at SS on ``line_data`` outputs (14 of 593
+                       output endpoints), run top-16
+Top hold               -14.9 ps at TT (51 endpoints) and -33.2 ps at FF
+                       (264 endpoints) into the scan inputs of the line
+                       pair of lanes 2 and 3, in both modes, run top-16
+Top slew               83 pins over the 320 ps slew limit at SS, 394.7 ps
+                       worst, run top-16
+Top clocks             Port skew 57.6 ps at SS, 53.0 ps at TT and 51.5 ps
+                       at FF against 47.6 ps, and clock pin slew 74.0 ps at
+                       TT against 60 ps on 7 pins, run top-16
 Flat timing            -342.4 ps setup at SS and -106.3 ps hold at SS,
                        -78.5 ps at FF, on the netlists of runs top-14 and
-                       lane-11
-Top mutants            25 of 30 mutants caught where 85% is needed. It is
-                       listed as a fault of the sign-off command, which
-                       does not analyse the survivors of a design this size
+                       lane-11. It has not been run on runs top-16 and
+                       lane-12
 Top floorplan rule     The layers rule fails because the top's flow names
                        M8 as the global router's top layer, with every M8
                        track removed. The routed top of run top-14 has no
                        wire above M7
-Port paths             The record and line port paths were constrained and
-                       timed in the sign-off of run top-14 but not read
-                       apart from the worst paths. The line outputs read
-                       -17.7 ps at SS in the flow of run top-14
 Latency, keyx          The base revision writes every record to staging
                        at edge 13. The open list still holds the
                        ``keyx`` run of the latency check as not run
