@@ -26,8 +26,8 @@ spl_top     218.268 x 656.64      M1 to M7       M7 straps
 spl_lane    150.12 x 150.12       M1 to M6       M6 straps
 =========== ===================== ============== ====================
 
-Both revisions, ``base`` and ``keyx``, have the same outline and the same
-pins at both levels. The design is not signed off. The lane's base
+The revision ``keyx`` keeps the outline and every pin of the base
+revision at both levels. The design is not signed off. The lane's base
 database passes sign-off (run lane-12, ``SIGNOFF PASS``), and the top's
 last full sign-off run fails (run top-16, ``SIGNOFF FAIL``). Section 10
 lists what is open.
@@ -144,8 +144,8 @@ scan_in[9+8k+7:9+8k]     Lane ``k`` chains  core_clk
 
 Every scan flop of ASAP7 has an inverting output, so each stage inverts. A
 chain of odd length returns its input inverted at ``scan_out`` and a chain
-of even length returns it unchanged. On the netlists of runs top-14 and
-lane-11 the 41 chains hold 48 to 1,286 flops, the lane's eight chains
+of even length returns it unchanged. On the netlists of runs top-16 and
+lane-12 the 41 chains hold 48 to 1,288 flops, the lane's eight chains
 1,042 or 1,043 each, and a pattern shifted through every chain in
 simulation. The stitch step prints the chain lengths of each build in its
 flow log.
@@ -206,8 +206,8 @@ Beside them, ``sources.txt`` names the origin of each view,
 ``SHA256SUMS`` holds a checksum of every file. The base revision takes the
 lane of the ECO stage (run lane-12) with its sign-off run
 ``build/signoff/spl_lane-eco``, and the top of the base result (run
-top-16) with its sign-off run ``build/signoff/spl_top-16``. The revision ``keyx`` takes the
-``keyx`` results of both levels and the sign-off runs
+top-16) with its sign-off run ``build/signoff/spl_top-16``. The revision
+``keyx`` takes the ``keyx`` results of both levels and the sign-off runs
 ``build/signoff/spl_lane-keyx`` and ``build/signoff/spl_top-keyx``, and
 another run can be named with ``HANDOFF_LANE_SIGNOFF`` and
 ``HANDOFF_TOP_SIGNOFF``.
@@ -248,7 +248,7 @@ from these reports, on port paths most. The sign-off figures in sections
 3, 6 and 10 are the figures of record.
 
 No abstract (LEF or Liberty) of ``spl_top`` is delivered. The revision
-``keyx`` has not been built, so it has no views yet.
+``keyx`` is not implemented in layout, so it has no views yet.
 
 8. Estimates
 ============
@@ -288,33 +288,34 @@ Item                   State
 ====================== =====================================================
 Top sign-off           Run top-16 gives ``SIGNOFF FAIL``, with slack, clocks
                        and electrical open. Its DRC (0 violations), LVS,
-                       routing, mutants and lane LEF checks pass. Its macros,
-                       lvs and levels checks fail only because their rows
-                       in the open list still name run top-14, under which
-                       nothing fails now
+                       routing, IR drop, equivalence, gate simulation and
+                       mutant checks pass
+Top RTL                The routed top of run top-16 has the line output's
+                       read-pointer copies (commit 84c62aa) but not the
+                       later change by which the line output's head flag
+                       takes no line while the logic behind it is in reset
+                       (commit 7d64735)
 Top setup              -79.4 ps at SS from the selector's ``load_valid``
-                       into ``u_lane3`` (44 of 21,591 endpoints), and
+                       into the lanes' record pins (44 endpoints), and
                        -7.3 ps at SS on ``line_data`` outputs (14 of 593
                        output endpoints), run top-16
-Top hold               -14.9 ps at TT (51 endpoints) and -33.2 ps at FF
-                       (264 endpoints) into the scan inputs of the line
-                       pair of lanes 2 and 3, in both modes, run top-16
+Top hold               -33.2 ps at FF (264 endpoints) and -14.9 ps at TT on
+                       the line-pair scan inputs, in both modes, run top-16
 Top slew               83 pins over the 320 ps slew limit at SS, 394.7 ps
                        worst, run top-16
-Top clocks             Port skew 57.6 ps at SS, 53.0 ps at TT and 51.5 ps
-                       at FF against 47.6 ps, and clock pin slew 74.0 ps at
-                       TT against 60 ps on 7 pins, run top-16
-Flat timing            -342.4 ps setup at SS and -106.3 ps hold at SS,
-                       -78.5 ps at FF, on the netlists of runs top-14 and
-                       lane-11. It has not been run on runs top-16 and
-                       lane-12
+Top clocks             Port skew 57.6 ps at SS against 47.6 ps (269 of
+                       1,604 port registers over), and clock pin slew
+                       74.0 ps at TT against 60 ps on 7 line-pair
+                       registers, run top-16
+Flat timing            -242.9 ps setup at SS and -24.6 ps hold at SS,
+                       -41.8 ps at FF, on the netlists and SPEF of runs
+                       top-16 and lane-12
 Top floorplan rule     The layers rule fails because the top's flow names
                        M8 as the global router's top layer, with every M8
-                       track removed. The routed top of run top-14 has no
+                       track removed. The routed top of run top-16 has no
                        wire above M7
-Latency, keyx          The base revision writes every record to staging
-                       at edge 13. The open list still holds the
-                       ``keyx`` run of the latency check as not run
-Revision keyx          Specified and not built, so ``make handoff
+Revision keyx          The patch passes its bench and writes every record
+                       to staging at edge 14, against 13 in the base. It
+                       is not implemented in layout, so ``make handoff
                        REVISION=keyx`` stops on its missing inputs
 ====================== =====================================================
