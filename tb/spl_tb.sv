@@ -817,8 +817,7 @@ module spl_tb;
   endtask
 
   // One-cycle core resets while full lines stream out at full rate. The run
-  // stays out of the sign-off list while the line port still offers a line
-  // in the reset window.
+  // stays out of the sign-off list, which holds at most 12 runs.
   task automatic run_pulse_lines();
     bit [63:0] values [255];
 
