@@ -117,7 +117,13 @@ and flat timing gave setup -242.9 ps at SS (record-input slot registers
 into lane 0), hold -24.6 ps at SS and -41.8 ps at FF (lane 2 line
 outputs into the line-pair skid registers), with lane-internal hold
 equal to the lane alone. The floorplan rules fail on layers only (M8
-named as the router's top layer).
+named as the router's top layer). The router's own resource table
+explains part of it: with M7 as its top layer it gives M7 1,287,918
+original resources, and 2,234,410 with M8 above it, at the same pitch
+and blockage count. With every metal obstruction taken off the lane
+master in the session the figure stays 1,287,918, so the loss is in the
+router's count for its top layer, not over the lanes. The cause inside
+the router was not found.
 
 5. Not done
 ===========
