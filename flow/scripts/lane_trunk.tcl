@@ -24,19 +24,14 @@ set source [$block findNet [lindex [lindex $::spl_block_clocks 0] 2]]
 # them, and each of those a buffer beside each of its pins, so every branch
 # has the same depth and about the same wire. The tree builder itself stops
 # on a net of four sinks this far apart (CTS-0065).
+source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
+
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 
 proc ::spl_trunk_buffer {master x y input} {
   incr ::spl_trunk_count
-  set block [ord::get_db_block]
-  set inst  [odb::dbInst_create $block $master lane_clock_$::spl_trunk_count]
-  set net   [odb::dbNet_create $block lane_clock_net_$::spl_trunk_count]
-  $net setSigType CLOCK
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  return $net
+  return [::spl_clock_buffer $master $input $x $y lane_clock_$::spl_trunk_count \
+            lane_clock_net_$::spl_trunk_count]
 }
 
 proc ::spl_trunk_centre {pins} {
@@ -94,8 +89,6 @@ foreach library $::env(SLOW_LIB_FILES) {
 if {$insertion eq ""} {
   utl::error FLW 960 "lane_trunk: no lane insertion delay in the slow view"
 }
-
-source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
 
 # Mean late arrival of the top's registers, and of the lanes' registers
 proc ::spl_trunk_means {insertion} {

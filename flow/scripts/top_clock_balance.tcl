@@ -31,23 +31,8 @@ source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
 # -start_incremental crashed the router in detailed_placement (addDirtyNet),
 # and insert_buffer stopped on the global-route parasitics (EST-0104).
 proc ::spl_balance_buffer {master_name driver_net pins x y name} {
-  set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set inst   [odb::dbInst_create $block $master spl_${name}_buffer]
-  set net    [odb::dbNet_create $block spl_${name}_net]
-  $net setSigType CLOCK
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      $iterm connect $driver_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
+  set net    [::spl_clock_buffer $master $driver_net $x $y spl_${name}_buffer spl_${name}_net]
   foreach pin $pins {
     $pin disconnect
     $pin connect $net
