@@ -91,19 +91,8 @@ if {$no_spef} {
 # Liberty
 # ----------------------------------------------------------------------------
 
-# The flow maps to LVT, RVT and SLVT cells. The memories have a typical
-# view only, which is read at both corners and derated by the SDC.
-set lib_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                            SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    lappend libraries $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_$release
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64} {
-  lappend libraries $lib_dir/$macro.lib
-}
+source [file join [file dirname [info script]] asap7_libraries.tcl]
+set libraries [asap7_libraries [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM $process]
 
 foreach library $libraries {
   need_file "Liberty" $library

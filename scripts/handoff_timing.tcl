@@ -10,17 +10,9 @@ set corner $::env(HANDOFF_CORNER)
 # Liberty
 # ----------------------------------------------------------------------------
 
-# The flow maps to LVT, RVT and SLVT cells. The memories have a typical
-# view only, which is read at every corner and derated by the SDC.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                            SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$release
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $lib_dir/$macro.lib
+source [file join [file dirname [info script]] asap7_libraries.tcl]
+foreach library [asap7_libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM $corner] {
+  read_liberty $library
 }
 
 # The top takes the lane as its abstract at the same corner
