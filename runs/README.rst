@@ -93,6 +93,11 @@ top-15  top   detailed route,   -50.5      -16,273  -17.6     0          -   -  
               stopped (out of   (after              (after
               memory)           tree)               10,711
                                                     buffers)
+lane-12 lane  GDS, sign-off     +40.8      0        +2.0      0          0   6,011 um2  38,448
+              PASS (ECO)
+top-16  top   GDS, sign-off     -79.4      -1,008   +10.4     0          0   9,840 um2, 71,551
+              FAIL (3 open                                                   71.4%
+              checks)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -140,4 +145,6 @@ top-13-place     skew pins at the west end, repair after the stitch
 lane-11-route    lane rebuilt and signed off OPEN, ECO margin
 top-14-route     first routed top, GDS and full sign-off run
 top-15-route     top on the routed lane's views, route stopped
+lane-12-eco      ECO routed again from the guides, lane signed off
+top-16-route     read-pointer copies, trunk fix, routed top and its sign-off
 ================ ==============================================================

@@ -12,9 +12,9 @@ The design is not signed off. Only a `SIGNOFF PASS` from the `signoff` command a
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Two changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), and the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735, bench case `pulse_lines`). The routed top of run top-16 has the first change and not the second.
 
-Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`).
+Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`).
 
-Top: `spl_top` is not signed off. Run top-16 rebuilt the top from synthesis on the routed lane's views, with the read-pointer copies, slew repair at a 20% margin and hold repair after global route, and routed it to 0 violations. Its full `signoff run` (with the ECO lane's views and GDS) gave `SIGNOFF FAIL`: macros, lvs and levels failed only on pending rows that no longer apply (the LEF difference and the three shorts of run top-14 are gone, and the lane's own run of the same GDS passes), and three checks stay open: slack (setup -79.4 ps at SS into the lanes' record pins, hold -33.2 ps at FF on line-pair scan inputs), clocks (port skew 57.6 ps, clock pin slew 74.0 ps at TT) and electrical (83 slew misses at SS, from 334). Drc, ir drop (0.90%), routing, equivalence, gate simulation, mutants (26 of 30) and 17 more passed (record `runs/top-16-route.rst`). The hold and clock misses come from the top's clock tree, whose gated branches differ by up to 142 ps; an ECO on the routed top was not run.
+Top: `spl_top` is not signed off. Run top-16 (flow of commit f69225f) rebuilt the top from synthesis on the routed lane's views, with the read-pointer copies, slew repair at a 20% margin and hold repair after global route, and routed it to 0 violations. Its full `signoff run` (with the ECO lane's views and GDS) gave `SIGNOFF FAIL`: macros, lvs and levels failed only on pending rows that no longer apply (the LEF difference and the three shorts of run top-14 are gone, and the lane's own run of the same GDS passes), and three checks stay open: slack (setup -79.4 ps at SS into the lanes' record pins, hold -33.2 ps at FF on line-pair scan inputs), clocks (port skew 57.6 ps, clock pin slew 74.0 ps at TT) and electrical (83 slew misses at SS, from 334). Drc, ir drop (0.90%), routing, equivalence, gate simulation, mutants (26 of 30) and 17 more passed (record `runs/top-16-route.rst`). The hold and clock misses come from the top's clock tree, whose gated branches differ by up to 142 ps; an ECO on the routed top was not run.
 
 Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). It has not been implemented in layout.
 
