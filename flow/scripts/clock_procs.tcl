@@ -35,3 +35,35 @@ proc ::spl_clock_buffer {master input_net x y inst_name net_name} {
   }
   return $net
 }
+
+# The scan registers (odb instances) that start or end a path at a data
+# port whose name matches port_regexp. odb keeps the bus brackets of an
+# instance name escaped, while the timer's full names carry them plain.
+proc ::spl_port_registers {port_regexp} {
+  set block [ord::get_db_block]
+  set data_ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp $port_regexp [get_full_name $port]]} {
+      lappend data_ports $port
+    }
+  }
+  set registers {}
+  set seen [dict create]
+  foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
+                      [get_fanin -to $data_ports -startpoints_only -flat]] {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+      continue
+    }
+    regsub {/[^/]*$} [get_full_name $pin] {} name
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend registers $inst
+  }
+  return $registers
+}

@@ -94,22 +94,7 @@ utl::info FLW 940 "port_leaves: mean arrival [format %.1f $late_mean] ps (SS), [
 # Port registers
 # ----------------------------------------------------------------------------
 
-set data_ports {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if {[regexp {^(rec_|line_|skew_)} $name]} {
-    lappend data_ports $port
-  }
-}
-
-set registers [dict create]
-foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
-                    [get_fanin -to $data_ports -startpoints_only -flat]] {
-  if {[get_ports -quiet [get_full_name $pin]] ne ""} {
-    continue
-  }
-  dict set registers [get_full_name [get_cells -of_objects $pin]] 1
-}
+set registers [::spl_port_registers {^(rec_|line_|skew_)}]
 
 # ----------------------------------------------------------------------------
 # Moves
@@ -117,11 +102,8 @@ foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
 
 set moved 0
 set left  0
-foreach name [dict keys $registers] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst $registers {
+  set name        [$inst getName]
   set clock_iterm [$inst findITerm CLK]
   set net         [$clock_iterm getNet]
   lassign [::spl_port_arrivals $name/CLK] late early
@@ -158,4 +140,4 @@ foreach name [dict keys $registers] {
 }
 
 estimate_parasitics -placement
-utl::info FLW 941 "port_leaves: [dict size $registers] port registers, $moved moved, $left without a nearer leaf"
+utl::info FLW 941 "port_leaves: [llength $registers] port registers, $moved moved, $left without a nearer leaf"

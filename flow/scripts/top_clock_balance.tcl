@@ -93,28 +93,7 @@ utl::info FLW 990 "top_clock_balance: $branches SRAM clock pins given a branch o
 
 # The registers on the record and line ports (core_clk), as in
 # port_leaves.tcl; the skew ports are on host_clk.
-set data_ports {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  if {[regexp {^(rec_|line_)} [get_full_name $port]]} {
-    lappend data_ports $port
-  }
-}
-set port_registers {}
-set seen [dict create]
-foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
-                    [get_fanin -to $data_ports -startpoints_only -flat]] {
-  if {[get_ports -quiet [get_full_name $pin]] ne ""} {
-    continue
-  }
-  # odb keeps the bus brackets of an instance name escaped
-  regsub {/[^/]*$} [get_full_name $pin] {} name
-  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  if {[dict exists $seen $name] || $inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  dict set seen $name 1
-  lappend port_registers $inst
-}
+set port_registers [::spl_port_registers {^(rec_|line_)}]
 
 # Early by more than this (ps, at SS) gets a buffer; one BUFx4 on a leaf of
 # a few registers adds 15 to 25 ps there.
