@@ -85,7 +85,7 @@ SIGNOFF_CORES ?= 8
 signoff:
 	@rm -rf build/release/status build/release/logs
 	@mkdir -p build/release/status build/release/logs
-	$(MAKE) --no-print-directory lane-views top-finish
+	$(MAKE) --no-print-directory lane-views top-eco
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step >build/release/logs/$$step.log 2>&1; then \
@@ -112,7 +112,7 @@ signoff-lane: lane-views
 	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane.toml --out build/signoff/spl_lane-eco | tee build/release/spl_lane.log
 	tail -n 1 build/release/spl_lane.log | grep -q "SIGNOFF PASS"
 
-signoff-top: top-finish
+signoff-top: top-eco
 	@mkdir -p build/release
 	signoff run -j $(SIGNOFF_CORES) signoff/spl_top.toml | tee build/release/spl_top.log
 	tail -n 1 build/release/spl_top.log | grep -q "SIGNOFF PASS"
@@ -136,7 +136,7 @@ check-floorplan-top:
 # The final netlists, since timing repair swaps cells to SLVT
 check-vt:
 	python3 scripts/check_vt.py $(LANE_ECO_RESULTS)/6_final.v
-	python3 scripts/check_vt.py $(TOP_RESULTS)/6_final.v
+	python3 scripts/check_vt.py $(TOP_ECO_RESULTS)/6_final.v
 
 check-xprop:
 	OUT=$(CHECK_OUT)/xprop scripts/check_xprop.sh $(TOP_DESIGN)
@@ -157,7 +157,7 @@ check-mutant-proofs:
 # Scan shift through every chain of the final netlists. The top run takes
 # the lane netlist for its four lanes.
 SCAN_LANE_NETLIST ?= $(LANE_ECO_RESULTS)/6_final.v
-SCAN_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_NETLIST  ?= $(TOP_ECO_RESULTS)/6_final.v
 
 check-scan-shift:
 	python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --out $(CHECK_OUT)/scan_shift/lane
@@ -167,7 +167,7 @@ check-scan-shift:
 # instance. Slack is listed, and the check fails only when it cannot run.
 check-flat-timing:
 	FLAT_NO_SPEF=0 OUT=$(CHECK_OUT)/flat_timing JOBS=2 THREADS=2 \
-	FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	FLAT_LANE_NETLIST=$(LANE_ECO_RESULTS)/6_final.v FLAT_LANE_SPEF=$(LANE_ECO_RESULTS)/6_final.spef \
 	scripts/check_flat_timing.sh
 

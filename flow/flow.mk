@@ -67,6 +67,8 @@ TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_re
 TOP_ROUTE_IN  = $(TOP_STAMPS)/cts $(SCRIPTS)/top_fastroute.tcl $(SCRIPTS)/top_detail_route.tcl \
                 $(SCRIPTS)/top_grt_repair.tcl $(SCRIPTS)/top_clock_balance.tcl $(SCRIPTS)/clock_procs.tcl
 TOP_FINISH_IN = $(TOP_STAMPS)/route
+TOP_ECO_IN    = $(TOP_STAMPS)/finish $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_procs.tcl \
+                $(SCRIPTS)/top_fastroute.tcl $(SCRIPTS)/top_detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -225,6 +227,55 @@ LANE_GDS ?= $(LANE_ECO_RESULTS)/6_final.gds
 top-finish-run:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) ADDITIONAL_GDS=$(LANE_GDS) do-gds
+
+# Last fixes on the routed top (flow/scripts/eco.tcl, as for the lane),
+# on sign-off's own extraction of the finished top. Besides hold and clock
+# pin slew, the top's ECO repairs slew and capacitance, setup, and the
+# clock arrival of early port registers, which sign-off of run top-16 read
+# as 83 slew misses, a setup miss of 79 ps on the record path into the
+# lanes, and port registers 57.6 ps early at SS. The margins are part of
+# the stage's command.
+TOP_ECO_RESULTS        = $(FLOW_BUILD)/top/results/asap7/spl_top/eco
+TOP_ECO_VARIANT       ?= eco
+TOP_ECO_HOLD_MARGIN    = 3
+TOP_ECO_SETUP_MARGIN   = 3
+TOP_ECO_DESIGN_MARGIN  = 10
+TOP_ECO_PORT_TOLERANCE = 30
+TOP_ECO_REROUTE       ?= touched
+TOP_ECO_SPEF_DIR      ?=
+TOP_BASE_RC = build/signoff/spl_top-base-rc
+
+top-base-rc: top-finish
+	$(STAGE) $(TOP_STAMPS)/base-rc "$(TOP_STAMPS)/finish signoff/spl_top.toml" \
+	  signoff run -j $(NUM_CORES) signoff/spl_top.toml -D result=base --only parasitics --out $(TOP_BASE_RC)
+
+top-eco: top-base-rc
+	$(STAGE) $(TOP_STAMPS)/eco "$(TOP_ECO_IN) $(TOP_STAMPS)/base-rc" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-run \
+	  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  TOP_ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) TOP_ECO_PORT_TOLERANCE=$(TOP_ECO_PORT_TOLERANCE) \
+	  TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_SPEF_DIR=$(CURDIR)/$(TOP_BASE_RC)/parasitics
+
+# TOP_ECO_DB names another routed top (for trials on a kept database).
+# The top's configuration has no typical corner, which the ECO reads for
+# the clock pin slew; its Liberty list is given here.
+TOP_ECO_DB  ?= $(TOP_RESULTS)/6_final.odb
+TOP_ECO_SDC ?= $(TOP_RESULTS)/6_final.sdc
+
+.PHONY: top-base-rc top-eco top-eco-run
+top-eco-run:
+	mkdir -p $(FLOW_BUILD)/top/results/asap7/spl_top/$(TOP_ECO_VARIANT)
+	SPL_ECO_DB=$(TOP_ECO_DB) SPL_ECO_SDC=$(CURDIR)/constraints/spl_top_func.sdc \
+	SPL_ECO_FLOW_SDC=$(TOP_ECO_SDC) SPL_ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
+	SPL_ECO_SPEF=$(TOP_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	SPL_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SPL_ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) \
+	SPL_ECO_PORT_TOLERANCE=$(TOP_ECO_PORT_TOLERANCE) SPL_ECO_TOP_LAYER=M7 SPL_ECO_REROUTE=$(TOP_ECO_REROUTE) \
+	SPL_ECO_GRT_TCL=$(CURDIR)/$(SCRIPTS)/top_fastroute.tcl SPL_ECO_DRT_TCL=$(CURDIR)/$(SCRIPTS)/top_detail_route.tcl \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS="slow fast typical" \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(LANE_VIEWS)/spl_lane_typical.lib' \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ADDITIONAL_GDS=$(LANE_GDS) do-gds
 
 top-report:
 	SPL_LEVEL=top SPL_DB=$(TOP_RESULTS)/3_place.odb \

@@ -13,7 +13,7 @@ HANDOFF_JOBS   ?= 2
 
 HANDOFF_LANE_RESULTS_base := build/flow/lane/results/asap7/spl_lane/eco
 HANDOFF_LANE_VIEWS_base   := build/flow/views
-HANDOFF_TOP_RESULTS_base  := build/flow/top/results/asap7/spl_top/base
+HANDOFF_TOP_RESULTS_base  := build/flow/top/results/asap7/spl_top/eco
 HANDOFF_LANE_SIGNOFF_base := build/signoff/spl_lane-eco
 HANDOFF_TOP_SIGNOFF_base  := build/signoff/spl_top-16
 

@@ -13,6 +13,9 @@ patience = 4
 [vars]
 variant = "base"
 stage   = "6_final"
+# flow variant of the top: the ECO result by default, base for the flow's
+# own finished top (whose extraction the ECO reads)
+result  = "eco"
 # flow variant of the lane that the top takes (the ECO result by default)
 lane    = "eco"
 
@@ -22,8 +25,8 @@ lane    = "eco"
 
 [files]
 synth = "build/flow/top/results/asap7/spl_top/base/1_2_yosys.v"
-odb   = "build/flow/top/results/asap7/spl_top/base/$stage.odb"
-gds   = "build/flow/top/results/asap7/spl_top/base/6_final.gds"
+odb   = "build/flow/top/results/asap7/spl_top/$result/$stage.odb"
+gds   = "build/flow/top/results/asap7/spl_top/$result/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Memories (the kit's models are wrong or missing)

@@ -30,6 +30,10 @@ foreach corner $::env(CORNERS) {
   }
   read_spef -corner $corner $spef
 }
+# Nets that the repairs below change are estimated from placement, while
+# the others keep the extracted values. Without a source the resizer fell
+# back to wire-load models (EST-0027) after its first change.
+est::set_parasitics_src placement
 # The port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SPL_ECO_SDC)
@@ -38,6 +42,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# A level's own global-route settings (layers, adjustments), where
+# SPL_ECO_GRT_TCL names them
+proc ::spl_eco_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    uplevel #0 [list source $::env($name)]
+  }
+}
+::spl_eco_hook SPL_ECO_GRT_TCL
 
 remove_fillers
 global_route -start_incremental
@@ -48,7 +61,7 @@ set old_insts [dict create]
 foreach inst [$block getInsts] {
   dict set old_insts [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
+    lappend fixed [$inst getName]
   }
 }
 
@@ -113,17 +126,105 @@ dict for {leaf insts} $split {
 utl::info FLW 971 "eco: [llength [concat {*}[dict values $split]]] clock pins over $slew_limit ps at TT, $leaf_buffers leaf buffers"
 
 # ----------------------------------------------------------------------------
+# Port-register clock arrivals
+# ----------------------------------------------------------------------------
+
+# Sign-off holds each register on a record or line port within 5% of the
+# period of the mean clock arrival of all registers, at every corner, with
+# each arrival taken midway between early and late (the measure that the
+# SDC's port budgets use, from the sign-off SDC helpers). Where
+# SPL_ECO_PORT_TOLERANCE is set (ps), the port registers of each leaf that
+# are early by more than it at some corner, and late at none, are moved
+# onto a buffer of their own on that leaf, for a few passes.
+set port_clock_buffers 0
+if {[info exists ::env(SPL_ECO_PORT_TOLERANCE)] && $::env(SPL_ECO_PORT_TOLERANCE) ne ""} {
+  source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
+  set port_registers [::spl_port_registers {^(rec_|line_)}]
+  set tolerance      [expr {$::env(SPL_ECO_PORT_TOLERANCE) * 1e-12}]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [::clock_arrival::measure core_clk] clock_name clock_pins means
+    set latency [dict create]
+    dict for {pin corners} $clock_pins {
+      dict set latency [sta::get_full_name $pin] $corners
+    }
+    set early  [dict create]
+    set spread 0.0
+    foreach inst $port_registers {
+      set corners [dict get $latency [get_full_name [get_pins [$inst getName]/CLK]]]
+      set lead 0.0
+      set lag  0.0
+      dict for {corner time} $corners {
+        set lead [expr {max($lead, [dict get $means $corner] - $time)}]
+        set lag  [expr {max($lag, $time - [dict get $means $corner])}]
+      }
+      set spread [expr {max($spread, $lead, $lag)}]
+      if {$lead > $tolerance && $lag < $tolerance / 2} {
+        dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+    }
+    utl::info FLW 978 "eco: pass $pass, [llength $port_registers] port registers,\
+      farthest [format %.1f [expr {$spread * 1e12}]] ps from the mean,\
+      [llength [concat {*}[dict values $early]]] early by more than $::env(SPL_ECO_PORT_TOLERANCE) ps"
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {leaf insts} $early {
+      set sum_x 0
+      set sum_y 0
+      set pins  {}
+      foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+      incr port_clock_buffers
+      set x [expr {double($sum_x) / [llength $insts] / $dbu}]
+      set y [expr {double($sum_y) / [llength $insts] / $dbu}]
+      insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name eco_port_clock_$port_clock_buffers -net_name eco_port_clock_net_$port_clock_buffers
+    }
+  }
+}
+utl::info FLW 979 "eco: $port_clock_buffers port-register clock buffers"
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and setup
+# ----------------------------------------------------------------------------
+
+# Where SPL_ECO_DESIGN_MARGIN is set (percent), slew and capacitance are
+# repaired to that margin below their limits, and where SPL_ECO_SETUP_MARGIN
+# is set (ps), setup is repaired to it, both on sign-off's extraction.
+if {[info exists ::env(SPL_ECO_DESIGN_MARGIN)] && $::env(SPL_ECO_DESIGN_MARGIN) ne ""} {
+  repair_design -slew_margin $::env(SPL_ECO_DESIGN_MARGIN) -cap_margin $::env(SPL_ECO_DESIGN_MARGIN) -verbose
+}
+if {[info exists ::env(SPL_ECO_SETUP_MARGIN)] && $::env(SPL_ECO_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(SPL_ECO_SETUP_MARGIN) -verbose
+}
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
 repair_timing -hold -hold_margin $::env(SPL_ECO_HOLD_MARGIN) -verbose
 
+# Slack as the repairs leave it, extracted nets beside estimated new ones
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
 # ----------------------------------------------------------------------------
 # Legalize and route the changes
 # ----------------------------------------------------------------------------
 
-foreach inst $fixed {
-  $inst setPlacementStatus LOCKED
+# A resized cell can overlap its neighbours, so it is legalized too
+set locked {}
+foreach name $fixed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict get $old_insts $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 # The new cells keep a site free on each side. This was meant against
 # DRT-1231, a pin without an access point, but it did not prevent one on
@@ -131,7 +232,7 @@ foreach inst $fixed {
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-foreach inst $fixed {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
@@ -164,6 +265,9 @@ utl::info FLW 974 "eco: [dict size $touched] nets touched, wires of $destroyed d
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SPL_ECO_TOP_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(SPL_ECO_TOP_LAYER)
+# A level's own settings ahead of the detailed route, where
+# SPL_ECO_DRT_TCL names them
+::spl_eco_hook SPL_ECO_DRT_TCL
 
 # In this session the router assigns tracks to the guides of every net and
 # reads the old wires beside them (run lane-11: 988 violations after its
