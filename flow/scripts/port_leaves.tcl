@@ -94,16 +94,40 @@ utl::info FLW 940 "port_leaves: mean arrival [format %.1f $late_mean] ps (SS), [
 # Port registers
 # ----------------------------------------------------------------------------
 
-set registers [::spl_port_registers {^(rec_|line_|skew_)}]
+set data_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {[regexp {^(rec_|line_|skew_)} $name]} {
+    lappend data_ports $port
+  }
+}
+
+set registers [dict create]
+foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
+                    [get_fanin -to $data_ports -startpoints_only -flat]] {
+  if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+    continue
+  }
+  dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+}
 
 # ----------------------------------------------------------------------------
 # Moves
 # ----------------------------------------------------------------------------
 
+# The lookup below takes the timer's plain names, so it finds only the
+# registers whose names have no bus brackets (odb keeps those escaped).
+# With every port register found (run top-17), 1,525 of the top's 1,628
+# were moved, the leaves that took them ran late, and hold repair after
+# the tree stopped at 19,162 buffers (RSZ-0060) with -209.8 ps left. The
+# narrower set stands, and the top's ECO balances the port registers.
 set moved 0
 set left  0
-foreach inst $registers {
-  set name        [$inst getName]
+foreach name [dict keys $registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
   set clock_iterm [$inst findITerm CLK]
   set net         [$clock_iterm getNet]
   lassign [::spl_port_arrivals $name/CLK] late early
@@ -140,4 +164,4 @@ foreach inst $registers {
 }
 
 estimate_parasitics -placement
-utl::info FLW 941 "port_leaves: [llength $registers] port registers, $moved moved, $left without a nearer leaf"
+utl::info FLW 941 "port_leaves: [dict size $registers] port registers, $moved moved, $left without a nearer leaf"
