@@ -189,6 +189,58 @@ if {[info exists ::env(SPL_ECO_PORT_TOLERANCE)] && $::env(SPL_ECO_PORT_TOLERANCE
 utl::info FLW 979 "eco: $port_clock_buffers port-register clock buffers"
 
 # ----------------------------------------------------------------------------
+# Hardened block inputs
+# ----------------------------------------------------------------------------
+
+# The timer sets no slew limit on the pins of a hardened block, so neither
+# repair_design nor sign-off's electrical check sees a long top wire into
+# one. Run top-16 had 745 ps of slew at lane 0's record pins, where the
+# lane's first buffer then took 142 ps, and the lane view, read at that
+# slew, was 180 ps optimistic against flat timing. Where
+# SPL_ECO_BLOCK_PIN_SLEW is set (ps), each block input over it gets a
+# buffer just outside the block edge beside the pin.
+set block_pin_buffers 0
+if {[info exists ::env(SPL_ECO_BLOCK_PIN_SLEW)] && $::env(SPL_ECO_BLOCK_PIN_SLEW) ne ""} {
+  set worst_block_slew 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin  [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst_block_slew [expr {max($worst_block_slew, $slew)}]
+      if {$slew <= $::env(SPL_ECO_BLOCK_PIN_SLEW)} {
+        continue
+      }
+      # Beside the pin, 2 um outside the nearest block edge
+      lassign [$iterm getAvgXY] found x y
+      set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                     [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+      set side [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+      set step [expr {2 * $dbu}]
+      switch $side {
+        west  { set x [expr {[$box xMin] - $step}] }
+        east  { set x [expr {[$box xMax] + $step}] }
+        south { set y [expr {[$box yMin] - $step}] }
+        north { set y [expr {[$box yMax] + $step}] }
+      }
+      incr block_pin_buffers
+      insert_buffer -load_pins [list $pin] -buffer_cell BUFx4f_ASAP7_75t_R \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_block_pin_buffer_$block_pin_buffers -net_name eco_block_pin_net_$block_pin_buffers
+    }
+  }
+  utl::info FLW 982 "eco: $block_pin_buffers block input pins over $::env(SPL_ECO_BLOCK_PIN_SLEW) ps given a\
+    buffer, worst [format %.1f $worst_block_slew] ps before"
+}
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and setup
 # ----------------------------------------------------------------------------
 
