@@ -262,6 +262,7 @@ top-eco: top-base-rc
 # the clock pin slew; its Liberty list is given here.
 TOP_ECO_DB  ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_SDC ?= $(TOP_RESULTS)/6_final.sdc
+TOP_ECO_PATCH ?=
 
 .PHONY: top-base-rc top-eco top-eco-run
 top-eco-run:
@@ -271,7 +272,7 @@ top-eco-run:
 	SPL_ECO_SPEF=$(TOP_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	SPL_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SPL_ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) \
 	SPL_ECO_PORT_TOLERANCE=$(TOP_ECO_PORT_TOLERANCE) SPL_ECO_BLOCK_PIN_SLEW=$(TOP_ECO_BLOCK_PIN_SLEW) SPL_ECO_TOP_LAYER=M7 SPL_ECO_REROUTE=$(TOP_ECO_REROUTE) \
-	SPL_ECO_GRT_TCL=$(CURDIR)/$(SCRIPTS)/top_fastroute.tcl SPL_ECO_DRT_TCL=$(CURDIR)/$(SCRIPTS)/top_detail_route.tcl \
+	SPL_ECO_PATCH_TCL=$(TOP_ECO_PATCH) SPL_ECO_GRT_TCL=$(CURDIR)/$(SCRIPTS)/top_fastroute.tcl SPL_ECO_DRT_TCL=$(CURDIR)/$(SCRIPTS)/top_detail_route.tcl \
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS="slow fast typical" \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(LANE_VIEWS)/spl_lane_typical.lib' \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run

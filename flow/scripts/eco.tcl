@@ -65,6 +65,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A functional patch, where SPL_ECO_PATCH_TCL names one. Its cells are new
+# to the lists above, so they are legalized and their nets routed again.
+::spl_eco_hook SPL_ECO_PATCH_TCL
+
 # ----------------------------------------------------------------------------
 # Output ports without a buffer
 # ----------------------------------------------------------------------------
