@@ -1,25 +1,22 @@
 # ============================================================================
 # top_clock_balance.tcl
-# SRAM clock branches and port-register arrivals on global-route parasitics
+# SRAM clock branches on global-route parasitics
 # ============================================================================
 
 # Sourced by top_grt_repair.tcl with the global-route parasitics estimated.
 # The tree is built on placement estimates, and sign-off of run top-14 read
-# the routed clock differently in two places:
-#
-# - Clock pin slew: 9 registers over the 60 ps limit at TT (66.1 ps at
-#   u_sample.u_selector.read_index[9]). Their leaf also carries the clock
-#   pin of a sample SRAM, hung there after the tree (cts_repair.tcl), whose
-#   pin lay about 60 um from the leaf driver. Each SRAM clock pin is given
-#   here a branch of its own: a copy of its leaf's driver, fed from the same
-#   parent net and placed beside that driver, so that the SRAM keeps the
-#   leaf's depth while the leaf loses the long wire and the pin.
-# - Port skew: 141 of 1,593 port registers more than 47.6 ps from their
-#   mean arrival at SS, all early (the record-input slot registers along
-#   the west edge at 514 ps against a mean of 590 ps). Port registers that
-#   arrive early by more than a tolerance get a clock buffer of their own
-#   behind their leaf, a pass at a time, with the parasitics estimated again
-#   from an incremental global route after each pass.
+# 9 registers over the 60 ps clock pin slew limit at TT (66.1 ps at
+# u_sample.u_selector.read_index[9]). Their leaf also carries the clock pin
+# of a sample SRAM, hung there after the tree (cts_repair.tcl), whose pin
+# lay about 60 um from the leaf driver. Each SRAM clock pin is given here a
+# branch of its own: a copy of its leaf's driver, fed from the same parent
+# net and placed beside that driver, so that the SRAM keeps the leaf's
+# depth while the leaf loses the long wire and the pin.
+
+# The port registers are balanced in the ECO stage (eco.tcl) on sign-off's
+# extraction. A balance here, on global-route parasitics and with every
+# port register found (run top-17), buffered 128 leaves, and the hold
+# repair after it stopped at 27,649 buffers (RSZ-0060) with -152.3 ps left.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -86,82 +83,6 @@ foreach inst [$block getInsts] {
 }
 ::spl_balance_close
 utl::info FLW 990 "top_clock_balance: $branches SRAM clock pins given a branch of their own"
-
-# ----------------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------------
-
-# The registers on the record and line ports (core_clk), as in
-# port_leaves.tcl; the skew ports are on host_clk.
-set port_registers [::spl_port_registers {^(rec_|line_)}]
-
-# Early by more than this (ps, at SS) gets a buffer; one BUFx4 on a leaf of
-# a few registers adds 15 to 25 ps there.
-set port_tolerance 20.0
-set port_passes    4
-set port_buffers   0
-
-for {set pass 1} {$pass <= $port_passes} {incr pass} {
-  set sum 0.0
-  foreach inst $port_registers {
-    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-  }
-  set mean [expr {$sum / [llength $port_registers]}]
-
-  set early  [dict create]
-  set late   0
-  set spread 0.0
-  foreach inst $port_registers {
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    set spread  [expr {max($spread, abs($arrival - $mean))}]
-    if {$mean - $arrival > $port_tolerance} {
-      dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
-    } elseif {$arrival - $mean > $port_tolerance} {
-      incr late
-    }
-  }
-  utl::info FLW 991 "top_clock_balance: pass $pass, [llength $port_registers] port registers,\
-    mean [format %.1f $mean] ps, farthest [format %.1f $spread] ps, [llength [concat {*}[dict values $early]]]\
-    early and $late late by more than $port_tolerance ps"
-  if {[dict size $early] == 0} {
-    break
-  }
-
-  global_route -start_incremental
-  dict for {leaf insts} $early {
-    set pins  {}
-    set sum_x 0
-    set sum_y 0
-    foreach inst $insts {
-      lappend pins [$inst findITerm CLK]
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    incr port_buffers
-    set count [llength $insts]
-    ::spl_balance_buffer BUFx4_ASAP7_75t_R [$block findNet $leaf] $pins \
-      [expr {$sum_x / $count}] [expr {$sum_y / $count}] port_clock_$port_buffers
-  }
-  ::spl_balance_close
-}
-utl::info FLW 992 "top_clock_balance: $port_buffers port clock buffers"
-
-# A port register brought up to the mean is captured later than when hold
-# was repaired. Hold is repaired again on placement estimates, which the
-# resizer accepts after the odb edits; a refusal is logged and left to
-# sign-off.
-if {$port_buffers > 0} {
-  estimate_parasitics -placement
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(SPL_REPAIR_ARGS)} message]} {
-    utl::warn FLW 994 "top_clock_balance: hold repair after the balance stopped: $message"
-  } else {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    global_connect
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Clock pin slew
