@@ -98,6 +98,10 @@ lane-12 lane  GDS, sign-off     +40.8      0        +2.0      0          0   6,0
 top-16  top   GDS, sign-off     -79.4      -1,008   +10.4     0          0   9,840 um2, 71,551
               FAIL (3 open                                                   71.4%
               checks)
+top-17  top   global route,     -        -        -48.6     0          -   -          -
+              stopped           (after              (after
+                                tree               global
+                                +0.1)              route)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -147,4 +151,6 @@ top-14-route     first routed top, GDS and full sign-off run
 top-15-route     top on the routed lane's views, route stopped
 lane-12-eco      ECO routed again from the guides, lane signed off
 top-16-route     read-pointer copies, trunk fix, routed top and its sign-off
+top-17-groute    head-flag change, port-register lists found every register,
+                 stopped at global route
 ================ ==============================================================
