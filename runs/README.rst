@@ -98,10 +98,10 @@ lane-12 lane  GDS, sign-off     +40.8      0        +2.0      0          0   6,0
 top-16  top   GDS, sign-off     -79.4      -1,008   +10.4     0          0   9,840 um2, 71,551
               FAIL (3 open                                                   71.4%
               checks)
-top-17  top   global route,     -        -        -48.6     0          -   -          -
+top-17  top   global route,     +0.1       0        -48.6     0          -   -          -
               stopped           (after              (after
-                                tree               global
-                                +0.1)              route)
+                                tree)               global
+                                                    route)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
