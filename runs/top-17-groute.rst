@@ -3,9 +3,9 @@
 .. Top rebuilt with the head-flag change, stopped at global route
 .. ============================================================================
 
-=====================================================================
+==========================================================================
 Run top-17: top rebuilt with the head-flag change, stopped at global route
-=====================================================================
+==========================================================================
 
 The top was rebuilt from synthesis by ``make top-finish LANE_AS_BUILT=1
 NUM_CORES=8`` (commits 31c104a and eefc9db) on the ECO lane's views (run
