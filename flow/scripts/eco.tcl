@@ -110,22 +110,28 @@ foreach inst [$block getInsts] {
     dict lappend split [[[$inst findITerm CLK] getNet] getName] $inst
   }
 }
-set leaf_buffers 0
-dict for {leaf insts} $split {
+# The registers' clock pins moved onto one new buffer at their centre
+proc ::spl_eco_clock_buffer {insts master inst_name net_name} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
   set sum_x 0
   set sum_y 0
   set pins  {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    incr sum_x $x
+    incr sum_y $y
     lappend pins [get_pins [$inst getName]/CLK]
   }
-  incr leaf_buffers
   set x [expr {double($sum_x) / [llength $insts] / $dbu}]
   set y [expr {double($sum_y) / [llength $insts] / $dbu}]
-  insert_buffer -load_pins $pins -buffer_cell BUFx24_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name eco_clock_buffer_$leaf_buffers -net_name eco_clock_net_$leaf_buffers
+  insert_buffer -load_pins $pins -buffer_cell $master -location [list $x $y] \
+    -buffer_name $inst_name -net_name $net_name
+}
+
+set leaf_buffers 0
+dict for {leaf insts} $split {
+  incr leaf_buffers
+  ::spl_eco_clock_buffer $insts BUFx24_ASAP7_75t_L eco_clock_buffer_$leaf_buffers eco_clock_net_$leaf_buffers
 }
 utl::info FLW 971 "eco: [llength [concat {*}[dict values $split]]] clock pins over $slew_limit ps at TT, $leaf_buffers leaf buffers"
 
@@ -173,20 +179,9 @@ if {[info exists ::env(SPL_ECO_PORT_TOLERANCE)] && $::env(SPL_ECO_PORT_TOLERANCE
       break
     }
     dict for {leaf insts} $early {
-      set sum_x 0
-      set sum_y 0
-      set pins  {}
-      foreach inst $insts {
-        lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        lappend pins [get_pins [$inst getName]/CLK]
-      }
       incr port_clock_buffers
-      set x [expr {double($sum_x) / [llength $insts] / $dbu}]
-      set y [expr {double($sum_y) / [llength $insts] / $dbu}]
-      insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
-        -buffer_name eco_port_clock_$port_clock_buffers -net_name eco_port_clock_net_$port_clock_buffers
+      ::spl_eco_clock_buffer $insts BUFx4_ASAP7_75t_R eco_port_clock_$port_clock_buffers \
+        eco_port_clock_net_$port_clock_buffers
     }
   }
 }
