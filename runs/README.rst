@@ -102,6 +102,9 @@ top-17  top   global route,     +0.1       0        -48.6     0          -   -  
               stopped           (after              (after
                                 tree)               global
                                                     route)
+top-18  top   ECO on top-16,    -40.7      -362     -9.3      0          -   -          73,436
+              sign-off stopped                      (FF)
+              (2 checks fail)
 ======= ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -153,4 +156,5 @@ lane-12-eco      ECO routed again from the guides, lane signed off
 top-16-route     read-pointer copies, trunk fix, routed top and its sign-off
 top-17-groute    head-flag change, port-register lists found every register,
                  stopped at global route
+top-18-eco       first ECO round on the routed top of run top-16
 ================ ==============================================================
