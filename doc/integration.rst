@@ -28,9 +28,10 @@ spl_lane    150.12 x 150.12       M1 to M6       M6 straps
 
 The revision ``keyx`` keeps the outline and every pin of the base
 revision at both levels. The design is not signed off. The lane's base
-database passes sign-off (run lane-12, ``SIGNOFF PASS``), and the top's
-last full sign-off run fails (run top-16, ``SIGNOFF FAIL``). Section 10
-lists what is open.
+database passes sign-off (run lane-12, ``SIGNOFF PASS``). The top's
+result of record is the first ECO round on the routed top of run top-16
+(run top-18), whose sign-off run still fails slack and electrical.
+Section 10 lists what is open.
 
 2. Ports and budgets
 ====================
@@ -97,9 +98,10 @@ spl_top    host_clk  166 ps    121 ps    96 ps     top-16
 ========== ========= ========= ========= ========= ============================
 
 The lane's clock skew is 90.5 ps and its port registers lie within 22.2 ps
-of the mean at SS (run lane-12). The top's clock skew is 155.5 ps, and its
-port registers lie up to 57.6 ps from the mean at SS against the 47.6 ps
-allowed (run top-16, open in section 10). The lane trunk inside the
+of the mean at SS (run lane-12). The top's clock skew is 155.5 ps (run
+top-16). Its port registers lay up to 57.6 ps from the mean at SS there,
+against the 47.6 ps allowed, and the ECO round of run top-18 brought
+every port register within the limit at each corner. The lane trunk inside the
 top is balanced against the lane views' insertion delay, so the lanes stay
 on the top's tree and need no clock of their own.
 
@@ -286,34 +288,30 @@ the figures of the latest run that measured each.
 ====================== =====================================================
 Item                   State
 ====================== =====================================================
-Top sign-off           Run top-16 gives ``SIGNOFF FAIL``, with slack, clocks
-                       and electrical open. Its DRC (0 violations), LVS,
-                       routing, IR drop, equivalence, gate simulation and
-                       mutant checks pass
-Top RTL                The routed top of run top-16 has the line output's
-                       read-pointer copies (commit 84c62aa) but not the
-                       later change by which the line output's head flag
-                       takes no line while the logic behind it is in reset
-                       (commit 7d64735)
-Top setup              -79.4 ps at SS from the selector's ``load_valid``
-                       into the lanes' record pins (44 endpoints), and
-                       -7.3 ps at SS on ``line_data`` outputs (14 of 593
-                       output endpoints), run top-16
-Top hold               -33.2 ps at FF (264 endpoints) and -14.9 ps at TT on
-                       the line-pair scan inputs, in both modes, run top-16
-Top slew               83 pins over the 320 ps slew limit at SS, 394.7 ps
-                       worst, run top-16
-Top clocks             Port skew 57.6 ps at SS against 47.6 ps (269 of
-                       1,604 port registers over), and clock pin slew
-                       74.0 ps at TT against 60 ps on 7 line-pair
-                       registers, run top-16
-Flat timing            -242.9 ps setup at SS and -24.6 ps hold at SS,
-                       -41.8 ps at FF, on the netlists and SPEF of runs
-                       top-16 and lane-12
+Top sign-off           The sign-off run of run top-18 was stopped after
+                       22 checks had passed (clocks, equivalence, gate
+                       simulation, LVS and IR drop among them) and slack
+                       and electrical had failed. Drc, rtl and mutants gave
+                       no result in that run. Run top-16 passed them
+Top build              The top of record is an ECO of the routed top of
+                       run top-16, whose flow is not the current one. A
+                       rebuild with the current flow (run top-17) stopped
+                       at global route with hold repair out of buffers
+Top setup              -40.7 ps at SS from the slot-0 record registers into
+                       lane 3's record pins, and -16.4 ps at SS from
+                       ``line_ready`` into the line output, 33 endpoints
+                       in all, run top-18
+Top hold               -9.3 ps at FF on line-pair scan inputs (37
+                       endpoints), run top-18
+Top slew               31 pins over the 320 ps slew limit at SS, 403.2 ps
+                       worst, at the inputs of the buffers beside the lane
+                       pins, run top-18
+Flat timing            -119.7 ps setup at SS and -28.8 ps hold at FF, on
+                       the netlists and SPEF of runs top-18 and lane-12
 Top floorplan rule     The layers rule fails because the top's flow names
                        M8 as the global router's top layer, with every M8
-                       track removed. The routed top of run top-16 has no
-                       wire above M7
+                       track removed. The routed tops of runs top-16 and
+                       top-18 have no wire above M7
 Revision keyx          The patch passes its bench and writes every record
                        to staging at edge 14, against 13 in the base. It
                        is not implemented in layout, so ``make handoff
