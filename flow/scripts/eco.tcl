@@ -249,8 +249,12 @@ if {[info exists ::env(SPL_ECO_BLOCK_PIN_SLEW)] && $::env(SPL_ECO_BLOCK_PIN_SLEW
 if {[info exists ::env(SPL_ECO_DESIGN_MARGIN)] && $::env(SPL_ECO_DESIGN_MARGIN) ne ""} {
   repair_design -slew_margin $::env(SPL_ECO_DESIGN_MARGIN) -cap_margin $::env(SPL_ECO_DESIGN_MARGIN) -verbose
 }
+# On a routed top the second round stopped in the router's incremental
+# update (GRT-0703, no segment at the pin position) after a pin swap and a
+# buffer removal, which reconnect routed nets, so setup repair resizes and
+# buffers only.
 if {[info exists ::env(SPL_ECO_SETUP_MARGIN)] && $::env(SPL_ECO_SETUP_MARGIN) ne ""} {
-  repair_timing -setup -setup_margin $::env(SPL_ECO_SETUP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SPL_ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 }
 
 # ----------------------------------------------------------------------------
