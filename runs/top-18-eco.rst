@@ -60,7 +60,10 @@ lane's first buffer there taking 142 ps, and the lane view, read at that
 slew, was about 180 ps optimistic against flat timing on that path.
 
 The detailed router went 27,768, 5,194, 4,053, 332, 47, 16, 6, 6, 8 and
-0 violations in about 80 minutes.
+0 violations in about 80 minutes. No signal wire lies above M7 (the
+routing section of the final DEF).
+
+.. image:: top-18-routed.png
 
 2. Sign-off
 ===========

@@ -2,9 +2,9 @@
 
 Euphonia-SPL is a four-lane sample-sort splitter and record classifier in ASAP7 at 1.05 GHz, with 36 SRAMs in four hardened lane partitions under a top. It samples the keys of a pass, sorts the sample, picks 255 splitters and up to `HEAVY_KEYS` (4) heavy keys, and then writes every record of the stream into a 64-byte line of its bucket at four records per cycle.
 
-![spl_top routed, run top-16](runs/top-16-routed.png)
+![spl_top routed, run top-18](runs/top-18-routed.png)
 
-The picture is the placement density of the routed top of run top-16 (218.3 x 656.6 um): the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 (vertical, pink) the only layer that crosses the lanes. The routed lane is shown in `runs/lane-07-routed.png`.
+The picture is the placement density of the routed top of run top-18 (218.3 x 656.6 um): the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 (vertical, pink) the only layer that crosses the lanes. The routed lane is shown in `runs/lane-07-routed.png`.
 
 ## Status
 
