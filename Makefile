@@ -19,6 +19,7 @@ TOP_DESIGN   := design.json
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/keyx.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

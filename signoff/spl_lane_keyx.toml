@@ -14,7 +14,9 @@ patience = 2
 [vars]
 variant = "keyx"
 stage   = "6_final"
-result  = "keyx"
+# flow variant of the lane: the ECO result by default, keyx for the flow's
+# own finished lane (whose extraction the ECO reads)
+result  = "keyx-eco"
 
 # ------------------------------------------------------------------------------
 # Flow results

@@ -1,0 +1,181 @@
+# ============================================================================
+# keyx.mk
+# Lane implementation of the revision keyx
+# ============================================================================
+
+# The keyx lane is the patched RTL (make keyx-src) in the floorplan of the
+# base lane. Every stage starts from the base's own databases and writes
+# only the keyx variants, with the settings of flow/spl_lane/config.mk.
+KEYX_LANE_VARIANT     = keyx
+KEYX_LANE_ECO_VARIANT = keyx-eco
+KEYX_LANE_RESULTS     = $(FLOW_BUILD)/lane/results/asap7/spl_lane/$(KEYX_LANE_VARIANT)
+KEYX_LANE_ECO_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spl_lane/$(KEYX_LANE_ECO_VARIANT)
+KEYX_LANE_LOGS        = $(FLOW_BUILD)/lane/logs/asap7/spl_lane/$(KEYX_LANE_VARIANT)
+KEYX_LANE_STAMPS      = $(FLOW_BUILD)/lane/stamps-keyx
+KEYX_LANE_VIEWS       = $(FLOW_BUILD)/views/keyx
+
+KEYX_LANE_VERILOG = $(sort $(wildcard $(CURDIR)/$(KEYX_SRC)/rtl/lane/*.v)) \
+                    $(sort $(wildcard $(CURDIR)/$(KEYX_SRC)/rtl/common/*.v))
+
+# ----------------------------------------------------------------------------
+# Base floorplan
+# ----------------------------------------------------------------------------
+
+# The pins of the base are placed in its place stage, so the floorplan is
+# taken from the base's ECO result, the start of the [frozen] table. Its
+# DEF keeps the die, rows, tracks, pins and macros only, and the floorplan
+# stage reads it in place of the die and core areas, the platform's tracks
+# and the pin constraints. The grid and the tap cells are made again by the
+# base's own scripts on the same rows and macros.
+KEYX_BASE_DB       = $(LANE_ECO_RESULTS)/6_final.odb
+KEYX_FLOORPLAN_DEF = $(KEYX_LANE_RESULTS)/2_0_base_floorplan.def
+
+KEYX_LANE_SETTINGS = VERILOG_FILES='$(KEYX_LANE_VERILOG)' FLOORPLAN_DEF=$(KEYX_FLOORPLAN_DEF) \
+                     DIE_AREA= CORE_AREA= IO_CONSTRAINTS= \
+                     MAKE_TRACKS=$(CURDIR)/$(SCRIPTS)/keyx_tracks.tcl \
+                     MACRO_PLACEMENT_TCL=$(CURDIR)/$(SCRIPTS)/keyx_macros.tcl
+
+KEYX_LANE_ORFS     = $(LANE_ORFS) $(KEYX_LANE_SETTINGS) FLOW_VARIANT=$(KEYX_LANE_VARIANT)
+KEYX_LANE_ECO_ORFS = $(LANE_ORFS) $(KEYX_LANE_SETTINGS) FLOW_VARIANT=$(KEYX_LANE_ECO_VARIANT)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+KEYX_LANE_SYNTH_IN = flow/spl_lane/config.mk $(KEYX_LANE_VERILOG) \
+                     $(sort $(wildcard constraints/spl_lane_*.sdc)) \
+                     $(SCRIPTS)/synth_clock_gates.tcl flow/cells/spl_clock_gate_map.v
+KEYX_LANE_FLOORPLAN_IN = $(KEYX_LANE_STAMPS)/synth $(KEYX_BASE_DB) $(SCRIPTS)/keyx_floorplan_def.tcl \
+                         $(SCRIPTS)/keyx_tracks.tcl $(SCRIPTS)/keyx_macros.tcl \
+                         $(SCRIPTS)/keyx_floorplan_check.tcl \
+                         $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/lane_pdn.tcl
+KEYX_LANE_PLACE_IN  = $(KEYX_LANE_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl \
+                      $(SCRIPTS)/detail_place_done.tcl $(SCRIPTS)/scan_stitch.tcl \
+                      $(SCRIPTS)/clock_root.tcl $(SCRIPTS)/supply_connect.tcl
+KEYX_LANE_CTS_IN    = $(KEYX_LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
+                      $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl $(SCRIPTS)/clock_procs.tcl
+KEYX_LANE_GRT_IN    = $(KEYX_LANE_STAMPS)/cts
+KEYX_LANE_ROUTE_IN  = $(KEYX_LANE_STAMPS)/grt
+KEYX_LANE_FINISH_IN = $(KEYX_LANE_STAMPS)/route
+KEYX_LANE_ECO_IN    = $(KEYX_LANE_STAMPS)/finish $(SCRIPTS)/eco.tcl $(KEYX_LANE_STAMPS)/rc
+KEYX_LANE_VIEWS_IN  = $(KEYX_LANE_STAMPS)/eco $(SCRIPTS)/lane_abstract.tcl
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: keyx-lane keyx-lane-synth keyx-lane-floorplan keyx-lane-place keyx-lane-cts keyx-lane-grt
+.PHONY: keyx-lane-route keyx-lane-finish keyx-lane-rc keyx-lane-eco keyx-lane-views
+
+keyx-lane: keyx-lane-views
+
+keyx-lane-synth:
+	@[ -n "$(strip $(KEYX_LANE_VERILOG))" ] || { echo "keyx-lane: no patched RTL in $(KEYX_SRC), run make keyx-src"; exit 1; }
+	$(STAGE) $(KEYX_LANE_STAMPS)/synth "$(KEYX_LANE_SYNTH_IN)" \
+	  $(KEYX_LANE_ORFS) clean_synth synth
+
+keyx-lane-floorplan: keyx-lane-synth
+	$(STAGE) $(KEYX_LANE_STAMPS)/floorplan "$(KEYX_LANE_FLOORPLAN_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-floorplan-run
+
+keyx-lane-place: keyx-lane-floorplan
+	$(STAGE) $(KEYX_LANE_STAMPS)/place "$(KEYX_LANE_PLACE_IN)" \
+	  $(KEYX_LANE_ORFS) do-place
+
+keyx-lane-cts: keyx-lane-place
+	$(STAGE) $(KEYX_LANE_STAMPS)/cts "$(KEYX_LANE_CTS_IN)" \
+	  $(KEYX_LANE_ORFS) do-cts
+
+# The global and the detailed route are stages of their own, so that the
+# detailed route, which takes most of the memory, can be started apart.
+keyx-lane-grt: keyx-lane-cts
+	$(STAGE) $(KEYX_LANE_STAMPS)/grt "$(KEYX_LANE_GRT_IN)" \
+	  $(KEYX_LANE_ORFS) do-grt
+
+keyx-lane-route: keyx-lane-grt
+	$(STAGE) $(KEYX_LANE_STAMPS)/route "$(KEYX_LANE_ROUTE_IN)" \
+	  $(KEYX_LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+keyx-lane-finish: keyx-lane-route
+	$(STAGE) $(KEYX_LANE_STAMPS)/finish "$(KEYX_LANE_FINISH_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-finish-run
+
+# Sign-off's own extraction of the finished keyx lane, for its ECO
+KEYX_LANE_RC = build/signoff/spl_lane-keyx-rc
+
+keyx-lane-rc: keyx-lane-finish
+	$(STAGE) $(KEYX_LANE_STAMPS)/rc "$(KEYX_LANE_STAMPS)/finish signoff/spl_lane_keyx.toml" \
+	  signoff run -j $(NUM_CORES) signoff/spl_lane_keyx.toml -D result=$(KEYX_LANE_VARIANT) \
+	  --only parasitics --out $(KEYX_LANE_RC)
+
+# The base lane's ECO script and margins (lane-eco in flow.mk)
+keyx-lane-eco: keyx-lane-rc
+	$(STAGE) $(KEYX_LANE_STAMPS)/eco "$(KEYX_LANE_ECO_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-eco-run \
+	  LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) LANE_ECO_REROUTE=$(LANE_ECO_REROUTE) \
+	  LANE_ECO_SPEF_DIR=$(CURDIR)/$(KEYX_LANE_RC)/parasitics
+
+keyx-lane-views: keyx-lane-eco
+	$(STAGE) $(KEYX_LANE_STAMPS)/views "$(KEYX_LANE_VIEWS_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-abstract
+
+# ----------------------------------------------------------------------------
+# Stage commands
+# ----------------------------------------------------------------------------
+
+.PHONY: keyx-lane-floorplan-run keyx-lane-finish-run keyx-lane-eco-run keyx-lane-abstract
+.PHONY: keyx-lane-compare
+
+keyx-lane-floorplan-run:
+	mkdir -p $(KEYX_LANE_RESULTS) $(KEYX_LANE_LOGS)
+	SPL_KEYX_BASE_DB=$(KEYX_BASE_DB) SPL_KEYX_DEF=$(KEYX_FLOORPLAN_DEF) \
+	$(KEYX_LANE_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_def.tcl \
+	  RUN_LOG_NAME_STEM=keyx_floorplan_def run
+	$(KEYX_LANE_ORFS) do-floorplan
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-compare \
+	  KEYX_COMPARE_DB=$(KEYX_LANE_RESULTS)/2_floorplan.odb KEYX_COMPARE_NAME=floorplan
+
+# A keyx database is held to the base's floorplan: die, core, rows, tracks,
+# pins, macros, tap cells and grid, each listed from both databases and
+# compared line by line.
+KEYX_COMPARE_DB   ?=
+KEYX_COMPARE_NAME ?=
+KEYX_COMPARE_LIST  = $(KEYX_LANE_LOGS)/keyx_compare_$(KEYX_COMPARE_NAME)
+
+keyx-lane-compare:
+	SPL_KEYX_LIST_DB=$(KEYX_BASE_DB) SPL_KEYX_LIST=$(KEYX_COMPARE_LIST)_base.txt \
+	$(KEYX_LANE_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_check.tcl \
+	  RUN_LOG_NAME_STEM=keyx_compare_$(KEYX_COMPARE_NAME)_base run
+	SPL_KEYX_LIST_DB=$(KEYX_COMPARE_DB) SPL_KEYX_LIST=$(KEYX_COMPARE_LIST)_keyx.txt \
+	$(KEYX_LANE_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_check.tcl \
+	  RUN_LOG_NAME_STEM=keyx_compare_$(KEYX_COMPARE_NAME)_keyx run
+	diff $(KEYX_COMPARE_LIST)_base.txt $(KEYX_COMPARE_LIST)_keyx.txt >$(KEYX_COMPARE_LIST).diff \
+	  || { head -n 40 $(KEYX_COMPARE_LIST).diff; echo "keyx-lane: $(KEYX_COMPARE_NAME) differs from the base floorplan"; exit 1; }
+	@echo "keyx-lane: $(KEYX_COMPARE_NAME) equal to the base floorplan in $$(wc -l <$(KEYX_COMPARE_LIST)_keyx.txt) lines"
+
+keyx-lane-finish-run:
+	$(KEYX_LANE_ORFS) do-finish
+	$(KEYX_LANE_ORFS) do-gds
+
+keyx-lane-eco-run:
+	mkdir -p $(KEYX_LANE_ECO_RESULTS)
+	SPL_ECO_DB=$(KEYX_LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
+	SPL_ECO_FLOW_SDC=$(KEYX_LANE_RESULTS)/6_final.sdc SPL_ECO_SPEF_DIR=$(LANE_ECO_SPEF_DIR) \
+	SPL_ECO_SPEF=$(KEYX_LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	SPL_ECO_TOP_LAYER=M6 SPL_ECO_REROUTE=$(LANE_ECO_REROUTE) \
+	$(KEYX_LANE_ECO_ORFS) CORNERS="slow fast typical" \
+	  RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(KEYX_LANE_ECO_ORFS) do-6_report
+	$(KEYX_LANE_ECO_ORFS) do-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-compare \
+	  KEYX_COMPARE_DB=$(KEYX_LANE_ECO_RESULTS)/6_final.odb KEYX_COMPARE_NAME=eco
+
+# One session a corner, as for the base lane's views
+keyx-lane-abstract:
+	mkdir -p $(KEYX_LANE_VIEWS)
+	for corner in slow fast typical; do \
+	  SPL_DB=$(KEYX_LANE_ECO_RESULTS)/6_final.odb SPL_SPEF=$(KEYX_LANE_ECO_RESULTS)/6_final.spef \
+	  SPL_SDC=$(CURDIR)/constraints/spl_lane_func.sdc SPL_OUT=$(KEYX_LANE_VIEWS) \
+	  $(KEYX_LANE_ECO_ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
