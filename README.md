@@ -16,7 +16,7 @@ Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and 
 
 Top: `spl_top` is not signed off. Its result of record is run top-18, the first round of the top's ECO stage (`make top-eco-run`, commit fc86173) on the routed top of run top-16 (flow of commit f69225f). The round read sign-off's extraction per corner, patched in the head-flag change, buffered 145 lane input pins whose slew reached 751 ps, split two clock leaves, balanced the early port registers with 122 clock buffers, repaired slew, setup and hold, and routed every signal net again to 0 violations. Its `signoff run` was stopped after 22 checks had passed, among them clocks (port skew and clock pin slew), equiv, gatesim, lvs, ir and sdc, and two had failed: slack (setup -40.7 ps at SS into lane 3's record pins, hold -9.3 ps at FF on line-pair scan inputs) and electrical (31 slew misses at SS, 403 ps worst). Drc, rtl and mutants gave no result in that run (record `runs/top-18-eco.rst`). A rebuild of the top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers, so the top of record cannot yet be made again by `make` from the committed files (record `runs/top-17-groute.rst`).
 
-Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). It has not been implemented in layout.
+Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Its lane is built by `make keyx-lane` from the base lane's own floorplan: run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593) and routed it to 0 violations, with die, rows, tracks, every pin, the macros, the taps and the grid equal to the base's in a line-by-line listing. Its finish, ECO, views and sign-off were not run, and the keyx top was not built (record `runs/lane-keyx-01.rst`).
 
 ## Targets and results
 
