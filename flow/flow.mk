@@ -279,6 +279,28 @@ top-eco-run:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ADDITIONAL_GDS=$(LANE_GDS) do-gds
 
+# Threshold-voltage swaps on a routed top (flow/scripts/eco_vt.tcl), for
+# the last few misses of an ECO round, with no new route. TOP_ECO_VT_DB
+# names the routed top and TOP_ECO_VT_SPEF_DIR sign-off's extraction of it.
+TOP_ECO_VT_VARIANT      ?= eco-vt
+TOP_ECO_VT_DB           ?= $(TOP_ECO_RESULTS)/6_final.odb
+TOP_ECO_VT_SDC          ?= $(TOP_ECO_RESULTS)/6_final.sdc
+TOP_ECO_VT_SPEF_DIR     ?=
+TOP_ECO_VT_SETUP_MARGIN  = 5
+TOP_ECO_VT_HOLD_MARGIN   = 3
+
+.PHONY: top-eco-vt-run
+top-eco-vt-run:
+	mkdir -p $(FLOW_BUILD)/top/results/asap7/spl_top/$(TOP_ECO_VT_VARIANT)
+	SPL_ECO_DB=$(TOP_ECO_VT_DB) SPL_ECO_SDC=$(CURDIR)/constraints/spl_top_func.sdc \
+	SPL_ECO_FLOW_SDC=$(TOP_ECO_VT_SDC) SPL_ECO_SPEF_DIR=$(TOP_ECO_VT_SPEF_DIR) \
+	SPL_ECO_SETUP_MARGIN=$(TOP_ECO_VT_SETUP_MARGIN) SPL_ECO_HOLD_MARGIN=$(TOP_ECO_VT_HOLD_MARGIN) \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VT_VARIANT) CORNERS="slow fast typical" \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(LANE_VIEWS)/spl_lane_typical.lib' \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt run
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VT_VARIANT) do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VT_VARIANT) ADDITIONAL_GDS=$(LANE_GDS) do-gds
+
 top-report:
 	SPL_LEVEL=top SPL_DB=$(TOP_RESULTS)/3_place.odb \
 	SPL_SDC=$(CURDIR)/constraints/spl_top_func.sdc SPL_OUT=$(FLOW_BUILD)/top/summary \

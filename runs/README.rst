@@ -105,6 +105,9 @@ top-17  top   global route,     +0.1       0        -48.6     0          -   -  
 top-18  top   ECO on top-16,    -40.7      -362     -9.3      0          -   -          73,436
               sign-off stopped                      (FF)
               (2 checks fail)
+top-19  top   second ECO,       -24.0      -55      -4.1      0          -   -          75,079
+              sign-off FAIL                         (FF)
+              (slack only)
 keyx-01 lane  detailed route,   +6.1       0        +4.9      0          0   -          44,785
               finish not run    (global             (global
                                 route)              route)
@@ -160,5 +163,6 @@ top-16-route     read-pointer copies, trunk fix, routed top and its sign-off
 top-17-groute    head-flag change, port-register lists found every register,
                  stopped at global route
 top-18-eco       first ECO round on the routed top of run top-16
+top-19-eco       second ECO round, every check but slack passes
 lane-keyx-01     keyx lane in the base's floorplan, routed, finish not run
 ================ ==============================================================

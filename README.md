@@ -2,9 +2,9 @@
 
 Euphonia-SPL is a four-lane sample-sort splitter and record classifier in ASAP7 at 1.05 GHz, with 36 SRAMs in four hardened lane partitions under a top. It samples the keys of a pass, sorts the sample, picks 255 splitters and up to `HEAVY_KEYS` (4) heavy keys, and then writes every record of the stream into a 64-byte line of its bucket at four records per cycle.
 
-![spl_top routed, run top-18](runs/top-18-routed.png)
+![spl_top routed, run top-19](runs/top-19-routed.png)
 
-The picture is the placement density of the routed top of run top-18 (218.3 x 656.6 um): the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 (vertical, pink) the only layer that crosses the lanes. The routed lane is shown in `runs/lane-07-routed.png`.
+The picture is the placement density of the routed top of run top-19 (218.3 x 656.6 um): the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 (vertical, pink) the only layer that crosses the lanes. The routed lane is shown in `runs/lane-07-routed.png`.
 
 ## Status
 
@@ -14,7 +14,7 @@ The RTL of the base revision was frozen at commit e815bcf (specification, sectio
 
 Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`).
 
-Top: `spl_top` is not signed off. Its result of record is run top-18, the first round of the top's ECO stage (`make top-eco-run`, commit fc86173) on the routed top of run top-16 (flow of commit f69225f). The round read sign-off's extraction per corner, patched in the head-flag change, buffered 145 lane input pins whose slew reached 751 ps, split two clock leaves, balanced the early port registers with 122 clock buffers, repaired slew, setup and hold, and routed every signal net again to 0 violations. Its `signoff run` was stopped after 22 checks had passed, among them clocks (port skew and clock pin slew), equiv, gatesim, lvs, ir and sdc, and two had failed: slack (setup -40.7 ps at SS into lane 3's record pins, hold -9.3 ps at FF on line-pair scan inputs) and electrical (31 slew misses at SS, 403 ps worst). Drc, rtl and mutants gave no result in that run (record `runs/top-18-eco.rst`). A rebuild of the top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers, so the top of record cannot yet be made again by `make` from the committed files (record `runs/top-17-groute.rst`).
+Top: `spl_top` is not signed off. Its result of record is run top-19, the second round of the top's ECO stage (`make top-eco-run`) on the routed top of run top-16 (flow of commit f69225f). The first round (run top-18, commit fc86173) read sign-off's extraction per corner, patched in the head-flag change, buffered 145 lane input pins whose slew reached 751 ps, split two clock leaves, balanced the early port registers with 122 clock buffers, repaired slew, setup and hold, and routed every signal net again to 0 violations. The second round (commit 0874978) did the same on sign-off's extraction of the first, with wider margins. In the `signoff run` of run top-19 every check passed but slack: setup -24.0 ps at SS into lane 3's record pins (4 endpoints) and hold -4.1 ps at FF on one scan input port path (run top-16: -79.4 ps and -33.2 ps, with clocks and electrical failing too). Clocks (port skew and clock pin slew), electrical, rtl, equiv, gatesim, mutants, lvs, routing and ir passed (records `runs/top-18-eco.rst`, `runs/top-19-eco.rst`). A rebuild of the top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers, so the top of record cannot yet be made again by `make` from the committed files (record `runs/top-17-groute.rst`).
 
 Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Its lane is built by `make keyx-lane` from the base lane's own floorplan: run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593) and routed it to 0 violations, with die, rows, tracks, every pin, the macros, the taps and the grid equal to the base's in a line-by-line listing. Its finish, ECO, views and sign-off were not run, and the keyx top was not built (record `runs/lane-keyx-01.rst`).
 
@@ -24,18 +24,18 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured |
 |---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off); top: setup -40.7 ps at SS into lane 3's record pins, hold +2.5 ps at SS, +4.7 ps at TT and -9.3 ps at FF, port skew and clock pin slew within their limits (run top-18 sign-off, stopped); flat timing of the hierarchy -119.7 ps setup at SS, -28.8 ps hold at FF (runs top-18 and lane-12) |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off); top: setup -24.0 ps at SS into lane 3's record pins, hold -2.4 ps at SS, -3.0 ps at TT and -4.1 ps at FF on one scan input port path, port skew and clock pin slew within their limits (run top-19 sign-off); flat timing of the hierarchy -91.6 ps setup at SS, -29.9 ps hold at SS and -21.5 ps at FF (runs top-19 and lane-12) |
 | Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | top: host-clock port skew 3.6 ps at SS, and no host-clock path among the worst paths (run top-16 sign-off); the +830.8 ps setup figure of the worst host-clock path is from run top-14 |
-| Scan shift clock | 100 MHz | lane: setup +5,389 ps at SS in shift mode (run lane-12); top: +5,271 ps (run top-16); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-18 and lane-12 netlists) |
-| Record port (west) | 430 ps input and output delay | constrained with the specification's budget; in the run top-18 sign-off the port input paths into the line output miss setup by up to 16.4 ps (`line_ready`), and the record port paths pass |
-| Line port (east) | 620 ps input and output delay | output setup +13.4 ps at SS, input setup from `line_ready` -16.4 ps at SS (run top-18 sign-off) |
+| Scan shift clock | 100 MHz | lane: setup +5,389 ps at SS in shift mode (run lane-12); top: +5,271 ps (run top-16); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-19 and lane-12 netlists) |
+| Record port (west) | 430 ps input and output delay | constrained with the specification's budget and met in the run top-19 sign-off but for one scan input, whose hold misses by 4.1 ps at FF |
+| Line port (east) | 620 ps input and output delay | met at every corner in the run top-19 sign-off (output setup +13.4 ps and input setup from `line_ready` -16.4 ps at SS in run top-18) |
 | Skew report port (north) | 1.25 ns input and output delay | `skew_ready` paths +830.8 ps at SS (run top-14 sign-off) |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed in the sign-off runs of both levels (runs lane-12 and top-18); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed in the sign-off runs of both levels (runs lane-12 and top-19); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
 | Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 51.4% at the floorplan, 58.7% routed (run lane-11) |
 | Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 71.4% utilization at placement, 852 mm of wire and none above M7, 0 DRC violations (run top-16) |
-| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,448 routed with its hold buffers (run lane-12); top 45,721 synthesized, 71,551 routed (run top-16) and 73,436 after the ECO round (run top-18), 42,080 without buffers and ties by the sign-off size check |
-| SLVT share | at most 35% of cells | lane 6.2% of 38,448 cells, top 5.8% of 73,436 (`scripts/check_vt.py` on the final netlists of runs lane-12 and top-18) |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (run lane-12), top 0.90% with ideal supplies at its M7 pin shapes (run top-16; the ir check passed again on run top-18); estimates, since the SRAM powers are the specification's |
+| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,448 routed with its hold buffers (run lane-12); top 45,721 synthesized, 71,551 routed (run top-16) 73,436 after the first ECO round (run top-18) and 75,079 after the second (run top-19), 42,080 without buffers and ties by the sign-off size check |
+| SLVT share | at most 35% of cells | lane 6.2% of 38,448 cells, top 5.9% of 75,079 (`scripts/check_vt.py` on the final netlists of runs lane-12 and top-19) |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (run lane-12), top 0.90% with ideal supplies at its M7 pin shapes (run top-16; the ir check passed again on runs top-18 and top-19); estimates, since the SRAM powers are the specification's |
 | Latency | staging SRAM write within 15 cycles of acceptance | base 13 edges, keyx 14 edges for every record under back-pressure (`make check-latency`, `make check-latency-keyx`) |
 | Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high, 3.55 for a periodic key order (bench runs `test=workload` and `test=periodic`, commit e815bcf) |
 
