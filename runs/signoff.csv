@@ -21,16 +21,16 @@ spl_top-base,bench_classify_start_ns,90677
 spl_top-base,bench_cycles,99866
 spl_top-base,bench_periodic_records_per_cycle,3.55
 spl_top-base,bench_records_per_cycle,4
-spl_top-base,cell_area_um2,9839.88
+spl_top-base,cell_area_um2,10157.6
 spl_top-base,core_area_um2,141438
 spl_top-base,die_area_um2,143323
 spl_top-base,excepted_endpoints,328
 spl_top-base,exceptions,20
-spl_top-base,hold_slack_ns,-0.033239
+spl_top-base,hold_slack_ns,-0.004141
 spl_top-base,max_delays_ns,13.452
 spl_top-base,period_ns,0.952
-spl_top-base,power_mw,288.767
-spl_top-base,setup_slack_ns,-0.079421
-spl_top-base,synth_cells,45721
+spl_top-base,power_mw,289.427
+spl_top-base,setup_slack_ns,-0.024014
+spl_top-base,synth_cells,45535
 spl_top-base,timed_endpoints,44366
-spl_top-base,wire_length_um,852101
+spl_top-base,wire_length_um,864474

@@ -45,10 +45,14 @@ Every signal net was routed again from its guides: 29,777, 5,732, 4,110,
 ===========
 
 ``signoff run signoff/spl_top.toml -D result=eco2 -j 14 --record --out
-build/signoff/spl_top-19`` passed every check but slack, drc still
-running when this record was written. Electrical passed (31 slew misses
-in run top-18), and so did clocks, rtl, equiv, gatesim, mutants, lvs,
-routing and ir::
+build/signoff/spl_top-19`` (about 31 minutes) gave ``SIGNOFF FAIL`` with
+27 checks passed and two failed, slack and levels. Electrical passed (31
+slew misses in run top-18), and so did clocks, drc (258 rules), rtl,
+equiv, gatesim, mutants, lvs, routing and ir. Levels failed because the
+lane's own sign-off run (run lane-12) predates the RTL change of the line
+output, a top file that the lane's run reads too::
+
+    fail spl_lane build/signoff/spl_lane-eco/report.json says PASS, but changed since: rtl/top/spl_line_out.v
 
     FAIL  slack        29 of 36 items passed, 206 s
             fail setup/func/SS: -0.024014 ns (at least 0), u_sample.u_selector.load_valid$_SDFF_PN0_/QN to u_lane3/rec_data[112]; 4 of 21591 endpoints miss, by 0.05474 ns in all
@@ -69,4 +73,11 @@ Setup, SS                   -40.7 ps, 33 ends  -24.0 ps, 4 ends
 Hold, FF                    -9.3 ps, 37 ends   -4.1 ps, 1 end
 Slew, SS                    31 pins, 403.2 ps  passed
 Port skew, clock pin slew   passed             passed
+Drc                         not finished       passed
+Flat timing setup, SS       -119.7 ps          -91.6 ps
+Flat timing hold, FF        -28.8 ps           -21.5 ps
 =========================== ================== ==================
+
+Own checks on this result: SLVT share 5.9% of 75,079 cells, scan shift
+through all 41 top chains, and flat timing at -91.6 ps setup at SS and
+-29.9 ps hold at SS (func mode).

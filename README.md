@@ -14,7 +14,7 @@ The RTL of the base revision was frozen at commit e815bcf (specification, sectio
 
 Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`).
 
-Top: `spl_top` is not signed off. Its result of record is run top-19, the second round of the top's ECO stage (`make top-eco-run`) on the routed top of run top-16 (flow of commit f69225f). The first round (run top-18, commit fc86173) read sign-off's extraction per corner, patched in the head-flag change, buffered 145 lane input pins whose slew reached 751 ps, split two clock leaves, balanced the early port registers with 122 clock buffers, repaired slew, setup and hold, and routed every signal net again to 0 violations. The second round (commit 0874978) did the same on sign-off's extraction of the first, with wider margins. In the `signoff run` of run top-19 every check passed but slack: setup -24.0 ps at SS into lane 3's record pins (4 endpoints) and hold -4.1 ps at FF on one scan input port path (run top-16: -79.4 ps and -33.2 ps, with clocks and electrical failing too). Clocks (port skew and clock pin slew), electrical, rtl, equiv, gatesim, mutants, lvs, routing and ir passed (records `runs/top-18-eco.rst`, `runs/top-19-eco.rst`). A rebuild of the top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers, so the top of record cannot yet be made again by `make` from the committed files (record `runs/top-17-groute.rst`).
+Top: `spl_top` is not signed off. Its result of record is run top-19, the second round of the top's ECO stage (`make top-eco-run`) on the routed top of run top-16 (flow of commit f69225f). The first round (run top-18, commit fc86173) read sign-off's extraction per corner, patched in the head-flag change, buffered 145 lane input pins whose slew reached 751 ps, split two clock leaves, balanced the early port registers with 122 clock buffers, repaired slew, setup and hold, and routed every signal net again to 0 violations. The second round (commit 0874978) did the same on sign-off's extraction of the first, with wider margins. In the `signoff run` of run top-19 every check passed but slack and levels. Slack: setup -24.0 ps at SS into lane 3's record pins (4 endpoints) and hold -4.1 ps at FF on one scan input port path (run top-16: -79.4 ps and -33.2 ps, with clocks and electrical failing too). Levels: the lane's own sign-off run (run lane-12) predates the RTL change of the line output, a top file that the lane's run also reads. Clocks (port skew and clock pin slew), electrical, drc, rtl, equiv, gatesim, mutants, lvs, routing and ir passed (records `runs/top-18-eco.rst`, `runs/top-19-eco.rst`). A rebuild of the top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers, so the top of record cannot yet be made again by `make` from the committed files (record `runs/top-17-groute.rst`).
 
 Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Its lane is built by `make keyx-lane` from the base lane's own floorplan: run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593) and routed it to 0 violations, with die, rows, tracks, every pin, the macros, the taps and the grid equal to the base's in a line-by-line listing. Its finish, ECO, views and sign-off were not run, and the keyx top was not built (record `runs/lane-keyx-01.rst`).
 
