@@ -108,6 +108,8 @@ top-18  top   ECO on top-16,    -40.7      -362     -9.3      0          -   -  
 top-19  top   second ECO,       -24.0      -55      -4.1      0          -   -          75,079
               sign-off FAIL                         (FF)
               (slack only)
+top-20  top   VT swaps, GDS,    +6.3       0        +1.4      0          0   10,158 um2 75,079
+              sign-off PASS
 keyx-01 lane  detailed route,   +6.1       0        +4.9      0          0   -          44,785
               finish not run    (global             (global
                                 route)              route)
@@ -164,5 +166,6 @@ top-17-groute    head-flag change, port-register lists found every register,
                  stopped at global route
 top-18-eco       first ECO round on the routed top of run top-16
 top-19-eco       second ECO round, every check but slack passes
+top-20-vt        threshold-voltage swaps, top signed off
 lane-keyx-01     keyx lane in the base's floorplan, routed, finish not run
 ================ ==============================================================

@@ -26,11 +26,11 @@ spl_top-base,core_area_um2,141438
 spl_top-base,die_area_um2,143323
 spl_top-base,excepted_endpoints,328
 spl_top-base,exceptions,20
-spl_top-base,hold_slack_ns,-0.004141
+spl_top-base,hold_slack_ns,0.001431
 spl_top-base,max_delays_ns,13.452
 spl_top-base,period_ns,0.952
-spl_top-base,power_mw,289.427
-spl_top-base,setup_slack_ns,-0.024014
+spl_top-base,power_mw,289.443
+spl_top-base,setup_slack_ns,0.006318
 spl_top-base,synth_cells,45535
 spl_top-base,timed_endpoints,44366
 spl_top-base,wire_length_um,864474

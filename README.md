@@ -2,19 +2,19 @@
 
 Euphonia-SPL is a four-lane sample-sort splitter and record classifier in ASAP7 at 1.05 GHz, with 36 SRAMs in four hardened lane partitions under a top. It samples the keys of a pass, sorts the sample, picks 255 splitters and up to `HEAVY_KEYS` (4) heavy keys, and then writes every record of the stream into a 64-byte line of its bucket at four records per cycle.
 
-![spl_top routed, run top-19](runs/top-19-routed.png)
+![spl_top routed, run top-19 (run top-20 differs only in cell flavors)](runs/top-19-routed.png)
 
 The picture is the placement density of the routed top of run top-19 (218.3 x 656.6 um): the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 (vertical, pink) the only layer that crosses the lanes. The routed lane is shown in `runs/lane-07-routed.png`.
 
 ## Status
 
-The design is not signed off. Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs it off. Open items are listed in `signoff/pending`.
+Both levels of the base revision give `SIGNOFF PASS`: the lane on its ECO result (run lane-12, run again with the current RTL) and the top on run top-20. Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off, and flat timing is still open (`signoff/pending`), as is the revision `keyx`.
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Two changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), and the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735, bench case `pulse_lines`). The top of record has the second change as a gate patched into its routed netlist, which sign-off's equivalence check proved against a new synthesis of the RTL.
 
 Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`).
 
-Top: `spl_top` is not signed off. Its result of record is run top-19, the second round of the top's ECO stage (`make top-eco-run`) on the routed top of run top-16 (flow of commit f69225f). The first round (run top-18, commit fc86173) read sign-off's extraction per corner, patched in the head-flag change, buffered 145 lane input pins whose slew reached 751 ps, split two clock leaves, balanced the early port registers with 122 clock buffers, repaired slew, setup and hold, and routed every signal net again to 0 violations. The second round (commit 0874978) did the same on sign-off's extraction of the first, with wider margins. In the `signoff run` of run top-19 every check passed but slack and levels. Slack: setup -24.0 ps at SS into lane 3's record pins (4 endpoints) and hold -4.1 ps at FF on one scan input port path (run top-16: -79.4 ps and -33.2 ps, with clocks and electrical failing too). Levels: the lane's own sign-off run (run lane-12) predates the RTL change of the line output, a top file that the lane's run also reads. Clocks (port skew and clock pin slew), electrical, drc, rtl, equiv, gatesim, mutants, lvs, routing and ir passed (records `runs/top-18-eco.rst`, `runs/top-19-eco.rst`). A rebuild of the top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers, so the top of record cannot yet be made again by `make` from the committed files (record `runs/top-17-groute.rst`).
+Top: `spl_top` gives `SIGNOFF PASS` (29 checks) on run top-20: setup +6.3 ps at SS, hold +1.4 ps, port skew 42.7 ps against 47.6 ps, clock pin slew 51.5 ps at TT, static IR drop 0.90%, 0 DRC violations (record `runs/top-20-vt.rst`). It was made from the routed top of run top-16 (flow of commit f69225f) by two rounds of the top's ECO stage (`make top-eco-run`, runs top-18 and top-19: the head-flag change as a patch that sign-off's equivalence check proved, 145 buffers at lane input pins whose slew reached 751 ps, clock-leaf splits, port-register balance, slew, setup and hold repair, every signal net routed again) and a threshold-voltage swap stage without a new route (`make top-eco-vt-run`, 73 cells and 2 clock buffers). A rebuild of the top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers, so the top of record cannot yet be made again by `make` from the committed files, and `make signoff` from a clean checkout was not run (record `runs/top-17-groute.rst`).
 
 Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Its lane is built by `make keyx-lane` from the base lane's own floorplan: run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593) and routed it to 0 violations, with die, rows, tracks, every pin, the macros, the taps and the grid equal to the base's in a line-by-line listing. Its finish, ECO, views and sign-off were not run, and the keyx top was not built (record `runs/lane-keyx-01.rst`).
 
@@ -24,7 +24,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured |
 |---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off); top: setup -24.0 ps at SS into lane 3's record pins, hold -2.4 ps at SS, -3.0 ps at TT and -4.1 ps at FF on one scan input port path, port skew and clock pin slew within their limits (run top-19 sign-off); flat timing of the hierarchy -91.6 ps setup at SS, -29.9 ps hold at SS and -21.5 ps at FF (runs top-19 and lane-12) |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off); top: setup +6.3 ps at SS, hold +1.4 ps, clock latency 556 ps at SS, port skew 42.7 ps, clock pin slew 51.5 ps at TT (run top-20, signed off); flat timing of the hierarchy -91.6 ps setup at SS, -29.9 ps hold at SS and -21.5 ps at FF (runs top-19 and lane-12) |
 | Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | top: host-clock port skew 3.6 ps at SS, and no host-clock path among the worst paths (run top-16 sign-off); the +830.8 ps setup figure of the worst host-clock path is from run top-14 |
 | Scan shift clock | 100 MHz | lane: setup +5,389 ps at SS in shift mode (run lane-12); top: +5,271 ps (run top-16); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-19 and lane-12 netlists) |
 | Record port (west) | 430 ps input and output delay | constrained with the specification's budget and met in the run top-19 sign-off but for one scan input, whose hold misses by 4.1 ps at FF |
