@@ -78,15 +78,17 @@ ci-bench-top:
 # check. Each step is reported and the target fails if any step failed.
 SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top check-vt \
                  check-xprop check-latency check-scan-shift check-flat-timing check-faults \
-                 check-internal-runs check-mutant-proofs
+                 check-internal-runs check-mutant-proofs \
+                 signoff-lane-keyx signoff-top-keyx check-latency-keyx
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top signoff-lane-keyx signoff-top-keyx
 
 signoff:
 	@rm -rf build/release/status build/release/logs
 	@mkdir -p build/release/status build/release/logs
-	$(MAKE) --no-print-directory lane-views top-eco
+	$(MAKE) --no-print-directory lane-views top-eco-vt keyx-src
+	$(MAKE) --no-print-directory keyx-lane-views keyx-top-eco-vt
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step >build/release/logs/$$step.log 2>&1; then \
@@ -113,10 +115,21 @@ signoff-lane: lane-views
 	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane.toml --out build/signoff/spl_lane-eco | tee build/release/spl_lane.log
 	tail -n 1 build/release/spl_lane.log | grep -q "SIGNOFF PASS"
 
-signoff-top: top-eco
+signoff-top: top-eco-vt
 	@mkdir -p build/release
-	signoff run -j $(SIGNOFF_CORES) signoff/spl_top.toml | tee build/release/spl_top.log
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_top.toml --out build/signoff/spl_top-eco-vt | tee build/release/spl_top.log
 	tail -n 1 build/release/spl_top.log | grep -q "SIGNOFF PASS"
+
+# The keyx levels, on the patched copy (make keyx-src)
+signoff-lane-keyx: keyx-lane-views
+	@mkdir -p build/release
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane_keyx.toml --out build/signoff/spl_lane-keyx | tee build/release/spl_lane_keyx.log
+	tail -n 1 build/release/spl_lane_keyx.log | grep -q "SIGNOFF PASS"
+
+signoff-top-keyx: keyx-top-eco-vt
+	@mkdir -p build/release
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_top_keyx.toml --out build/signoff/spl_top-keyx | tee build/release/spl_top_keyx.log
+	tail -n 1 build/release/spl_top_keyx.log | grep -q "SIGNOFF PASS"
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -137,7 +150,7 @@ check-floorplan-top:
 # The final netlists, since timing repair swaps cells to SLVT
 check-vt:
 	python3 scripts/check_vt.py $(LANE_ECO_RESULTS)/6_final.v
-	python3 scripts/check_vt.py $(TOP_ECO_RESULTS)/6_final.v
+	python3 scripts/check_vt.py $(TOP_FINAL_RESULTS)/6_final.v
 
 check-xprop:
 	OUT=$(CHECK_OUT)/xprop scripts/check_xprop.sh $(TOP_DESIGN)
@@ -158,7 +171,7 @@ check-mutant-proofs:
 # Scan shift through every chain of the final netlists. The top run takes
 # the lane netlist for its four lanes.
 SCAN_LANE_NETLIST ?= $(LANE_ECO_RESULTS)/6_final.v
-SCAN_TOP_NETLIST  ?= $(TOP_ECO_RESULTS)/6_final.v
+SCAN_TOP_NETLIST  ?= $(TOP_FINAL_RESULTS)/6_final.v
 
 check-scan-shift:
 	python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --out $(CHECK_OUT)/scan_shift/lane
@@ -168,7 +181,7 @@ check-scan-shift:
 # instance. Slack is listed, and the check fails only when it cannot run.
 check-flat-timing:
 	FLAT_NO_SPEF=0 OUT=$(CHECK_OUT)/flat_timing JOBS=2 THREADS=2 \
-	FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	FLAT_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
 	FLAT_LANE_NETLIST=$(LANE_ECO_RESULTS)/6_final.v FLAT_LANE_SPEF=$(LANE_ECO_RESULTS)/6_final.spef \
 	scripts/check_flat_timing.sh
 

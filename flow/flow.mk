@@ -67,8 +67,6 @@ TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_re
 TOP_ROUTE_IN  = $(TOP_STAMPS)/cts $(SCRIPTS)/top_fastroute.tcl $(SCRIPTS)/top_detail_route.tcl \
                 $(SCRIPTS)/top_grt_repair.tcl $(SCRIPTS)/top_clock_balance.tcl $(SCRIPTS)/clock_procs.tcl
 TOP_FINISH_IN = $(TOP_STAMPS)/route
-TOP_ECO_IN    = $(TOP_STAMPS)/finish $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_procs.tcl \
-                $(SCRIPTS)/top_fastroute.tcl $(SCRIPTS)/top_detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -235,27 +233,80 @@ top-finish-run:
 # as 83 slew misses, a setup miss of 79 ps on the record path into the
 # lanes, and port registers 57.6 ps early at SS. The margins are part of
 # the stage's command.
-TOP_ECO_RESULTS        = $(FLOW_BUILD)/top/results/asap7/spl_top/eco
+TOP_VARIANTS           = $(FLOW_BUILD)/top/results/asap7/spl_top
+TOP_ECO_RESULTS        = $(TOP_VARIANTS)/eco
 TOP_ECO_VARIANT       ?= eco
 TOP_ECO_HOLD_MARGIN    = 3
 TOP_ECO_SETUP_MARGIN   = 3
 TOP_ECO_DESIGN_MARGIN  = 10
 TOP_ECO_PORT_TOLERANCE = 30
-TOP_ECO_BLOCK_PIN_SLEW = 200
-TOP_ECO_REROUTE       ?= touched
+# The lane views' input slew axis ends at 92.16 ps, and the timer
+# extrapolates past it: flat timing of run top-20 read -89.4 ps at SS into
+# lane 3's word_data[116], whose pin had 159 ps of slew and whose first
+# (hold) buffer took 66.3 ps there, where sign-off on the views passed.
+# Block inputs are kept inside the views' axis (run top-18 used 200 ps).
+TOP_ECO_BLOCK_PIN_SLEW = 80
+TOP_ECO_REROUTE       ?= all
 TOP_ECO_SPEF_DIR      ?=
-TOP_BASE_RC = build/signoff/spl_top-base-rc
 
-top-base-rc: top-finish
-	$(STAGE) $(TOP_STAMPS)/base-rc "$(TOP_STAMPS)/finish signoff/spl_top.toml" \
-	  signoff run -j $(NUM_CORES) signoff/spl_top.toml -D result=base --only parasitics --out $(TOP_BASE_RC)
+# The closure of a finished top, as runs top-18 to top-20 made the top of
+# record from run top-16's routed top: a first ECO round on sign-off's
+# extraction of the finished top, a second with wider margins on sign-off's
+# extraction of the first (run top-18 came out 44 ps worse in setup and
+# 6 ps in hold than its margins), and threshold-voltage swaps without a new
+# route on sign-off's extraction of the second. Every round routes all
+# signal nets again from their guides: with the old wires kept, the router
+# stopped on pins without access (DRT-1231) and then left 11,602
+# violations. The closure's result is the variant PREFIXeco-vt.
+TOP_ECO_ROUND1 = TOP_ECO_HOLD_MARGIN=3 TOP_ECO_SETUP_MARGIN=3 TOP_ECO_DESIGN_MARGIN=10
+TOP_ECO_ROUND2 = TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=10 TOP_ECO_DESIGN_MARGIN=20
+TOP_ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_procs.tcl $(SCRIPTS)/top_fastroute.tcl \
+                  $(SCRIPTS)/top_detail_route.tcl
 
-top-eco: top-base-rc
-	$(STAGE) $(TOP_STAMPS)/eco "$(TOP_ECO_IN) $(TOP_STAMPS)/base-rc" \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-run \
-	  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  TOP_ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) TOP_ECO_PORT_TOLERANCE=$(TOP_ECO_PORT_TOLERANCE) \
-	  TOP_ECO_BLOCK_PIN_SLEW=$(TOP_ECO_BLOCK_PIN_SLEW) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_SPEF_DIR=$(CURDIR)/$(TOP_BASE_RC)/parasitics
+# $(1) target prefix, $(2) stamp folder, $(3) sign-off configuration,
+# $(4) finished flow variant, $(5) prefix of the closure's variants,
+# $(6) lane views, $(7) lane GDS
+define TOP_CLOSURE
+.PHONY: $(1)-rc $(1)-eco $(1)-eco-rc $(1)-eco2 $(1)-eco2-rc $(1)-eco-vt
+
+$(1)-rc: $(1)-finish
+	$$(STAGE) $(2)/rc "$(2)/finish $(3)" \
+	  signoff run -j $$(NUM_CORES) $(3) -D result=$(4) --only parasitics --out build/signoff/$(1)-rc
+
+$(1)-eco: $(1)-rc
+	$$(STAGE) $(2)/eco "$(2)/rc $$(TOP_ECO_SCRIPTS)" \
+	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-run \
+	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VARIANT=$(5)eco $$(TOP_ECO_ROUND1) \
+	  TOP_ECO_DB=$$(TOP_VARIANTS)/$(4)/6_final.odb TOP_ECO_SDC=$$(TOP_VARIANTS)/$(4)/6_final.sdc \
+	  TOP_ECO_SPEF_DIR=$$(CURDIR)/build/signoff/$(1)-rc/parasitics
+
+$(1)-eco-rc: $(1)-eco
+	$$(STAGE) $(2)/eco-rc "$(2)/eco $(3)" \
+	  signoff run -j $$(NUM_CORES) $(3) -D result=$(5)eco --only parasitics --out build/signoff/$(1)-eco-rc
+
+$(1)-eco2: $(1)-eco-rc
+	$$(STAGE) $(2)/eco2 "$(2)/eco-rc $$(TOP_ECO_SCRIPTS)" \
+	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-run \
+	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VARIANT=$(5)eco2 $$(TOP_ECO_ROUND2) \
+	  TOP_ECO_DB=$$(TOP_VARIANTS)/$(5)eco/6_final.odb TOP_ECO_SDC=$$(TOP_VARIANTS)/$(5)eco/6_final.sdc \
+	  TOP_ECO_SPEF_DIR=$$(CURDIR)/build/signoff/$(1)-eco-rc/parasitics
+
+$(1)-eco2-rc: $(1)-eco2
+	$$(STAGE) $(2)/eco2-rc "$(2)/eco2 $(3)" \
+	  signoff run -j $$(NUM_CORES) $(3) -D result=$(5)eco2 --only parasitics --out build/signoff/$(1)-eco2-rc
+
+$(1)-eco-vt: $(1)-eco2-rc
+	$$(STAGE) $(2)/eco-vt "$(2)/eco2-rc $$(SCRIPTS)/eco_vt.tcl" \
+	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-vt-run \
+	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VT_VARIANT=$(5)eco-vt \
+	  TOP_ECO_VT_DB=$$(TOP_VARIANTS)/$(5)eco2/6_final.odb TOP_ECO_VT_SDC=$$(TOP_VARIANTS)/$(5)eco2/6_final.sdc \
+	  TOP_ECO_VT_SPEF_DIR=$$(CURDIR)/build/signoff/$(1)-eco2-rc/parasitics
+endef
+
+$(eval $(call TOP_CLOSURE,top,$(TOP_STAMPS),signoff/spl_top.toml,base,,$(FLOW_BUILD)/views,$(LANE_ECO_RESULTS)/6_final.gds))
+
+# The closed top of the base: make signoff's result and the own checks'
+TOP_FINAL_RESULTS ?= $(TOP_VARIANTS)/eco-vt
 
 # TOP_ECO_DB names another routed top (for trials on a kept database).
 # The top's configuration has no typical corner, which the ECO reads for
@@ -264,7 +315,7 @@ TOP_ECO_DB  ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_SDC ?= $(TOP_RESULTS)/6_final.sdc
 TOP_ECO_PATCH ?=
 
-.PHONY: top-base-rc top-eco top-eco-run
+.PHONY: top-eco-run
 top-eco-run:
 	mkdir -p $(FLOW_BUILD)/top/results/asap7/spl_top/$(TOP_ECO_VARIANT)
 	SPL_ECO_DB=$(TOP_ECO_DB) SPL_ECO_SDC=$(CURDIR)/constraints/spl_top_func.sdc \

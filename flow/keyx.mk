@@ -179,3 +179,119 @@ keyx-lane-abstract:
 	  $(KEYX_LANE_ECO_ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
+
+# ============================================================================
+# Top of the revision keyx
+# ============================================================================
+
+# The keyx top is the patched RTL in the floorplan of the base top of
+# record, placed and routed by the base top's own settings and scripts
+# (flow/spl_top/config.mk) on the keyx lane's views. As for the lane, the
+# DEF of the base's final database gives the die, rows, tracks, pins, the
+# lane and SRAM placement and the channel blockages; the grid and the taps
+# are made again by the base's scripts, and the floorplan is compared with
+# the base's line by line. KEYX_TOP_LANE_VIEWS names other lane views (the
+# base lane's, whose pins and outline are the same) for a trial that starts
+# before the keyx lane's views exist.
+KEYX_TOP_VARIANT    = keyx
+KEYX_TOP_RESULTS    = $(FLOW_BUILD)/top/results/asap7/spl_top/$(KEYX_TOP_VARIANT)
+KEYX_TOP_LOGS       = $(FLOW_BUILD)/top/logs/asap7/spl_top/$(KEYX_TOP_VARIANT)
+KEYX_TOP_STAMPS     = $(FLOW_BUILD)/top/stamps-keyx
+KEYX_TOP_BASE_DB   ?= $(CURDIR)/$(HANDOFF_TOP_RESULTS_base)/6_final.odb
+KEYX_TOP_LANE_VIEWS ?= $(KEYX_LANE_VIEWS)
+KEYX_TOP_LANE_GDS   ?= $(KEYX_LANE_ECO_RESULTS)/6_final.gds
+KEYX_TOP_FLOORPLAN_DEF = $(KEYX_TOP_RESULTS)/2_0_base_floorplan.def
+
+KEYX_TOP_VERILOG = $(sort $(wildcard $(CURDIR)/$(KEYX_SRC)/rtl/top/*.v)) $(KEYX_LANE_VERILOG)
+
+# LANE_VIEWS on the command line replaces the lane view folder that the
+# top's configuration names, in every sub-make.
+KEYX_TOP_SETTINGS = VERILOG_FILES='$(KEYX_TOP_VERILOG)' FLOORPLAN_DEF=$(KEYX_TOP_FLOORPLAN_DEF) \
+                    DIE_AREA= CORE_AREA= IO_CONSTRAINTS= LANE_VIEWS=$(KEYX_TOP_LANE_VIEWS) \
+                    MAKE_TRACKS=$(CURDIR)/$(SCRIPTS)/keyx_tracks.tcl \
+                    MACRO_PLACEMENT_TCL=$(CURDIR)/$(SCRIPTS)/keyx_macros.tcl
+KEYX_TOP_ORFS = $(TOP_ORFS) $(KEYX_TOP_SETTINGS) FLOW_VARIANT=$(KEYX_TOP_VARIANT)
+
+KEYX_TOP_SYNTH_IN = flow/spl_top/config.mk $(KEYX_TOP_VERILOG) \
+                    $(sort $(wildcard constraints/spl_top_*.sdc)) \
+                    $(SCRIPTS)/synth_clock_gates.tcl flow/cells/spl_clock_gate_map.v
+KEYX_TOP_FLOORPLAN_IN = $(KEYX_TOP_STAMPS)/synth $(KEYX_TOP_BASE_DB) \
+                        $(KEYX_TOP_LANE_VIEWS)/spl_lane.lef $(KEYX_TOP_LANE_VIEWS)/spl_lane_slow.lib \
+                        $(KEYX_TOP_LANE_VIEWS)/spl_lane_fast.lib $(SCRIPTS)/keyx_floorplan_def.tcl \
+                        $(SCRIPTS)/keyx_tracks.tcl $(SCRIPTS)/keyx_macros.tcl \
+                        $(SCRIPTS)/keyx_floorplan_check.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/top_pdn.tcl
+KEYX_TOP_PLACE_IN  = $(KEYX_TOP_STAMPS)/floorplan $(filter-out $(TOP_STAMPS)/%,$(TOP_PLACE_IN))
+KEYX_TOP_CTS_IN    = $(KEYX_TOP_STAMPS)/place $(filter-out $(TOP_STAMPS)/%,$(TOP_CTS_IN))
+KEYX_TOP_GRT_IN    = $(KEYX_TOP_STAMPS)/cts $(filter-out $(TOP_STAMPS)/%,$(TOP_ROUTE_IN))
+KEYX_TOP_ROUTE_IN  = $(KEYX_TOP_STAMPS)/grt
+KEYX_TOP_FINISH_IN = $(KEYX_TOP_STAMPS)/route $(KEYX_TOP_LANE_GDS)
+
+.PHONY: keyx-top keyx-top-synth keyx-top-floorplan keyx-top-place keyx-top-cts keyx-top-grt
+.PHONY: keyx-top-route keyx-top-finish keyx-top-floorplan-run keyx-top-finish-run keyx-top-compare
+
+keyx-top: keyx-top-finish
+
+keyx-top-synth:
+	@[ -n "$(strip $(KEYX_TOP_VERILOG))" ] || { echo "keyx-top: no patched RTL in $(KEYX_SRC), run make keyx-src"; exit 1; }
+	$(STAGE) $(KEYX_TOP_STAMPS)/synth "$(KEYX_TOP_SYNTH_IN)" \
+	  $(KEYX_TOP_ORFS) clean_synth synth
+
+# Without KEYX_TOP_LANE_VIEWS on the command line, the keyx lane's views
+# are brought up to date first.
+keyx-top-floorplan: keyx-top-synth $(if $(filter command line,$(origin KEYX_TOP_LANE_VIEWS)),,keyx-lane-views)
+	$(STAGE) $(KEYX_TOP_STAMPS)/floorplan "$(KEYX_TOP_FLOORPLAN_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-top-floorplan-run \
+	  KEYX_TOP_LANE_VIEWS=$(KEYX_TOP_LANE_VIEWS)
+
+keyx-top-place: keyx-top-floorplan
+	$(STAGE) $(KEYX_TOP_STAMPS)/place "$(KEYX_TOP_PLACE_IN)" \
+	  $(KEYX_TOP_ORFS) do-place
+
+keyx-top-cts: keyx-top-place
+	$(STAGE) $(KEYX_TOP_STAMPS)/cts "$(KEYX_TOP_CTS_IN)" \
+	  $(KEYX_TOP_ORFS) do-cts
+
+keyx-top-grt: keyx-top-cts
+	$(STAGE) $(KEYX_TOP_STAMPS)/grt "$(KEYX_TOP_GRT_IN)" \
+	  $(KEYX_TOP_ORFS) do-grt
+
+# The detailed route takes most of the memory (21 to 23 GB at 8 threads)
+keyx-top-route: keyx-top-grt
+	$(STAGE) $(KEYX_TOP_STAMPS)/route "$(KEYX_TOP_ROUTE_IN)" \
+	  $(KEYX_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+keyx-top-finish: keyx-top-route
+	$(STAGE) $(KEYX_TOP_STAMPS)/finish "$(KEYX_TOP_FINISH_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-top-finish-run \
+	  KEYX_TOP_LANE_VIEWS=$(KEYX_TOP_LANE_VIEWS) KEYX_TOP_LANE_GDS=$(KEYX_TOP_LANE_GDS)
+
+keyx-top-floorplan-run:
+	mkdir -p $(KEYX_TOP_RESULTS) $(KEYX_TOP_LOGS)
+	SPL_KEYX_BASE_DB=$(KEYX_TOP_BASE_DB) SPL_KEYX_DEF=$(KEYX_TOP_FLOORPLAN_DEF) \
+	$(KEYX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_def.tcl \
+	  RUN_LOG_NAME_STEM=keyx_floorplan_def run
+	$(KEYX_TOP_ORFS) do-floorplan
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-top-compare \
+	  KEYX_TOP_LANE_VIEWS=$(KEYX_TOP_LANE_VIEWS) \
+	  KEYX_COMPARE_DB=$(KEYX_TOP_RESULTS)/2_floorplan.odb KEYX_COMPARE_NAME=floorplan
+
+KEYX_TOP_COMPARE_LIST = $(KEYX_TOP_LOGS)/keyx_compare_$(KEYX_COMPARE_NAME)
+
+keyx-top-compare:
+	SPL_KEYX_LIST_DB=$(KEYX_TOP_BASE_DB) SPL_KEYX_LIST=$(KEYX_TOP_COMPARE_LIST)_base.txt \
+	$(KEYX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_check.tcl \
+	  RUN_LOG_NAME_STEM=keyx_compare_$(KEYX_COMPARE_NAME)_base run
+	SPL_KEYX_LIST_DB=$(KEYX_COMPARE_DB) SPL_KEYX_LIST=$(KEYX_TOP_COMPARE_LIST)_keyx.txt \
+	$(KEYX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_check.tcl \
+	  RUN_LOG_NAME_STEM=keyx_compare_$(KEYX_COMPARE_NAME)_keyx run
+	diff $(KEYX_TOP_COMPARE_LIST)_base.txt $(KEYX_TOP_COMPARE_LIST)_keyx.txt >$(KEYX_TOP_COMPARE_LIST).diff \
+	  || { head -n 40 $(KEYX_TOP_COMPARE_LIST).diff; echo "keyx-top: $(KEYX_COMPARE_NAME) differs from the base floorplan"; exit 1; }
+	@echo "keyx-top: $(KEYX_COMPARE_NAME) equal to the base floorplan in $$(wc -l <$(KEYX_TOP_COMPARE_LIST)_keyx.txt) lines"
+
+keyx-top-finish-run:
+	$(KEYX_TOP_ORFS) do-finish
+	$(KEYX_TOP_ORFS) ADDITIONAL_GDS=$(KEYX_TOP_LANE_GDS) do-gds
+
+# The keyx top is closed as the base top is (TOP_CLOSURE in flow.mk): two
+# ECO rounds and the threshold-voltage swaps, to the variant keyx-eco-vt.
+$(eval $(call TOP_CLOSURE,keyx-top,$(KEYX_TOP_STAMPS),signoff/spl_top_keyx.toml,$(KEYX_TOP_VARIANT),keyx-,$(KEYX_TOP_LANE_VIEWS),$(KEYX_TOP_LANE_GDS)))

@@ -294,9 +294,45 @@ if {!$no_spef} {
 # The SDC measures the mean clock arrival for its port budgets, so it comes
 # after the parasitics. Its set_load comes before any timing update, which
 # a later load would miss.
+#
+# The SDC's port budgets count from the mean clock arrival of the level's
+# registers. Sign-off of the top reads the lanes as blocks, whose registers
+# are not counted; here the lanes' registers are netlist registers and
+# would move the mean (run top-20: hold -22.3 ps at SS from rec_data[22]
+# into its slot register). At the top the SDC is read from a copy in which
+# the measure leaves out every register inside a lane instance, so that the
+# budgets are those of sign-off.
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
-  stop "cannot read $sdc: $message"
+set read_from $sdc
+if {$level eq "top"} {
+  set fh [open $sdc]
+  set text [read $fh]
+  close $fh
+  set hook "source /opt/signoff/sdc.tcl"
+  if {[string first $hook $text] < 0} {
+    stop "$sdc does not source the port budget helper ($hook)"
+  }
+  set override [string map [list @LANES@ $lanes] {
+rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+proc ::clock_arrival::latencies {{skip {}}} {
+  set kept {}
+  dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+    dict for {pin corners} $pins {
+      if {[lindex [split [sta::get_full_name $pin] /] 0] ni {@LANES@}} {
+        dict set kept $clock $pin $corners
+      }
+    }
+  }
+  return $kept
+}
+}]
+  set read_from $out/top_registers.sdc
+  set fh [open $read_from w]
+  puts -nonewline $fh [string map [list $hook "$hook\n$override"] $text]
+  close $fh
+}
+if {[catch {read_sdc $read_from} message]} {
+  stop "cannot read $read_from: $message"
 }
 set_propagated_clock [all_clocks]
 stage_done sdc

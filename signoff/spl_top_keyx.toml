@@ -14,8 +14,15 @@ patience = 4
 [vars]
 variant = "keyx"
 stage   = "6_final"
-# flow variant of the lane that the top takes
+# flow variant of the top: the closed top by default (make keyx-top-eco-vt),
+# keyx for the flow's own finished top (whose extraction the first ECO reads)
+result  = "keyx-eco-vt"
+# lane views (build/flow/views/keyx) and the lane's own sign-off run
 lane    = "keyx"
+# flow variant of the lane whose GDS the views were written from
+lane_result = "keyx-eco"
+# flow variant of the base top of record, the start of the frozen table
+base_result = "eco6"
 
 # ------------------------------------------------------------------------------
 # Flow results
@@ -23,15 +30,15 @@ lane    = "keyx"
 
 [files]
 synth = "build/flow/top/results/asap7/spl_top/keyx/1_2_yosys.v"
-odb   = "build/flow/top/results/asap7/spl_top/keyx/$stage.odb"
-gds   = "build/flow/top/results/asap7/spl_top/keyx/6_final.gds"
+odb   = "build/flow/top/results/asap7/spl_top/$result/$stage.odb"
+gds   = "build/flow/top/results/asap7/spl_top/$result/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Frozen base
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/top/results/asap7/spl_top/base/6_final.odb"
+start  = "build/flow/top/results/asap7/spl_top/$base_result/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the revision keyx is placed in the outline of the base and keeps every pin of it"
 
@@ -148,7 +155,7 @@ reason = "reserved fields of the skew report word (bits 15:9 and 63:32) are 0 by
 [[macro]]
 name = "spl_lane"
 lef  = "build/flow/views/$lane/spl_lane.lef"
-gds  = "build/flow/lane/results/asap7/spl_lane/$lane/6_final.gds"
+gds  = "build/flow/lane/results/asap7/spl_lane/$lane_result/6_final.gds"
 lib  = { slow = "build/flow/views/$lane/spl_lane_slow.lib", typical = "build/flow/views/$lane/spl_lane_typical.lib", fast = "build/flow/views/$lane/spl_lane_fast.lib" }
 # the lane's own sign-off run of the same GDS (signoff run
 # signoff/spl_lane_keyx.toml --out build/signoff/spl_lane-$lane)
