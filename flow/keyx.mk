@@ -78,23 +78,22 @@ keyx-lane-floorplan: keyx-lane-synth
 	$(STAGE) $(KEYX_LANE_STAMPS)/floorplan "$(KEYX_LANE_FLOORPLAN_IN)" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-floorplan-run
 
-keyx-lane-place: keyx-lane-floorplan
-	$(STAGE) $(KEYX_LANE_STAMPS)/place "$(KEYX_LANE_PLACE_IN)" \
-	  $(KEYX_LANE_ORFS) do-place
-
-keyx-lane-cts: keyx-lane-place
-	$(STAGE) $(KEYX_LANE_STAMPS)/cts "$(KEYX_LANE_CTS_IN)" \
-	  $(KEYX_LANE_ORFS) do-cts
-
-# The global and the detailed route are stages of their own, so that the
+# Placement, tree, global and detailed route of a keyx level: $(1) target
+# prefix, $(2) stage, $(3) the stage before, $(4) stamp folder, $(5) name
+# of the input list, $(6) name of the flow command, $(7) its targets. The
+# global and the detailed route are stages of their own, so that the
 # detailed route, which takes most of the memory, can be started apart.
-keyx-lane-grt: keyx-lane-cts
-	$(STAGE) $(KEYX_LANE_STAMPS)/grt "$(KEYX_LANE_GRT_IN)" \
-	  $(KEYX_LANE_ORFS) do-grt
+define KEYX_FLOW_STAGE
+$(1)-$(2): $(1)-$(3)
+	$$(STAGE) $(4)/$(2) "$$($(5))" \
+	  $$($(6)) $(7)
+endef
 
-keyx-lane-route: keyx-lane-grt
-	$(STAGE) $(KEYX_LANE_STAMPS)/route "$(KEYX_LANE_ROUTE_IN)" \
-	  $(KEYX_LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+KEYX_ROUTE_TARGETS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(eval $(call KEYX_FLOW_STAGE,keyx-lane,place,floorplan,$(KEYX_LANE_STAMPS),KEYX_LANE_PLACE_IN,KEYX_LANE_ORFS,do-place))
+$(eval $(call KEYX_FLOW_STAGE,keyx-lane,cts,place,$(KEYX_LANE_STAMPS),KEYX_LANE_CTS_IN,KEYX_LANE_ORFS,do-cts))
+$(eval $(call KEYX_FLOW_STAGE,keyx-lane,grt,cts,$(KEYX_LANE_STAMPS),KEYX_LANE_GRT_IN,KEYX_LANE_ORFS,do-grt))
+$(eval $(call KEYX_FLOW_STAGE,keyx-lane,route,grt,$(KEYX_LANE_STAMPS),KEYX_LANE_ROUTE_IN,KEYX_LANE_ORFS,$(KEYX_ROUTE_TARGETS)))
 
 keyx-lane-finish: keyx-lane-route
 	$(STAGE) $(KEYX_LANE_STAMPS)/finish "$(KEYX_LANE_FINISH_IN)" \
@@ -140,18 +139,24 @@ keyx-lane-floorplan-run:
 # compared line by line.
 KEYX_COMPARE_DB   ?=
 KEYX_COMPARE_NAME ?=
-KEYX_COMPARE_LIST  = $(KEYX_LANE_LOGS)/keyx_compare_$(KEYX_COMPARE_NAME)
 
-keyx-lane-compare:
-	SPL_KEYX_LIST_DB=$(KEYX_BASE_DB) SPL_KEYX_LIST=$(KEYX_COMPARE_LIST)_base.txt \
-	$(KEYX_LANE_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_check.tcl \
-	  RUN_LOG_NAME_STEM=keyx_compare_$(KEYX_COMPARE_NAME)_base run
-	SPL_KEYX_LIST_DB=$(KEYX_COMPARE_DB) SPL_KEYX_LIST=$(KEYX_COMPARE_LIST)_keyx.txt \
-	$(KEYX_LANE_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_check.tcl \
-	  RUN_LOG_NAME_STEM=keyx_compare_$(KEYX_COMPARE_NAME)_keyx run
-	diff $(KEYX_COMPARE_LIST)_base.txt $(KEYX_COMPARE_LIST)_keyx.txt >$(KEYX_COMPARE_LIST).diff \
-	  || { head -n 40 $(KEYX_COMPARE_LIST).diff; echo "keyx-lane: $(KEYX_COMPARE_NAME) differs from the base floorplan"; exit 1; }
-	@echo "keyx-lane: $(KEYX_COMPARE_NAME) equal to the base floorplan in $$(wc -l <$(KEYX_COMPARE_LIST)_keyx.txt) lines"
+# $(1) target prefix, $(2) name of the base database, $(3) name of the
+# log folder, $(4) name of the flow command
+define KEYX_COMPARE
+$(1)-compare:
+	SPL_KEYX_LIST_DB=$$($(2)) SPL_KEYX_LIST=$$($(3))/keyx_compare_$$(KEYX_COMPARE_NAME)_base.txt \
+	$$($(4)) RUN_SCRIPT=$$(CURDIR)/$$(SCRIPTS)/keyx_floorplan_check.tcl \
+	  RUN_LOG_NAME_STEM=keyx_compare_$$(KEYX_COMPARE_NAME)_base run
+	SPL_KEYX_LIST_DB=$$(KEYX_COMPARE_DB) SPL_KEYX_LIST=$$($(3))/keyx_compare_$$(KEYX_COMPARE_NAME)_keyx.txt \
+	$$($(4)) RUN_SCRIPT=$$(CURDIR)/$$(SCRIPTS)/keyx_floorplan_check.tcl \
+	  RUN_LOG_NAME_STEM=keyx_compare_$$(KEYX_COMPARE_NAME)_keyx run
+	cd $$($(3)) && diff keyx_compare_$$(KEYX_COMPARE_NAME)_base.txt keyx_compare_$$(KEYX_COMPARE_NAME)_keyx.txt \
+	  >keyx_compare_$$(KEYX_COMPARE_NAME).diff \
+	  || { head -n 40 keyx_compare_$$(KEYX_COMPARE_NAME).diff; echo "$(1): $$(KEYX_COMPARE_NAME) differs from the base floorplan"; exit 1; }
+	@echo "$(1): $$(KEYX_COMPARE_NAME) equal to the base floorplan in $$$$(wc -l <$$($(3))/keyx_compare_$$(KEYX_COMPARE_NAME)_keyx.txt) lines"
+endef
+
+$(eval $(call KEYX_COMPARE,keyx-lane,KEYX_BASE_DB,KEYX_LANE_LOGS,KEYX_LANE_ORFS))
 
 keyx-lane-finish-run:
 	$(KEYX_LANE_ORFS) do-finish
@@ -243,22 +248,11 @@ keyx-top-floorplan: keyx-top-synth $(if $(filter command line,$(origin KEYX_TOP_
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-top-floorplan-run \
 	  KEYX_TOP_LANE_VIEWS=$(KEYX_TOP_LANE_VIEWS)
 
-keyx-top-place: keyx-top-floorplan
-	$(STAGE) $(KEYX_TOP_STAMPS)/place "$(KEYX_TOP_PLACE_IN)" \
-	  $(KEYX_TOP_ORFS) do-place
-
-keyx-top-cts: keyx-top-place
-	$(STAGE) $(KEYX_TOP_STAMPS)/cts "$(KEYX_TOP_CTS_IN)" \
-	  $(KEYX_TOP_ORFS) do-cts
-
-keyx-top-grt: keyx-top-cts
-	$(STAGE) $(KEYX_TOP_STAMPS)/grt "$(KEYX_TOP_GRT_IN)" \
-	  $(KEYX_TOP_ORFS) do-grt
-
-# The detailed route takes most of the memory (21 to 23 GB at 8 threads)
-keyx-top-route: keyx-top-grt
-	$(STAGE) $(KEYX_TOP_STAMPS)/route "$(KEYX_TOP_ROUTE_IN)" \
-	  $(KEYX_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The top's detailed route takes 21 to 23 GB at 8 threads
+$(eval $(call KEYX_FLOW_STAGE,keyx-top,place,floorplan,$(KEYX_TOP_STAMPS),KEYX_TOP_PLACE_IN,KEYX_TOP_ORFS,do-place))
+$(eval $(call KEYX_FLOW_STAGE,keyx-top,cts,place,$(KEYX_TOP_STAMPS),KEYX_TOP_CTS_IN,KEYX_TOP_ORFS,do-cts))
+$(eval $(call KEYX_FLOW_STAGE,keyx-top,grt,cts,$(KEYX_TOP_STAMPS),KEYX_TOP_GRT_IN,KEYX_TOP_ORFS,do-grt))
+$(eval $(call KEYX_FLOW_STAGE,keyx-top,route,grt,$(KEYX_TOP_STAMPS),KEYX_TOP_ROUTE_IN,KEYX_TOP_ORFS,$(KEYX_ROUTE_TARGETS)))
 
 keyx-top-finish: keyx-top-route
 	$(STAGE) $(KEYX_TOP_STAMPS)/finish "$(KEYX_TOP_FINISH_IN)" \
@@ -275,18 +269,7 @@ keyx-top-floorplan-run:
 	  KEYX_TOP_LANE_VIEWS=$(KEYX_TOP_LANE_VIEWS) \
 	  KEYX_COMPARE_DB=$(KEYX_TOP_RESULTS)/2_floorplan.odb KEYX_COMPARE_NAME=floorplan
 
-KEYX_TOP_COMPARE_LIST = $(KEYX_TOP_LOGS)/keyx_compare_$(KEYX_COMPARE_NAME)
-
-keyx-top-compare:
-	SPL_KEYX_LIST_DB=$(KEYX_TOP_BASE_DB) SPL_KEYX_LIST=$(KEYX_TOP_COMPARE_LIST)_base.txt \
-	$(KEYX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_check.tcl \
-	  RUN_LOG_NAME_STEM=keyx_compare_$(KEYX_COMPARE_NAME)_base run
-	SPL_KEYX_LIST_DB=$(KEYX_COMPARE_DB) SPL_KEYX_LIST=$(KEYX_TOP_COMPARE_LIST)_keyx.txt \
-	$(KEYX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/keyx_floorplan_check.tcl \
-	  RUN_LOG_NAME_STEM=keyx_compare_$(KEYX_COMPARE_NAME)_keyx run
-	diff $(KEYX_TOP_COMPARE_LIST)_base.txt $(KEYX_TOP_COMPARE_LIST)_keyx.txt >$(KEYX_TOP_COMPARE_LIST).diff \
-	  || { head -n 40 $(KEYX_TOP_COMPARE_LIST).diff; echo "keyx-top: $(KEYX_COMPARE_NAME) differs from the base floorplan"; exit 1; }
-	@echo "keyx-top: $(KEYX_COMPARE_NAME) equal to the base floorplan in $$(wc -l <$(KEYX_TOP_COMPARE_LIST)_keyx.txt) lines"
+$(eval $(call KEYX_COMPARE,keyx-top,KEYX_TOP_BASE_DB,KEYX_TOP_LOGS,KEYX_TOP_ORFS))
 
 keyx-top-finish-run:
 	$(KEYX_TOP_ORFS) do-finish
