@@ -263,6 +263,10 @@ TOP_ECO_ROUND2 = TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=10 TOP_ECO_DESIGN_MA
 TOP_ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_procs.tcl $(SCRIPTS)/top_fastroute.tcl \
                   $(SCRIPTS)/top_detail_route.tcl
 
+# The lane views and GDS that a round reads: $(1) view folder, $(2) GDS
+TOP_LANE_FILES = $(1)/spl_lane.lef $(1)/spl_lane_slow.lib $(1)/spl_lane_fast.lib \
+                 $(1)/spl_lane_typical.lib $(2)
+
 # $(1) target prefix, $(2) stamp folder, $(3) sign-off configuration,
 # $(4) finished flow variant, $(5) prefix of the closure's variants,
 # $(6) lane views, $(7) lane GDS
@@ -274,7 +278,7 @@ $(1)-rc: $(1)-finish
 	  signoff run -j $$(NUM_CORES) $(3) -D result=$(4) --only parasitics --out build/signoff/$(1)-rc
 
 $(1)-eco: $(1)-rc
-	$$(STAGE) $(2)/eco "$(2)/rc $$(TOP_ECO_SCRIPTS)" \
+	$$(STAGE) $(2)/eco "$(2)/rc $$(TOP_ECO_SCRIPTS) $$(call TOP_LANE_FILES,$(6),$(7))" \
 	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-run \
 	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VARIANT=$(5)eco $$(TOP_ECO_ROUND1) \
 	  TOP_ECO_DB=$$(TOP_VARIANTS)/$(4)/6_final.odb TOP_ECO_SDC=$$(TOP_VARIANTS)/$(4)/6_final.sdc \
@@ -285,7 +289,7 @@ $(1)-eco-rc: $(1)-eco
 	  signoff run -j $$(NUM_CORES) $(3) -D result=$(5)eco --only parasitics --out build/signoff/$(1)-eco-rc
 
 $(1)-eco2: $(1)-eco-rc
-	$$(STAGE) $(2)/eco2 "$(2)/eco-rc $$(TOP_ECO_SCRIPTS)" \
+	$$(STAGE) $(2)/eco2 "$(2)/eco-rc $$(TOP_ECO_SCRIPTS) $$(call TOP_LANE_FILES,$(6),$(7))" \
 	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-run \
 	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VARIANT=$(5)eco2 $$(TOP_ECO_ROUND2) \
 	  TOP_ECO_DB=$$(TOP_VARIANTS)/$(5)eco/6_final.odb TOP_ECO_SDC=$$(TOP_VARIANTS)/$(5)eco/6_final.sdc \
@@ -296,7 +300,7 @@ $(1)-eco2-rc: $(1)-eco2
 	  signoff run -j $$(NUM_CORES) $(3) -D result=$(5)eco2 --only parasitics --out build/signoff/$(1)-eco2-rc
 
 $(1)-eco-vt: $(1)-eco2-rc
-	$$(STAGE) $(2)/eco-vt "$(2)/eco2-rc $$(SCRIPTS)/eco_vt.tcl" \
+	$$(STAGE) $(2)/eco-vt "$(2)/eco2-rc $$(SCRIPTS)/eco_vt.tcl $$(call TOP_LANE_FILES,$(6),$(7))" \
 	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-vt-run \
 	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VT_VARIANT=$(5)eco-vt \
 	  TOP_ECO_VT_DB=$$(TOP_VARIANTS)/$(5)eco2/6_final.odb TOP_ECO_VT_SDC=$$(TOP_VARIANTS)/$(5)eco2/6_final.sdc \

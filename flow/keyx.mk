@@ -277,4 +277,6 @@ keyx-top-finish-run:
 
 # The keyx top is closed as the base top is (TOP_CLOSURE in flow.mk): two
 # ECO rounds and the threshold-voltage swaps, to the variant keyx-eco-vt.
-$(eval $(call TOP_CLOSURE,keyx-top,$(KEYX_TOP_STAMPS),signoff/spl_top_keyx.toml,$(KEYX_TOP_VARIANT),keyx-,$(KEYX_TOP_LANE_VIEWS),$(KEYX_TOP_LANE_GDS)))
+# The rounds always read the keyx lane's views and GDS, which its sign-off
+# reads, whatever views the top was placed and routed on.
+$(eval $(call TOP_CLOSURE,keyx-top,$(KEYX_TOP_STAMPS),signoff/spl_top_keyx.toml,$(KEYX_TOP_VARIANT),keyx-,$(KEYX_LANE_VIEWS),$(KEYX_LANE_ECO_RESULTS)/6_final.gds))
