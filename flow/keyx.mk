@@ -107,12 +107,19 @@ keyx-lane-rc: keyx-lane-finish
 	  signoff run -j $(NUM_CORES) signoff/spl_lane_keyx.toml -D result=$(KEYX_LANE_VARIANT) \
 	  --only parasitics --out $(KEYX_LANE_RC)
 
-# The base lane's ECO script and margins (lane-eco in flow.mk)
+# The base lane's ECO script (lane-eco in flow.mk), with margins of its
+# own. At the base lane's 2 ps hold margin and without slew repair, sign-off
+# of the first keyx ECO (run lane-keyx-02) read -1.9 ps of hold on two scan
+# inputs, where the ECO's own timing had +2.1 ps before every net was
+# routed again, and 35 pins at SS over the 320 ps slew limit (332 ps).
+KEYX_LANE_ECO_HOLD_MARGIN   = 6
+KEYX_LANE_ECO_DESIGN_MARGIN = 20
+
 keyx-lane-eco: keyx-lane-rc
 	$(STAGE) $(KEYX_LANE_STAMPS)/eco "$(KEYX_LANE_ECO_IN)" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-eco-run \
-	  LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) LANE_ECO_REROUTE=$(LANE_ECO_REROUTE) \
-	  LANE_ECO_SPEF_DIR=$(CURDIR)/$(KEYX_LANE_RC)/parasitics
+	  LANE_ECO_HOLD_MARGIN=$(KEYX_LANE_ECO_HOLD_MARGIN) KEYX_LANE_ECO_DESIGN_MARGIN=$(KEYX_LANE_ECO_DESIGN_MARGIN) \
+	  LANE_ECO_REROUTE=$(LANE_ECO_REROUTE) LANE_ECO_SPEF_DIR=$(CURDIR)/$(KEYX_LANE_RC)/parasitics
 
 keyx-lane-views: keyx-lane-eco
 	$(STAGE) $(KEYX_LANE_STAMPS)/views "$(KEYX_LANE_VIEWS_IN)" \
@@ -167,6 +174,7 @@ keyx-lane-eco-run:
 	SPL_ECO_DB=$(KEYX_LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
 	SPL_ECO_FLOW_SDC=$(KEYX_LANE_RESULTS)/6_final.sdc SPL_ECO_SPEF_DIR=$(LANE_ECO_SPEF_DIR) \
 	SPL_ECO_SPEF=$(KEYX_LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	SPL_ECO_DESIGN_MARGIN=$(KEYX_LANE_ECO_DESIGN_MARGIN) \
 	SPL_ECO_TOP_LAYER=M6 SPL_ECO_REROUTE=$(LANE_ECO_REROUTE) \
 	$(KEYX_LANE_ECO_ORFS) CORNERS="slow fast typical" \
 	  RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco run

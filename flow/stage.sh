@@ -7,10 +7,11 @@
 # Usage: stage.sh STAMP "INPUT FILES" COMMAND...
 # The stamp holds a digest of the input files' content, the earlier stages'
 # stamps among them, and of the command line. File dates are not used,
-# because a checkout lays every file anew. The thread count (NUM_CORES=N)
-# is left out of the command's digest: a later stage started with another
-# count would otherwise run every earlier stage again (the lane's finish
-# stage restarted its detailed route that way).
+# because a checkout lays every file anew. The thread count (NUM_CORES=N,
+# and a sign-off run's -j N) is left out of the command's digest: a later
+# stage started with another count would otherwise run every earlier stage
+# again (the lane's finish stage restarted its detailed route that way, and
+# the keyx lane's sign-off extraction ran again at -j 6 after -j 8).
 
 set -euo pipefail
 
@@ -37,9 +38,15 @@ digest=$(
       echo "$file"
       sha256sum <"$file"
     done
+    skip=0
     for word in "$@"; do
+      if [ $skip = 1 ]; then
+        skip=0
+        continue
+      fi
       case $word in
         NUM_CORES=*) ;;
+        -j) skip=1 ;;
         *) echo "$word" ;;
       esac
     done
