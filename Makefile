@@ -120,15 +120,17 @@ signoff-top: top-eco-vt
 	signoff run -j $(SIGNOFF_CORES) signoff/spl_top.toml --out build/signoff/spl_top-eco-vt | tee build/release/spl_top.log
 	tail -n 1 build/release/spl_top.log | grep -q "SIGNOFF PASS"
 
-# The keyx levels, on the patched copy (make keyx-src)
+# The keyx levels, on the patched copy (make keyx-src). The lane's result
+# is its second ECO round (flow/keyx.mk), named here, since the stamps of
+# the stages that read a configuration follow its content.
 signoff-lane-keyx: keyx-lane-views
 	@mkdir -p build/release
-	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane_keyx.toml --out build/signoff/spl_lane-keyx | tee build/release/spl_lane_keyx.log
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane_keyx.toml -D result=keyx-eco2 --out build/signoff/spl_lane-keyx | tee build/release/spl_lane_keyx.log
 	tail -n 1 build/release/spl_lane_keyx.log | grep -q "SIGNOFF PASS"
 
 signoff-top-keyx: keyx-top-eco-vt
 	@mkdir -p build/release
-	signoff run -j $(SIGNOFF_CORES) signoff/spl_top_keyx.toml --out build/signoff/spl_top-keyx | tee build/release/spl_top_keyx.log
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_top_keyx.toml -D lane_result=keyx-eco2 --out build/signoff/spl_top-keyx | tee build/release/spl_top_keyx.log
 	tail -n 1 build/release/spl_top_keyx.log | grep -q "SIGNOFF PASS"
 
 # ----------------------------------------------------------------------------

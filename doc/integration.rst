@@ -93,15 +93,15 @@ delay.
 Level      Clock     SS        TT        FF        Run
 ========== ========= ========= ========= ========= ============================
 spl_lane   core_clk  327 ps    244 ps    198 ps    lane-12
-spl_top    core_clk  547 ps    426 ps    358 ps    top-16
-spl_top    host_clk  166 ps    121 ps    96 ps     top-16
+spl_top    core_clk  556 ps    433 ps    364 ps    top-20
+spl_top    host_clk  166 ps    121 ps    96 ps     top-20
 ========== ========= ========= ========= ========= ============================
 
 The lane's clock skew is 90.5 ps and its port registers lie within 22.2 ps
-of the mean at SS (run lane-12). The top's clock skew is 155.5 ps (run
-top-16). Its port registers lay up to 57.6 ps from the mean at SS there,
-against the 47.6 ps allowed, and the ECO round of run top-18 brought
-every port register within the limit at each corner. The lane trunk inside the
+of the mean at SS (run lane-12). The top's clock skew is 188.6 ps, and
+its port registers lie within 42.7 ps of the mean at SS, against the
+47.6 ps allowed (run top-20; 57.6 ps in run top-16, before the ECO rounds
+balanced them). The lane trunk inside the
 top is balanced against the lane views' insertion delay, so the lanes stay
 on the top's tree and need no clock of their own.
 
@@ -169,7 +169,7 @@ because their drops add. The SRAM powers of the specification are used
 Level      Limit    Measured          Run
 ========== ======== ================= ================================
 spl_lane   1%       0.54% (3.42 mV)   lane-12
-spl_top    2%       0.90% (5.67 mV)   top-16, VSS, with ideal supplies
+spl_top    2%       0.90% (5.67 mV)   top-20, VSS, with ideal supplies
                                       at its 20 M7 pin shapes a rail
 Both       3%       1.44% (sum)
 ========== ======== ================= ================================
@@ -207,8 +207,8 @@ Beside them, ``sources.txt`` names the origin of each view,
 ``timing_summary.txt`` gives the worst slack of every report, and
 ``SHA256SUMS`` holds a checksum of every file. The base revision takes the
 lane of the ECO stage (run lane-12) with its sign-off run
-``build/signoff/spl_lane-eco``, and the top of the base result (run
-top-16) with its sign-off run ``build/signoff/spl_top-16``. The revision
+``build/signoff/spl_lane-eco``, and the top of record (run top-20, flow
+variant ``eco6``) with its sign-off run ``build/signoff/spl_top-20``. The revision
 ``keyx`` takes the ``keyx`` results of both levels and the sign-off runs
 ``build/signoff/spl_lane-keyx`` and ``build/signoff/spl_top-keyx``, and
 another run can be named with ``HANDOFF_LANE_SIGNOFF`` and

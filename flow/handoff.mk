@@ -17,7 +17,7 @@ HANDOFF_TOP_RESULTS_base  := build/flow/top/results/asap7/spl_top/eco6
 HANDOFF_LANE_SIGNOFF_base := build/signoff/spl_lane-eco
 HANDOFF_TOP_SIGNOFF_base  := build/signoff/spl_top-20
 
-HANDOFF_LANE_RESULTS_keyx := build/flow/lane/results/asap7/spl_lane/keyx-eco
+HANDOFF_LANE_RESULTS_keyx := build/flow/lane/results/asap7/spl_lane/keyx-eco2
 HANDOFF_LANE_VIEWS_keyx   := build/flow/views/keyx
 HANDOFF_TOP_RESULTS_keyx  := build/flow/top/results/asap7/spl_top/keyx
 HANDOFF_LANE_SIGNOFF_keyx := build/signoff/spl_lane-keyx

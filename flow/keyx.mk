@@ -10,6 +10,8 @@ KEYX_LANE_VARIANT     = keyx
 KEYX_LANE_ECO_VARIANT = keyx-eco
 KEYX_LANE_RESULTS     = $(FLOW_BUILD)/lane/results/asap7/spl_lane/$(KEYX_LANE_VARIANT)
 KEYX_LANE_ECO_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spl_lane/$(KEYX_LANE_ECO_VARIANT)
+# The closed keyx lane: the second ECO round (keyx-lane-eco2)
+KEYX_LANE_FINAL_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spl_lane/keyx-eco2
 KEYX_LANE_LOGS        = $(FLOW_BUILD)/lane/logs/asap7/spl_lane/$(KEYX_LANE_VARIANT)
 KEYX_LANE_STAMPS      = $(FLOW_BUILD)/lane/stamps-keyx
 KEYX_LANE_VIEWS       = $(FLOW_BUILD)/views/keyx
@@ -58,14 +60,14 @@ KEYX_LANE_GRT_IN    = $(KEYX_LANE_STAMPS)/cts
 KEYX_LANE_ROUTE_IN  = $(KEYX_LANE_STAMPS)/grt
 KEYX_LANE_FINISH_IN = $(KEYX_LANE_STAMPS)/route
 KEYX_LANE_ECO_IN    = $(KEYX_LANE_STAMPS)/finish $(SCRIPTS)/eco.tcl $(KEYX_LANE_STAMPS)/rc
-KEYX_LANE_VIEWS_IN  = $(KEYX_LANE_STAMPS)/eco $(SCRIPTS)/lane_abstract.tcl
+KEYX_LANE_VIEWS_IN  = $(KEYX_LANE_STAMPS)/eco2 $(SCRIPTS)/lane_abstract.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 .PHONY: keyx-lane keyx-lane-synth keyx-lane-floorplan keyx-lane-place keyx-lane-cts keyx-lane-grt
-.PHONY: keyx-lane-route keyx-lane-finish keyx-lane-rc keyx-lane-eco keyx-lane-views
+.PHONY: keyx-lane-route keyx-lane-finish keyx-lane-rc keyx-lane-eco keyx-lane-eco-rc keyx-lane-eco2 keyx-lane-views
 
 keyx-lane: keyx-lane-views
 
@@ -121,7 +123,26 @@ keyx-lane-eco: keyx-lane-rc
 	  LANE_ECO_HOLD_MARGIN=$(KEYX_LANE_ECO_HOLD_MARGIN) KEYX_LANE_ECO_DESIGN_MARGIN=$(KEYX_LANE_ECO_DESIGN_MARGIN) \
 	  LANE_ECO_REROUTE=$(LANE_ECO_REROUTE) LANE_ECO_SPEF_DIR=$(CURDIR)/$(KEYX_LANE_RC)/parasitics
 
-keyx-lane-views: keyx-lane-eco
+# A second round on sign-off's extraction of the first, as for the top.
+# Sign-off of the first round (run lane-keyx-03) read -0.8 ps of hold on
+# two scan inputs, where the round's own timing had +6.0 ps before every
+# net was routed again, and 5 clock pins at 61.3 ps at TT (60 allowed).
+KEYX_LANE_ECO_RC           = build/signoff/spl_lane-keyx-eco-rc
+KEYX_LANE_ECO2_HOLD_MARGIN = 10
+
+keyx-lane-eco-rc: keyx-lane-eco
+	$(STAGE) $(KEYX_LANE_STAMPS)/eco-rc "$(KEYX_LANE_STAMPS)/eco signoff/spl_lane_keyx.toml" \
+	  signoff run -j $(NUM_CORES) signoff/spl_lane_keyx.toml -D result=$(KEYX_LANE_ECO_VARIANT) \
+	  --only parasitics --out $(KEYX_LANE_ECO_RC)
+
+keyx-lane-eco2: keyx-lane-eco-rc
+	$(STAGE) $(KEYX_LANE_STAMPS)/eco2 "$(KEYX_LANE_STAMPS)/eco-rc $(SCRIPTS)/eco.tcl" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-eco-run \
+	  KEYX_LANE_ECO_FROM=$(KEYX_LANE_ECO_RESULTS) KEYX_LANE_ECO_VARIANT=keyx-eco2 \
+	  LANE_ECO_HOLD_MARGIN=$(KEYX_LANE_ECO2_HOLD_MARGIN) KEYX_LANE_ECO_DESIGN_MARGIN=$(KEYX_LANE_ECO_DESIGN_MARGIN) \
+	  LANE_ECO_REROUTE=$(LANE_ECO_REROUTE) LANE_ECO_SPEF_DIR=$(CURDIR)/$(KEYX_LANE_ECO_RC)/parasitics
+
+keyx-lane-views: keyx-lane-eco2
 	$(STAGE) $(KEYX_LANE_STAMPS)/views "$(KEYX_LANE_VIEWS_IN)" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-abstract
 
@@ -169,11 +190,14 @@ keyx-lane-finish-run:
 	$(KEYX_LANE_ORFS) do-finish
 	$(KEYX_LANE_ORFS) do-gds
 
+# KEYX_LANE_ECO_FROM names the routed lane that a round starts from
+KEYX_LANE_ECO_FROM ?= $(KEYX_LANE_RESULTS)
+
 keyx-lane-eco-run:
 	mkdir -p $(KEYX_LANE_ECO_RESULTS)
-	SPL_ECO_DB=$(KEYX_LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
-	SPL_ECO_FLOW_SDC=$(KEYX_LANE_RESULTS)/6_final.sdc SPL_ECO_SPEF_DIR=$(LANE_ECO_SPEF_DIR) \
-	SPL_ECO_SPEF=$(KEYX_LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	SPL_ECO_DB=$(KEYX_LANE_ECO_FROM)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
+	SPL_ECO_FLOW_SDC=$(KEYX_LANE_ECO_FROM)/6_final.sdc SPL_ECO_SPEF_DIR=$(LANE_ECO_SPEF_DIR) \
+	SPL_ECO_SPEF=$(KEYX_LANE_ECO_FROM)/6_final.spef SPL_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
 	SPL_ECO_DESIGN_MARGIN=$(KEYX_LANE_ECO_DESIGN_MARGIN) \
 	SPL_ECO_TOP_LAYER=M6 SPL_ECO_REROUTE=$(LANE_ECO_REROUTE) \
 	$(KEYX_LANE_ECO_ORFS) CORNERS="slow fast typical" \
@@ -187,7 +211,7 @@ keyx-lane-eco-run:
 keyx-lane-abstract:
 	mkdir -p $(KEYX_LANE_VIEWS)
 	for corner in slow fast typical; do \
-	  SPL_DB=$(KEYX_LANE_ECO_RESULTS)/6_final.odb SPL_SPEF=$(KEYX_LANE_ECO_RESULTS)/6_final.spef \
+	  SPL_DB=$(KEYX_LANE_FINAL_RESULTS)/6_final.odb SPL_SPEF=$(KEYX_LANE_FINAL_RESULTS)/6_final.spef \
 	  SPL_SDC=$(CURDIR)/constraints/spl_lane_func.sdc SPL_OUT=$(KEYX_LANE_VIEWS) \
 	  $(KEYX_LANE_ECO_ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
@@ -212,7 +236,7 @@ KEYX_TOP_LOGS       = $(FLOW_BUILD)/top/logs/asap7/spl_top/$(KEYX_TOP_VARIANT)
 KEYX_TOP_STAMPS     = $(FLOW_BUILD)/top/stamps-keyx
 KEYX_TOP_BASE_DB   ?= $(CURDIR)/$(HANDOFF_TOP_RESULTS_base)/6_final.odb
 KEYX_TOP_LANE_VIEWS ?= $(KEYX_LANE_VIEWS)
-KEYX_TOP_LANE_GDS   ?= $(KEYX_LANE_ECO_RESULTS)/6_final.gds
+KEYX_TOP_LANE_GDS   ?= $(KEYX_LANE_FINAL_RESULTS)/6_final.gds
 KEYX_TOP_FLOORPLAN_DEF = $(KEYX_TOP_RESULTS)/2_0_base_floorplan.def
 
 KEYX_TOP_VERILOG = $(sort $(wildcard $(CURDIR)/$(KEYX_SRC)/rtl/top/*.v)) $(KEYX_LANE_VERILOG)
@@ -287,4 +311,4 @@ keyx-top-finish-run:
 # ECO rounds and the threshold-voltage swaps, to the variant keyx-eco-vt.
 # The rounds always read the keyx lane's views and GDS, which its sign-off
 # reads, whatever views the top was placed and routed on.
-$(eval $(call TOP_CLOSURE,keyx-top,$(KEYX_TOP_STAMPS),signoff/spl_top_keyx.toml,$(KEYX_TOP_VARIANT),keyx-,$(KEYX_LANE_VIEWS),$(KEYX_LANE_ECO_RESULTS)/6_final.gds))
+$(eval $(call TOP_CLOSURE,keyx-top,$(KEYX_TOP_STAMPS),signoff/spl_top_keyx.toml,$(KEYX_TOP_VARIANT),keyx-,$(KEYX_LANE_VIEWS),$(KEYX_LANE_FINAL_RESULTS)/6_final.gds))
