@@ -12,9 +12,9 @@ Both levels of the base revision give `SIGNOFF PASS`: the lane on its ECO result
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Two changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), and the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735, bench case `pulse_lines`). The top of record has the second change as a gate patched into its routed netlist, which sign-off's equivalence check proved against a new synthesis of the RTL.
 
-Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`).
+Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`). The release run of the same lane (`signoff run --release`, commit 977347b) also gave `SIGNOFF PASS`, 29 checks (record `runs/release-1.0.rst`).
 
-Top: `spl_top` gives `SIGNOFF PASS` (29 checks) on run top-20: setup +6.3 ps at SS, hold +1.4 ps, port skew 42.7 ps against 47.6 ps, clock pin slew 51.5 ps at TT, static IR drop 0.90%, 0 DRC violations (record `runs/top-20-vt.rst`). It was made from the routed top of run top-16 (flow of commit f69225f) by two rounds of the top's ECO stage (`make top-eco-run`, runs top-18 and top-19: the head-flag change as a patch that sign-off's equivalence check proved, 145 buffers at lane input pins whose slew reached 751 ps, clock-leaf splits, port-register balance, slew, setup and hold repair, every signal net routed again) and a threshold-voltage swap stage without a new route (`make top-eco-vt-run`, 73 cells and 2 clock buffers). A rebuild of the top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers, so the top of record cannot yet be made again by `make` from the committed files, and `make signoff` from a clean checkout was not run (record `runs/top-17-groute.rst`).
+Top: `spl_top` gives `SIGNOFF PASS` (29 checks) on run top-20: setup +6.3 ps at SS, hold +1.4 ps, port skew 42.7 ps against 47.6 ps, clock pin slew 51.5 ps at TT, static IR drop 0.90%, 0 DRC violations (record `runs/top-20-vt.rst`). It was made from the routed top of run top-16 (flow of commit f69225f) by two rounds of the top's ECO stage (`make top-eco-run`, runs top-18 and top-19: the head-flag change as a patch that sign-off's equivalence check proved, 145 buffers at lane input pins whose slew reached 751 ps, clock-leaf splits, port-register balance, slew, setup and hold repair, every signal net routed again) and a threshold-voltage swap stage without a new route (`make top-eco-vt-run`, 73 cells and 2 clock buffers). The rounds are now make stages (`make top-eco-vt`: two ECO rounds, each on sign-off's extraction of the round before, then the swaps), with the settings of runs top-18 to top-20 but for the lane-pin buffers, which now keep every lane input under 80 ps of slew, inside the lane views' slew axis (92.16 ps), where run top-18 buffered only pins over 200 ps. A rebuild of the base top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers after a port-register balance that has since been taken out; its register tree was 736.7 ps against 558.3 ps in run top-16. The keyx top, built from synthesis by the same flow (run top-keyx-01), came out at 558.0 ps and routed to 0 violations, so the flow itself reaches a routed top. The base top of record is still not made again by `make` from the committed files, and `make signoff` from a clean checkout was not run (records `runs/top-17-groute.rst`, `runs/top-keyx-01.rst`).
 
 Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Its lane is built by `make keyx-lane` from the base lane's own floorplan: run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593) and routed it to 0 violations, with die, rows, tracks, every pin, the macros, the taps and the grid equal to the base's in a line-by-line listing. Its finish, ECO, views and sign-off were not run, and the keyx top was not built (record `runs/lane-keyx-01.rst`).
 
