@@ -27,11 +27,12 @@ spl_lane    150.12 x 150.12       M1 to M6       M6 straps
 =========== ===================== ============== ====================
 
 The revision ``keyx`` keeps the outline and every pin of the base
-revision at both levels. The design is not signed off. The lane's base
-database passes sign-off (run lane-12, ``SIGNOFF PASS``). The top's
-result of record is the first ECO round on the routed top of run top-16
-(run top-18), whose sign-off run still fails slack and electrical.
-Section 10 lists what is open.
+revision at both levels. The base revision is signed off: the lane on
+its ECO result (run lane-12) and the top on run top-20, each with
+``SIGNOFF PASS`` in its run of record and in its release run. The keyx
+lane is signed off (run lane-keyx-04). The keyx top is routed and has one
+ECO round (run top-keyx-01), and it is not signed off. Section 10 lists
+what is open.
 
 2. Ports and budgets
 ====================
@@ -146,7 +147,7 @@ scan_in[9+8k+7:9+8k]     Lane ``k`` chains  core_clk
 
 Every scan flop of ASAP7 has an inverting output, so each stage inverts. A
 chain of odd length returns its input inverted at ``scan_out`` and a chain
-of even length returns it unchanged. On the netlists of runs top-16 and
+of even length returns it unchanged. On the netlists of runs top-20 and
 lane-12 the 41 chains hold 48 to 1,288 flops, the lane's eight chains
 1,042 or 1,043 each, and a pattern shifted through every chain in
 simulation. The stitch step prints the chain lengths of each build in its
@@ -209,7 +210,8 @@ Beside them, ``sources.txt`` names the origin of each view,
 lane of the ECO stage (run lane-12) with its sign-off run
 ``build/signoff/spl_lane-eco``, and the top of record (run top-20, flow
 variant ``eco6``) with its sign-off run ``build/signoff/spl_top-20``. The revision
-``keyx`` takes the ``keyx`` results of both levels and the sign-off runs
+``keyx`` takes the lane's second ECO round (flow variant ``keyx-eco2``)
+and the top's first ECO round (``keyx-eco``), with the sign-off runs
 ``build/signoff/spl_lane-keyx`` and ``build/signoff/spl_top-keyx``, and
 another run can be named with ``HANDOFF_LANE_SIGNOFF`` and
 ``HANDOFF_TOP_SIGNOFF``.
@@ -250,7 +252,8 @@ from these reports, on port paths most. The sign-off figures in sections
 3, 6 and 10 are the figures of record.
 
 No abstract (LEF or Liberty) of ``spl_top`` is delivered. The revision
-``keyx`` is not implemented in layout, so it has no views yet.
+``keyx`` takes its lane's second ECO round (run lane-keyx-04) and its
+top's first ECO round (run top-keyx-01, not signed off).
 
 8. Estimates
 ============
@@ -288,32 +291,29 @@ the figures of the latest run that measured each.
 ====================== =====================================================
 Item                   State
 ====================== =====================================================
-Top sign-off           The sign-off run of run top-18 was stopped after
-                       22 checks had passed (clocks, equivalence, gate
-                       simulation, LVS and IR drop among them) and slack
-                       and electrical had failed. Drc, rtl and mutants gave
-                       no result in that run. Run top-16 passed them
-Top build              The top of record is an ECO of the routed top of
-                       run top-16, whose flow is not the current one. A
-                       rebuild with the current flow (run top-17) stopped
-                       at global route with hold repair out of buffers
-Top setup              -40.7 ps at SS from the slot-0 record registers into
-                       lane 3's record pins, and -16.4 ps at SS from
-                       ``line_ready`` into the line output, 33 endpoints
-                       in all, run top-18
-Top hold               -9.3 ps at FF on line-pair scan inputs (37
-                       endpoints), run top-18
-Top slew               31 pins over the 320 ps slew limit at SS, 403.2 ps
-                       worst, at the inputs of the buffers beside the lane
-                       pins, run top-18
-Flat timing            -119.7 ps setup at SS and -28.8 ps hold at FF, on
-                       the netlists and SPEF of runs top-18 and lane-12
+Top build              The base top of record is an ECO of the routed top
+                       of run top-16, whose flow is not the current one.
+                       ``make`` now builds the top's closure as stages
+                       (two ECO rounds and threshold-voltage swaps), but
+                       the base top has not been made again by them from
+                       synthesis
+Flat timing            -89.4 ps setup at SS and -20.0 ps hold at FF in
+                       func mode, -9.4 ps hold at SS in shift mode, on the
+                       netlists and SPEF of runs top-20 and lane-12. The
+                       setup miss enters lane 3 at 159 ps of slew, past
+                       the end of the lane views' slew axis (92.16 ps);
+                       sign-off with the views passes
+Shift-mode port hold   The hand-off timing reports (OpenSTA) read hold
+                       misses of up to -7.3 ps at FF on input ports in
+                       shift mode (``line_ready``, ``rec_data``), where
+                       sign-off in OpenROAD passes; the two pick their
+                       reference register for the port budgets apart
 Top floorplan rule     The layers rule fails because the top's flow names
                        M8 as the global router's top layer, with every M8
-                       track removed. The routed tops of runs top-16 and
-                       top-18 have no wire above M7
-Revision keyx          The patch passes its bench and writes every record
-                       to staging at edge 14, against 13 in the base. It
-                       is not implemented in layout, so ``make handoff
-                       REVISION=keyx`` stops on its missing inputs
+                       track removed. The routed tops have no wire above M7
+Revision keyx top      Routed with one ECO round (run top-keyx-01): the
+                       round's own timing left -43.1 ps setup into lane
+                       3's ``rec_valid`` and -19.2 ps hold at
+                       ``u_line_out.spare_valid``. Not signed off; its
+                       hand-off views are those of this routed database
 ====================== =====================================================

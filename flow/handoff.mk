@@ -19,7 +19,7 @@ HANDOFF_TOP_SIGNOFF_base  := build/signoff/spl_top-20
 
 HANDOFF_LANE_RESULTS_keyx := build/flow/lane/results/asap7/spl_lane/keyx-eco2
 HANDOFF_LANE_VIEWS_keyx   := build/flow/views/keyx
-HANDOFF_TOP_RESULTS_keyx  := build/flow/top/results/asap7/spl_top/keyx
+HANDOFF_TOP_RESULTS_keyx  := build/flow/top/results/asap7/spl_top/keyx-eco
 HANDOFF_LANE_SIGNOFF_keyx := build/signoff/spl_lane-keyx
 HANDOFF_TOP_SIGNOFF_keyx  := build/signoff/spl_top-keyx
 

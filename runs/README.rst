@@ -22,98 +22,107 @@ sign-off command's own figures, on its own extraction.
 
 The table lists each run and the stage it reached.
 
-======= ===== ================= ========== ======== ========= ========== === ========== =======
-Run     Level Stage reached     WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC Cell area  Cells
-======= ===== ================= ========== ======== ========= ========== === ========== =======
-lane-00 lane  floorplan, failed -          -        -         -          -   -          30,582
-                                                                                        (synth)
-lane-01 lane  placement         +29.7      0        -6.9      not read   -   5,007 um2, 30,265
-                                                                             53.6%
-lane-02 lane  placement         +13.1      0        -6.6      0          -   5,034 um2, 30,492
-                                                                             53.7%
-top-01  top   global placement, -885.7     -112,720 -         -          -   -          49,862
-              repair stopped                                                            (synth)
-top-02  top   placement, no     -293.8     -53,141  -73.2     1,572 (M3, -   8,667 um2, 53,436
-              setup repair                                    10 rounds)     71.8%
-top-03  top   setup repair,     -1,308.4   -        -         -          -   -          -
-              stopped           (flow SDC)
-lane-03 lane  placement         +112.0     0        -10.8     0          -   5,121 um2, 30,596
-                                                                             54.1%
-top-04  top   placement, setup  -13.0      -19.4    -67.8     0          -   8,795 um2, 56,194
-              repair                                                         71.9%
-top-05  top   global route of   -          -        -         0 (M8      -   -          -
-              top-04, M8 empty                                empty)
-lane-04 lane  trial clock tree  -7.3       -15.7    met       0          -   -          -
-              and global route  (scan_en)           (margin
-              of lane-03                            5 ps)
-top-06  top   trial clock tree  -127.3     -        -18.6     0          -   -          -
-              and global route  (gate               after
-              of top-04         enable)             12,263
-                                                    buffers
-lane-05 lane  GDS, sign-off     +54.7      0        -8.2      0          0   6,001 um2, 38,281
-              FAIL (4 checks)                                                58.7%
-top-07  top   clock tree,       -          -        -         -          -   -          -
-              stopped (hold
-              buffers)
-lane-06 lane  ECO of lane-05,   -          -        -         -          -   -          -
-              stopped in
-              detailed route
-top-08  top   global route      -383.0     -32,102  -36.4     0          -   -          -
-              (own lane         (scan_out,          (after
-              trunk)            old                 10,464
-                                budget)             buffers)
-lane-07 lane  GDS, sign-off     +53.1      0        -4.0      0          0   6,010 um2, 38,428
-              FAIL (1 miss,                                                  58.7%
-              3 stale rows)
-lane-08 lane  ECO of lane-07,   -          -        -         -          -   -          -
-              stopped in
-              detailed route
-top-09  top   detailed route    -55.4      -15,202  -28.9     214        -   -          -
-              of a congested    (after              (after    (allowed)
-              global route,     tree)               9,552
-              stopped                               buffers)
-lane-10 lane  detailed route,   +13.8      0        -         0          0   -          -
-              finish not        (global                       (DRT)
-              ended             route)
-top-10  top   placement,        -          -        -         -          -   -          -
-              failed (DPL-0033
-              on 117 taps)
-top-11  top   placement         -135.2     -6,394   -         -          -   -          -
-lane-11 lane  GDS, sign-off     +40.1      0        -0.5      0          0   6,011 um2, 38,444
-              OPEN (1 hold                                                   58.7%
-              miss), ECO
-              stopped
-top-12  top   placement read,   -137.2     -20,279  -69.2     526        -   7,941 um2, 49,654
-              tree stopped                                    (trial)        71.3%
-top-13  top   placement, skew   -138.2     -733     -69.1     -          -   -          -
-              pins moved
-top-14  top   GDS, sign-off     -217.3     -        -54.3     0          0   9,354 um2, 65,027
-              FAIL (6 checks)                                                72.6%
-top-15  top   detailed route,   -50.5      -16,273  -17.6     0          -   -          -
-              stopped (out of   (after              (after
-              memory)           tree)               10,711
-                                                    buffers)
-lane-12 lane  GDS, sign-off     +40.8      0        +2.0      0          0   6,011 um2  38,448
-              PASS (ECO)
-top-16  top   GDS, sign-off     -79.4      -1,008   +10.4     0          0   9,840 um2, 71,551
-              FAIL (3 open                                                   71.4%
-              checks)
-top-17  top   global route,     +0.1       0        -48.6     0          -   -          -
-              stopped           (after              (after
-                                tree)               global
-                                                    route)
-top-18  top   ECO on top-16,    -40.7      -362     -9.3      0          -   -          73,436
-              sign-off stopped                      (FF)
-              (2 checks fail)
-top-19  top   second ECO,       -24.0      -55      -4.1      0          -   -          75,079
-              sign-off FAIL                         (FF)
-              (slack only)
-top-20  top   VT swaps, GDS,    +6.3       0        +1.4      0          0   10,158 um2 75,079
-              sign-off PASS
-keyx-01 lane  detailed route,   +6.1       0        +4.9      0          0   -          44,785
-              finish not run    (global             (global
-                                route)              route)
-======= ===== ================= ========== ======== ========= ========== === ========== =======
+============ ===== ================= ========== ======== ========= ========== === ========== =======
+Run          Level Stage reached     WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC Cell area  Cells
+============ ===== ================= ========== ======== ========= ========== === ========== =======
+lane-00      lane  floorplan, failed -          -        -         -          -   -          30,582
+                                                                                             (synth)
+lane-01      lane  placement         +29.7      0        -6.9      not read   -   5,007 um2, 30,265
+                                                                                  53.6%
+lane-02      lane  placement         +13.1      0        -6.6      0          -   5,034 um2, 30,492
+                                                                                  53.7%
+top-01       top   global placement, -885.7     -112,720 -         -          -   -          49,862
+                   repair stopped                                                            (synth)
+top-02       top   placement, no     -293.8     -53,141  -73.2     1,572 (M3, -   8,667 um2, 53,436
+                   setup repair                                    10 rounds)     71.8%
+top-03       top   setup repair,     -1,308.4   -        -         -          -   -          -
+                   stopped           (flow SDC)
+lane-03      lane  placement         +112.0     0        -10.8     0          -   5,121 um2, 30,596
+                                                                                  54.1%
+top-04       top   placement, setup  -13.0      -19.4    -67.8     0          -   8,795 um2, 56,194
+                   repair                                                         71.9%
+top-05       top   global route of   -          -        -         0 (M8      -   -          -
+                   top-04, M8 empty                                empty)
+lane-04      lane  trial clock tree  -7.3       -15.7    met       0          -   -          -
+                   and global route  (scan_en)           (margin
+                   of lane-03                            5 ps)
+top-06       top   trial clock tree  -127.3     -        -18.6     0          -   -          -
+                   and global route  (gate               after
+                   of top-04         enable)             12,263
+                                                         buffers
+lane-05      lane  GDS, sign-off     +54.7      0        -8.2      0          0   6,001 um2, 38,281
+                   FAIL (4 checks)                                                58.7%
+top-07       top   clock tree,       -          -        -         -          -   -          -
+                   stopped (hold
+                   buffers)
+lane-06      lane  ECO of lane-05,   -          -        -         -          -   -          -
+                   stopped in
+                   detailed route
+top-08       top   global route      -383.0     -32,102  -36.4     0          -   -          -
+                   (own lane         (scan_out,          (after
+                   trunk)            old                 10,464
+                                     budget)             buffers)
+lane-07      lane  GDS, sign-off     +53.1      0        -4.0      0          0   6,010 um2, 38,428
+                   FAIL (1 miss,                                                  58.7%
+                   3 stale rows)
+lane-08      lane  ECO of lane-07,   -          -        -         -          -   -          -
+                   stopped in
+                   detailed route
+top-09       top   detailed route    -55.4      -15,202  -28.9     214        -   -          -
+                   of a congested    (after              (after    (allowed)
+                   global route,     tree)               9,552
+                   stopped                               buffers)
+lane-10      lane  detailed route,   +13.8      0        -         0          0   -          -
+                   finish not        (global                       (DRT)
+                   ended             route)
+top-10       top   placement,        -          -        -         -          -   -          -
+                   failed (DPL-0033
+                   on 117 taps)
+top-11       top   placement         -135.2     -6,394   -         -          -   -          -
+lane-11      lane  GDS, sign-off     +40.1      0        -0.5      0          0   6,011 um2, 38,444
+                   OPEN (1 hold                                                   58.7%
+                   miss), ECO
+                   stopped
+top-12       top   placement read,   -137.2     -20,279  -69.2     526        -   7,941 um2, 49,654
+                   tree stopped                                    (trial)        71.3%
+top-13       top   placement, skew   -138.2     -733     -69.1     -          -   -          -
+                   pins moved
+top-14       top   GDS, sign-off     -217.3     -        -54.3     0          0   9,354 um2, 65,027
+                   FAIL (6 checks)                                                72.6%
+top-15       top   detailed route,   -50.5      -16,273  -17.6     0          -   -          -
+                   stopped (out of   (after              (after
+                   memory)           tree)               10,711
+                                                         buffers)
+lane-12      lane  GDS, sign-off     +40.8      0        +2.0      0          0   6,011 um2  38,448
+                   PASS (ECO)
+top-16       top   GDS, sign-off     -79.4      -1,008   +10.4     0          0   9,840 um2, 71,551
+                   FAIL (3 open                                                   71.4%
+                   checks)
+top-17       top   global route,     +0.1       0        -48.6     0          -   -          -
+                   stopped           (after              (after
+                                     tree)               global
+                                                         route)
+top-18       top   ECO on top-16,    -40.7      -362     -9.3      0          -   -          73,436
+                   sign-off stopped                      (FF)
+                   (2 checks fail)
+top-19       top   second ECO,       -24.0      -55      -4.1      0          -   -          75,079
+                   sign-off FAIL                         (FF)
+                   (slack only)
+top-20       top   VT swaps, GDS,    +6.3       0        +1.4      0          0   10,158 um2 75,079
+                   sign-off PASS
+lane-keyx-01 lane  detailed route,   +6.1       0        +4.9      0          0   -          44,785
+                   finish not run    (global             (global
+                                     route)              route)
+lane-keyx-02 lane  first keyx ECO,   +41.1      0        -1.9      0          0   6,431 um2  -
+                   sign-off FAIL
+lane-keyx-03 lane  keyx ECO at own   +42.4      0        -0.8      0          0   6,446 um2  41,120
+                   margins, FAIL
+lane-keyx-04 lane  second keyx ECO,  +41.2      0        +5.6      0          0   6,511 um2, 42,011
+                   sign-off PASS                                                  61.0%
+top-keyx-01  top   keyx top, first   -43.1      -        -19.2     0          0   -          -
+                   ECO round         (ECO's              (ECO's
+                                     own)                own)
+============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
 and the percentage the utilization of the core with the macros. On
@@ -168,4 +177,9 @@ top-18-eco       first ECO round on the routed top of run top-16
 top-19-eco       second ECO round, every check but slack passes
 top-20-vt        threshold-voltage swaps, top signed off
 lane-keyx-01     keyx lane in the base's floorplan, routed, finish not run
+lane-keyx-02     keyx lane finished, first ECO at the base's margins, sign-off FAIL
+lane-keyx-03     keyx lane ECO at its own margins, sign-off FAIL on 0.8 ps hold
+lane-keyx-04     keyx lane second ECO round, signed off
+top-keyx-01      keyx top from the base top's floorplan, routed, first ECO round
+release-1.0      release runs of both revisions
 ================ ==============================================================

@@ -3,9 +3,9 @@
 .. keyx lane ECO with its own margins
 .. ============================================================================
 
-===================================================
+====================================================
 Run lane-keyx-03: keyx lane ECO with its own margins
-===================================================
+====================================================
 
 The keyx lane's ECO stage ran again from the finished lane of run
 lane-keyx-02, with a hold margin of 6 ps and slew and capacitance repaired

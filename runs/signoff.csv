@@ -21,18 +21,18 @@ spl_lane-keyx,bench_classify_start_ns,90679.9
 spl_lane-keyx,bench_cycles,99887
 spl_lane-keyx,bench_periodic_records_per_cycle,3.55
 spl_lane-keyx,bench_records_per_cycle,4
-spl_lane-keyx,cell_area_um2,6445.89
+spl_lane-keyx,cell_area_um2,6511.21
 spl_lane-keyx,core_area_um2,21892.2
 spl_lane-keyx,die_area_um2,22536
 spl_lane-keyx,excepted_endpoints,0
 spl_lane-keyx,exceptions,2
-spl_lane-keyx,hold_slack_ns,-0.000767
+spl_lane-keyx,hold_slack_ns,0.005646
 spl_lane-keyx,period_ns,0.952
-spl_lane-keyx,power_mw,65.408
-spl_lane-keyx,setup_slack_ns,0.042387
+spl_lane-keyx,power_mw,65.4515
+spl_lane-keyx,setup_slack_ns,0.041245
 spl_lane-keyx,synth_cells,33260
 spl_lane-keyx,timed_endpoints,39308
-spl_lane-keyx,wire_length_um,239348
+spl_lane-keyx,wire_length_um,240236
 spl_top-base,bench_classify_end_ns,93058
 spl_top-base,bench_classify_start_ns,90677
 spl_top-base,bench_cycles,99866

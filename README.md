@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of run top-19 (218.3 x 65
 
 ## Status
 
-Both levels of the base revision give `SIGNOFF PASS`: the lane on its ECO result (run lane-12, run again with the current RTL) and the top on run top-20. Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off, and flat timing is still open (`signoff/pending`), as is the revision `keyx`.
+Both levels of the base revision give `SIGNOFF PASS`: the lane on its ECO result (run lane-12, run again with the current RTL) and the top on run top-20. The revision `keyx` gives `SIGNOFF PASS` on its lane (run lane-keyx-04) and is not signed off on its top (run top-keyx-01). Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Two changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), and the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735, bench case `pulse_lines`). The top of record has the second change as a gate patched into its routed netlist, which sign-off's equivalence check proved against a new synthesis of the RTL.
 
@@ -16,7 +16,11 @@ Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and 
 
 Top: `spl_top` gives `SIGNOFF PASS` (29 checks) on run top-20: setup +6.3 ps at SS, hold +1.4 ps, port skew 42.7 ps against 47.6 ps, clock pin slew 51.5 ps at TT, static IR drop 0.90%, 0 DRC violations (record `runs/top-20-vt.rst`). It was made from the routed top of run top-16 (flow of commit f69225f) by two rounds of the top's ECO stage (`make top-eco-run`, runs top-18 and top-19: the head-flag change as a patch that sign-off's equivalence check proved, 145 buffers at lane input pins whose slew reached 751 ps, clock-leaf splits, port-register balance, slew, setup and hold repair, every signal net routed again) and a threshold-voltage swap stage without a new route (`make top-eco-vt-run`, 73 cells and 2 clock buffers). The rounds are now make stages (`make top-eco-vt`: two ECO rounds, each on sign-off's extraction of the round before, then the swaps), with the settings of runs top-18 to top-20 but for the lane-pin buffers, which now keep every lane input under 80 ps of slew, inside the lane views' slew axis (92.16 ps), where run top-18 buffered only pins over 200 ps. A rebuild of the base top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers after a port-register balance that has since been taken out; its register tree was 736.7 ps against 558.3 ps in run top-16. The keyx top, built from synthesis by the same flow (run top-keyx-01), came out at 558.0 ps and routed to 0 violations, so the flow itself reaches a routed top. The base top of record is still not made again by `make` from the committed files, and `make signoff` from a clean checkout was not run (records `runs/top-17-groute.rst`, `runs/top-keyx-01.rst`).
 
-Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Its lane is built by `make keyx-lane` from the base lane's own floorplan: run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593) and routed it to 0 violations, with die, rows, tracks, every pin, the macros, the taps and the grid equal to the base's in a line-by-line listing. Its finish, ECO, views and sign-off were not run, and the keyx top was not built (record `runs/lane-keyx-01.rst`).
+Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Both levels are built by `make` from the base's own floorplans (`flow/keyx.mk`), and a line-by-line listing of die, rows, tracks, every pin, the macros, the taps, the blockages and the grid equals the base's at each level (106,459 lines for the lane, 163,889 for the top).
+
+Lane `keyx`: signed off. Run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593, +8.1%) and routed it; the first ECO round at the base lane's margins left -1.9 ps of hold and 35 slew misses (run lane-keyx-02), the round at its own margins -0.8 ps of hold and 5 clock pins at 61.3 ps (run lane-keyx-03), and a second round on sign-off's extraction of that result gave `SIGNOFF PASS` (29 checks): setup +41.2 ps at SS, hold +5.6 ps at FF, clock pin slew 50.1 ps at TT, IR drop 0.54%, 0 DRC violations (run lane-keyx-04, record `runs/lane-keyx-04.rst`).
+
+Top `keyx`: not signed off. Run top-keyx-01 built it from synthesis (48,023 cells, base 45,543) on the base lane's views through placement, tree and route (0 DRC violations), and its first ECO round ran on the keyx lane's views; the round's own timing left -43.1 ps of setup into lane 3's `rec_valid` and -19.2 ps of hold at `u_line_out.spare_valid` (record `runs/top-keyx-01.rst`). The second ECO round and the threshold-voltage swaps, which closed the base top, were not run on it.
 
 ## Targets and results
 
@@ -24,9 +28,9 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured |
 |---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off); top: setup +6.3 ps at SS, hold +1.4 ps, clock latency 556 ps at SS, port skew 42.7 ps, clock pin slew 51.5 ps at TT (run top-20, signed off); flat timing of the hierarchy -91.6 ps setup at SS, -29.9 ps hold at SS and -21.5 ps at FF (runs top-19 and lane-12) |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off); top: setup +6.3 ps at SS, hold +1.4 ps, clock latency 556 ps at SS, port skew 42.7 ps, clock pin slew 51.5 ps at TT (run top-20, signed off); flat timing of the hierarchy -89.4 ps setup at SS, +6.3 ps hold at SS and -20.0 ps at FF in func mode, -9.4 ps hold at SS in shift mode (`make check-flat-timing` on runs top-20 and lane-12, port budgets on the top's own registers) |
 | Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | top: host-clock port skew 3.6 ps at SS, and no host-clock path among the worst paths (run top-16 sign-off); the +830.8 ps setup figure of the worst host-clock path is from run top-14 |
-| Scan shift clock | 100 MHz | lane: setup +5,389 ps at SS in shift mode (run lane-12); top: +5,271 ps (run top-16); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-19 and lane-12 netlists) |
+| Scan shift clock | 100 MHz | lane: setup +5,389 ps at SS in shift mode (run lane-12); top: +5,271 ps (run top-16); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-20 and lane-12 netlists) |
 | Record port (west) | 430 ps input and output delay | constrained with the specification's budget and met in the run top-19 sign-off but for one scan input, whose hold misses by 4.1 ps at FF |
 | Line port (east) | 620 ps input and output delay | met at every corner in the run top-19 sign-off (output setup +13.4 ps and input setup from `line_ready` -16.4 ps at SS in run top-18) |
 | Skew report port (north) | 1.25 ns input and output delay | `skew_ready` paths +830.8 ps at SS (run top-14 sign-off) |
@@ -34,8 +38,9 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 | Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 51.4% at the floorplan, 58.7% routed (run lane-11) |
 | Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 71.4% utilization at placement, 852 mm of wire and none above M7, 0 DRC violations (run top-16) |
 | Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,448 routed with its hold buffers (run lane-12); top 45,721 synthesized, 71,551 routed (run top-16) 73,436 after the first ECO round (run top-18) and 75,079 after the second (run top-19), 42,080 without buffers and ties by the sign-off size check |
-| SLVT share | at most 35% of cells | lane 6.2% of 38,448 cells, top 5.9% of 75,079 (`scripts/check_vt.py` on the final netlists of runs lane-12 and top-19) |
+| SLVT share | at most 35% of cells | lane 6.2% of 38,448 cells, top 5.9% of 75,079 (`scripts/check_vt.py` on the final netlists of runs lane-12 and top-20) |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (run lane-12), top 0.90% with ideal supplies at its M7 pin shapes (run top-16; the ir check passed again on runs top-18 and top-19); estimates, since the SRAM powers are the specification's |
+| Revision keyx | same outline, pins and targets | lane: setup +41.2 ps, hold +5.6 ps, clock pin slew 50.1 ps, IR 0.54%, 42,011 cells, `SIGNOFF PASS` (run lane-keyx-04); top: first ECO round only, -43.1 ps setup and -19.2 ps hold by the round's own timing (run top-keyx-01), not signed off |
 | Latency | staging SRAM write within 15 cycles of acceptance | base 13 edges, keyx 14 edges for every record under back-pressure (`make check-latency`, `make check-latency-keyx`) |
 | Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high, 3.55 for a periodic key order (bench runs `test=workload` and `test=periodic`, commit e815bcf) |
 
@@ -60,7 +65,7 @@ This runs the design, bench, coverage and mutant checks of `signoff` on both lev
 | `make check-internal-runs` | Bench runs that force internal state: power-up handshake levels, count saturation, core reset pulses |
 | `make check-mutant-proofs` | Equivalence proofs of the surviving mutants that change no port |
 
-`make signoff` builds both levels to GDS from the committed files (each flow stage again only where the content of its inputs changed), runs the full `signoff run` of the lane and then of the top, and then every own check, and reports each. It takes several hours and runs outside CI. `make handoff REVISION=base` writes the hand-off views of both levels under `build/handoff/base` (`doc/integration.rst`).
+`make signoff` builds both levels of both revisions to GDS from the committed files (each flow stage again only where the content of its inputs changed; the top through its closure stages, `make top-eco-vt` and `make keyx-top-eco-vt`), runs the full `signoff run` of each lane and then of each top, and then every own check, and reports each. It takes many hours, runs outside CI, and has not been run end to end: the figures of record come from the stages run one by one, as each record in `runs/` says. `make handoff REVISION=base` (or `keyx`) writes the hand-off views of both levels under `build/handoff/REVISION` (`doc/integration.rst`). The release runs of release 1.0 are recorded in `runs/release-1.0.rst`.
 
 ## Tools
 
