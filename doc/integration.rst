@@ -311,9 +311,9 @@ Shift-mode port hold   The hand-off timing reports (OpenSTA) read hold
 Top floorplan rule     The layers rule fails because the top's flow names
                        M8 as the global router's top layer, with every M8
                        track removed. The routed tops have no wire above M7
-Revision keyx top      Routed with one ECO round (run top-keyx-01): the
-                       round's own timing left -43.1 ps setup into lane
-                       3's ``rec_valid`` and -19.2 ps hold at
-                       ``u_line_out.spare_valid``. Not signed off; its
-                       hand-off views are those of this routed database
+Revision keyx top      Routed with one ECO round (run top-keyx-01), not
+                       signed off: setup -50.3 ps at SS, hold -23.8 ps at
+                       FF, port skew 56.8 ps, 4 slew misses (release run).
+                       Its hand-off views are those of this routed
+                       database
 ====================== =====================================================

@@ -119,9 +119,9 @@ lane-keyx-03 lane  keyx ECO at own   +42.4      0        -0.8      0          0 
                    margins, FAIL
 lane-keyx-04 lane  second keyx ECO,  +41.2      0        +5.6      0          0   6,511 um2, 42,011
                    sign-off PASS                                                  61.0%
-top-keyx-01  top   keyx top, first   -43.1      -        -19.2     0          0   -          -
-                   ECO round         (ECO's              (ECO's
-                                     own)                own)
+top-keyx-01  top   keyx top, first   -50.3      -1,175   -23.8     0          0   10,132 um2 71,414
+                   ECO round,                            (FF)
+                   sign-off FAIL
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,

@@ -15,16 +15,16 @@ Revision  Level     Database (flow variant)          Commit   Verdict
 ========= ========= ================================ ======== ========================
 base      spl_lane  run lane-12 (``eco``)            627df55  SIGNOFF PASS, 29 checks
 base      spl_top   run top-20 (``eco6``)            4670195  SIGNOFF PASS, 30 checks
-keyx      spl_lane  run lane-keyx-04 (``keyx-eco2``) 297ea3e  SIGNOFF PASS, 29 checks,
-                                                              without ``--release``
-keyx      spl_top   run top-keyx-01 (``keyx-eco``)   297ea3e  see below
+keyx      spl_lane  run lane-keyx-04 (``keyx-eco2``) 297ea3e  SIGNOFF PASS, 30 checks
+keyx      spl_top   run top-keyx-01 (``keyx-eco``)   297ea3e  SIGNOFF FAIL, 25 passed,
+                                                              6 failed
 ========= ========= ================================ ======== ========================
 
 The commands were::
 
     signoff run -j 3 signoff/spl_lane.toml --release --out build/signoff/spl_lane-release
     signoff run -j 6 signoff/spl_top.toml -D result=eco6 --release --out build/signoff/spl_top-release
-    signoff run -j 4 signoff/spl_lane_keyx.toml -D result=keyx-eco2 --record --out build/signoff/spl_lane-keyx
+    signoff run -j 4 signoff/spl_lane_keyx.toml -D result=keyx-eco2 --release --out build/signoff/spl_lane-keyx-release
     signoff run -j 5 signoff/spl_top_keyx.toml -D result=keyx-eco -D lane_result=keyx-eco2 --release \
         --out build/signoff/spl_top-keyx
 
@@ -36,9 +36,9 @@ release run of the base top was stopped by the project's memory guard
 while it ran beside the keyx top's detailed route, and was run again
 alone.
 
-The keyx lane was judged by a plain sign-off run with ``--record``, not
-by ``--release``: its release run was not made in the time of this
-session, and is open.
+The keyx top's run failed on slack, clocks, electrical, drc, lvs and
+record (``runs/top-keyx-01.rst``, and each as a row of
+``signoff/pending``).
 
 The base revision is released signed off. The revision ``keyx`` is
 released with its top not signed off, from its best routed database (the

@@ -87,3 +87,56 @@ lane-keyx-03) did, by its own timing on that extraction:
 
 The round's final report, on the flow's own extraction, gave -50.3 ps of
 setup at SS.
+
+4. Sign-off
+===========
+
+The first round's result was judged by a release run (commit 297ea3e)::
+
+    signoff run -j 5 signoff/spl_top_keyx.toml -D result=keyx-eco -D lane_result=keyx-eco2 --release \
+        --out build/signoff/spl_top-keyx
+
+``SIGNOFF FAIL spl_top-keyx: 25 passed; failed: drc, lvs, slack, clocks,
+electrical, record``. Frozen (ports, pins, pin order, outline against the
+base top of record), equivalence, levels (against the keyx lane's own
+sign-off run, PASS), IR drop and mutants passed.
+
+======================== ===================== ================================
+Check                    Figure                Cause
+======================== ===================== ================================
+slack, setup SS          -50.3 ps, 82          sampler SRAM read data into the
+                         endpoints             selector's splitter register
+                                               (typical-only SRAM views)
+slack, hold FF           -23.8 ps, 68          ``line_ready`` into the line
+                         endpoints             output's read pointer, an input
+                                               that is setup-critical too
+clocks, port skew        56.8 ps at FF (47.6   record slot registers; the
+                         allowed), 23 of 1,608 round's balance left 52.2 ps on
+                                               the extraction before its route
+electrical, slew SS      4 pins, 354.4 ps      slew repaired on the extraction
+                                               before the round's route
+drc and lvs, gds/cells   the lane cell differs the top's GDS held the lane of
+                         from its library      run lane-keyx-03, the library
+                                               that of run lane-keyx-04
+record                   no row                a release run records no figures
+======================== ===================== ================================
+
+The top's GDS was then merged again with the lane of run lane-keyx-04
+(``do-gds`` of the flow variant ``keyx-eco`` with that lane's GDS), and
+``signoff run --only lvs`` passed (7 of 7 items); drc was not run again.
+In ``make`` the closure's rounds take the closed keyx lane's GDS.
+
+Other figures of the run: clock latency 576.6 ps at SS, skew 203.5 ps,
+clock pin slew 50.4 ps at TT, IR drop 0.94%, 71,414 placed cells, 44,126
+logic cells (size check), 73.1% utilization, 945 mm of wire, 303.1 mW,
+0 DRC violations in the deck's windows, mutants 90.0%.
+
+5. Result
+=========
+
+The keyx top is routed in the base top's outline with every pin of it,
+and is not signed off. What is left is the work that closed the base top
+(runs top-19 and top-20): a second ECO round on sign-off's extraction of
+this one (``make keyx-top-eco2``) and the threshold-voltage swaps
+(``make keyx-top-eco-vt``). Neither was run, for lack of time in this
+session.

@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of run top-19 (218.3 x 65
 
 ## Status
 
-Both levels of the base revision give `SIGNOFF PASS`: the lane on its ECO result (run lane-12, run again with the current RTL) and the top on run top-20. The revision `keyx` gives `SIGNOFF PASS` on its lane (run lane-keyx-04) and is not signed off on its top (run top-keyx-01). Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
+Both levels of the base revision give `SIGNOFF PASS`, in their runs of record and in their release runs (`runs/release-1.0.rst`): the lane on its ECO result (run lane-12, run again with the current RTL) and the top on run top-20. The revision `keyx` gives `SIGNOFF PASS` on its lane (run lane-keyx-04) and is not signed off on its top (run top-keyx-01). Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Two changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), and the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735, bench case `pulse_lines`). The top of record has the second change as a gate patched into its routed netlist, which sign-off's equivalence check proved against a new synthesis of the RTL.
 
@@ -20,7 +20,7 @@ Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its o
 
 Lane `keyx`: signed off. Run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593, +8.1%) and routed it; the first ECO round at the base lane's margins left -1.9 ps of hold and 35 slew misses (run lane-keyx-02), the round at its own margins -0.8 ps of hold and 5 clock pins at 61.3 ps (run lane-keyx-03), and a second round on sign-off's extraction of that result gave `SIGNOFF PASS` (29 checks): setup +41.2 ps at SS, hold +5.6 ps at FF, clock pin slew 50.1 ps at TT, IR drop 0.54%, 0 DRC violations (run lane-keyx-04, record `runs/lane-keyx-04.rst`).
 
-Top `keyx`: not signed off. Run top-keyx-01 built it from synthesis (48,023 cells, base 45,543) on the base lane's views through placement, tree and route (0 DRC violations), and its first ECO round ran on the keyx lane's views; the round's own timing left -43.1 ps of setup into lane 3's `rec_valid` and -19.2 ps of hold at `u_line_out.spare_valid` (record `runs/top-keyx-01.rst`). The second ECO round and the threshold-voltage swaps, which closed the base top, were not run on it.
+Top `keyx`: not signed off. Run top-keyx-01 built it from synthesis (48,023 cells, base 45,543) on the base lane's views through placement, tree and route (0 DRC violations), and ran its first ECO round on the keyx lane's views. Its release run (`signoff run --release`, commit 297ea3e) gave `SIGNOFF FAIL`, 25 checks passed: setup -50.3 ps at SS (82 endpoints, sampler SRAM read data into the selector), hold -23.8 ps at FF (68 endpoints from `line_ready`), port skew 56.8 ps against 47.6 ps, 4 slew misses at up to 354 ps, and drc and lvs on a lane GDS of the previous keyx lane round, which passes lvs once merged again (record `runs/top-keyx-01.rst`; each miss is a row of `signoff/pending`). The second ECO round and the threshold-voltage swaps, which closed the base top, were not run on it.
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 | Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,448 routed with its hold buffers (run lane-12); top 45,721 synthesized, 71,551 routed (run top-16) 73,436 after the first ECO round (run top-18) and 75,079 after the second (run top-19), 42,080 without buffers and ties by the sign-off size check |
 | SLVT share | at most 35% of cells | lane 6.2% of 38,448 cells, top 5.9% of 75,079 (`scripts/check_vt.py` on the final netlists of runs lane-12 and top-20) |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (run lane-12), top 0.90% with ideal supplies at its M7 pin shapes (run top-16; the ir check passed again on runs top-18 and top-19); estimates, since the SRAM powers are the specification's |
-| Revision keyx | same outline, pins and targets | lane: setup +41.2 ps, hold +5.6 ps, clock pin slew 50.1 ps, IR 0.54%, 42,011 cells, `SIGNOFF PASS` (run lane-keyx-04); top: first ECO round only, -43.1 ps setup and -19.2 ps hold by the round's own timing (run top-keyx-01), not signed off |
+| Revision keyx | same outline, pins and targets | lane: setup +41.2 ps, hold +5.6 ps, clock pin slew 50.1 ps, IR 0.54%, 42,011 cells, `SIGNOFF PASS` (run lane-keyx-04); top: first ECO round only, setup -50.3 ps at SS, hold -23.8 ps at FF, port skew 56.8 ps (run top-keyx-01 release run), not signed off |
 | Latency | staging SRAM write within 15 cycles of acceptance | base 13 edges, keyx 14 edges for every record under back-pressure (`make check-latency`, `make check-latency-keyx`) |
 | Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high, 3.55 for a periodic key order (bench runs `test=workload` and `test=periodic`, commit e815bcf) |
 
