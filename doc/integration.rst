@@ -251,6 +251,13 @@ another reference register for the port budgets, so its slack can differ
 from these reports, on port paths most. The sign-off figures in sections
 3, 6 and 10 are the figures of record.
 
+The keyx top's GDS was merged again with the closed keyx lane after its
+sign-off run, so its hand-off was made with
+``HANDOFF_TOP_SIGNOFF=build/signoff/spl_top-keyx-remerge``, a run of
+parasitics and lvs on the merged GDS (both passed). Its timing reports
+show what its sign-off showed: setup -50.3 ps at SS and hold -24.0 ps at
+FF in func mode.
+
 No abstract (LEF or Liberty) of ``spl_top`` is delivered. The revision
 ``keyx`` takes its lane's second ECO round (run lane-keyx-04) and its
 top's first ECO round (run top-keyx-01, not signed off).
