@@ -125,12 +125,12 @@ signoff-top: top-eco-vt
 # the stages that read a configuration follow its content.
 signoff-lane-keyx: keyx-lane-views
 	@mkdir -p build/release
-	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane_keyx.toml -D result=keyx-eco2 --out build/signoff/spl_lane-keyx | tee build/release/spl_lane_keyx.log
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane_keyx.toml -D result=$(KEYX_LANE_ECO2_VARIANT) --out build/signoff/spl_lane-keyx | tee build/release/spl_lane_keyx.log
 	tail -n 1 build/release/spl_lane_keyx.log | grep -q "SIGNOFF PASS"
 
 signoff-top-keyx: keyx-top-eco-vt
 	@mkdir -p build/release
-	signoff run -j $(SIGNOFF_CORES) signoff/spl_top_keyx.toml -D lane_result=keyx-eco2 --out build/signoff/spl_top-keyx | tee build/release/spl_top_keyx.log
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_top_keyx.toml -D lane_result=$(KEYX_LANE_ECO2_VARIANT) --out build/signoff/spl_top-keyx | tee build/release/spl_top_keyx.log
 	tail -n 1 build/release/spl_top_keyx.log | grep -q "SIGNOFF PASS"
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,8 @@ KEYX_LANE_ECO_VARIANT = keyx-eco
 KEYX_LANE_RESULTS     = $(FLOW_BUILD)/lane/results/asap7/spl_lane/$(KEYX_LANE_VARIANT)
 KEYX_LANE_ECO_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spl_lane/$(KEYX_LANE_ECO_VARIANT)
 # The closed keyx lane: the second ECO round (keyx-lane-eco2)
-KEYX_LANE_FINAL_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spl_lane/keyx-eco2
+KEYX_LANE_ECO2_VARIANT  = keyx-eco2
+KEYX_LANE_FINAL_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spl_lane/$(KEYX_LANE_ECO2_VARIANT)
 KEYX_LANE_LOGS        = $(FLOW_BUILD)/lane/logs/asap7/spl_lane/$(KEYX_LANE_VARIANT)
 KEYX_LANE_STAMPS      = $(FLOW_BUILD)/lane/stamps-keyx
 KEYX_LANE_VIEWS       = $(FLOW_BUILD)/views/keyx
@@ -138,7 +139,7 @@ keyx-lane-eco-rc: keyx-lane-eco
 keyx-lane-eco2: keyx-lane-eco-rc
 	$(STAGE) $(KEYX_LANE_STAMPS)/eco2 "$(KEYX_LANE_STAMPS)/eco-rc $(SCRIPTS)/eco.tcl" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-eco-run \
-	  KEYX_LANE_ECO_FROM=$(KEYX_LANE_ECO_RESULTS) KEYX_LANE_ECO_VARIANT=keyx-eco2 \
+	  KEYX_LANE_ECO_FROM=$(KEYX_LANE_ECO_RESULTS) KEYX_LANE_ECO_VARIANT=$(KEYX_LANE_ECO2_VARIANT) \
 	  LANE_ECO_HOLD_MARGIN=$(KEYX_LANE_ECO2_HOLD_MARGIN) KEYX_LANE_ECO_DESIGN_MARGIN=$(KEYX_LANE_ECO_DESIGN_MARGIN) \
 	  LANE_ECO_REROUTE=$(LANE_ECO_REROUTE) LANE_ECO_SPEF_DIR=$(CURDIR)/$(KEYX_LANE_ECO_RC)/parasitics
 
