@@ -131,6 +131,14 @@ clock pin slew 50.4 ps at TT, IR drop 0.94%, 71,414 placed cells, 44,126
 logic cells (size check), 73.1% utilization, 945 mm of wire, 303.1 mW,
 0 DRC violations in the deck's windows, mutants 90.0%.
 
+The placement density of the routed top after the ECO round (the lanes
+in one column, the west column with the record input, sampler and key
+stage, the east column with the line pairs), drawn by
+``flow/scripts/save_layout.tcl`` from the database of flow variant
+``keyx-eco``:
+
+.. image:: top-keyx-01-routed.png
+
 5. Result
 =========
 
