@@ -241,6 +241,17 @@ check-faults:
 	  scripts/check_flat_timing.sh >$(FAULT_OUT)/flat_timing.log 2>&1
 	grep -q "unannotated drivers: 4" $(FAULT_OUT)/flat_timing.log
 
+# flat timing, a top SDC that does not source the port budget helper, which
+# the top's session rewrites to leave the lanes' registers out of the mean
+	rm -rf $(FAULT_OUT)/flat_nohook && mkdir -p $(FAULT_OUT)/flat_nohook
+	sed '/source \/opt\/signoff\/sdc.tcl/d' constraints/spl_top_func.sdc >$(FAULT_OUT)/flat_nohook/spl_top_func.sdc
+	cp constraints/spl_lane_func.sdc $(FAULT_OUT)/flat_nohook/
+	! FLAT_CONSTRAINTS=$(FAULT_OUT)/flat_nohook FLAT_NO_SPEF=1 \
+	  FLAT_TOP_NETLIST=tests/cases/flat/spl_top.v FLAT_LANE_NETLIST=tests/cases/flat/spl_lane.v \
+	  FLAT_MODES=func FLAT_CORNERS=slow OUT=$(FAULT_OUT)/flat_timing_nohook \
+	  scripts/check_flat_timing.sh >$(FAULT_OUT)/flat_timing_nohook.log 2>&1
+	grep -q "spl_top_func.sdc does not source the port budget helper" $(FAULT_OUT)/flat_timing_nohook.log
+
 	@echo "every own check failed on its bad input"
 
 # ----------------------------------------------------------------------------

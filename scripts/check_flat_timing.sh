@@ -17,6 +17,8 @@ no_spef=${FLAT_NO_SPEF:-0}
 jobs=${JOBS:-2}
 threads=${THREADS:-2}
 out=${OUT:-build/checks/flat_timing}
+# folder of the level SDCs (spl_LEVEL_MODE.sdc)
+constraints=${FLAT_CONSTRAINTS:-constraints}
 script=$(dirname "$0")/flat_timing.tcl
 
 fail() {
@@ -46,7 +48,7 @@ for input in $inputs; do
 done
 for mode in $modes; do
   for level in top lane; do
-    [ -f "constraints/spl_${level}_$mode.sdc" ] || fail "constraints/spl_${level}_$mode.sdc not found"
+    [ -f "$constraints/spl_${level}_$mode.sdc" ] || fail "$constraints/spl_${level}_$mode.sdc not found"
   done
 done
 command -v sta >/dev/null || fail "sta is not on PATH"
@@ -75,7 +77,7 @@ run_session() {
   mkdir -p "$folder"
   start=$(date +%s)
   FLAT_LEVEL=$level FLAT_MODE=$mode FLAT_CORNER=$corner \
-  FLAT_SDC=constraints/spl_${level}_$mode.sdc FLAT_OUT=$folder \
+  FLAT_SDC=$constraints/spl_${level}_$mode.sdc FLAT_OUT=$folder \
   FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef \
   FLAT_LANE_NETLIST=$lane_netlist FLAT_LANE_SPEF=$lane_spef \
   FLAT_NO_SPEF=$no_spef FLAT_THREADS=$session_threads \
