@@ -122,6 +122,10 @@ lane-keyx-04 lane  second keyx ECO,  +41.2      0        +5.6      0          0 
 top-keyx-01  top   keyx top, first   -50.3      -1,175   -23.8     0          0   10,132 um2 71,414
                    ECO round,                            (FF)
                    sign-off FAIL
+lane-13      lane  rebuilt by make   +40.8      0        +2.0      0          0   6,011 um2  38,448
+                   from an empty
+                   build, sign-off
+                   PASS
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -181,5 +185,7 @@ lane-keyx-02     keyx lane finished, first ECO at the base's margins, sign-off F
 lane-keyx-03     keyx lane ECO at its own margins, sign-off FAIL on 0.8 ps hold
 lane-keyx-04     keyx lane second ECO round, signed off
 top-keyx-01      keyx top from the base top's floorplan, routed, first ECO round
+lane-13-rebuild  base lane made again from an empty build by make, signed off;
+                 lane views without the clock port's driving cell
 release-1.0      release runs of both revisions
 ================ ==============================================================
