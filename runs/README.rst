@@ -126,6 +126,13 @@ lane-13      lane  rebuilt by make   +40.8      0        +2.0      0          0 
                    from an empty
                    build, sign-off
                    PASS
+top-21       top   rebuilt by make,  -80.8      -839     -19.9     0          0   -          -
+                   first ECO round,                      (FF)
+                   timing checks
+                   FAIL
+lane-keyx-05 lane  rebuilt by make,  +42.4      0        -0.8      0          0   -          -
+                   first ECO round;
+                   second stopped
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -187,5 +194,9 @@ lane-keyx-04     keyx lane second ECO round, signed off
 top-keyx-01      keyx top from the base top's floorplan, routed, first ECO round
 lane-13-rebuild  base lane made again from an empty build by make, signed off;
                  lane views without the clock port's driving cell
+top-21-rebuild   base top made again from an empty build on the corrected views,
+                 first ECO round, sign-off's timing checks
+lane-keyx-05     keyx lane made again, first ECO round as run lane-keyx-03,
+                 second round stopped for memory
 release-1.0      release runs of both revisions
 ================ ==============================================================

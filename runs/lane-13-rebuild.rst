@@ -80,3 +80,19 @@ That is the hold that flat timing of run top-20 read at FF from lane
 outputs into the line pairs (-20.0 ps), where sign-off on those views
 passed: the top's hold repair saw lane outputs 20 ps later than they come.
 The top is now built on the corrected views (run top-21).
+
+4. Own checks on this build
+===========================
+
+Run on the lane of this run and the RTL of commit 48573b9 (make targets,
+each exit status 0): ``check-floorplan`` (placed lane), ``check-xprop``,
+``check-latency``, ``check-internal-runs``, ``check-mutant-proofs`` and
+``check-faults`` (every own check fails on its bad input, the new flat
+timing case included, commit d73fac8). ``check-floorplan-top`` on the
+placed top of run top-21 fails on its layers rule alone (the flow names M8
+as the router's top layer with no capacity on it; a row of
+``signoff/pending``). On the keyx copy: ``make keyx-bench`` (lock, design,
+bench and coverage of ``signoff``) passed, and the latency script on the
+patched RTL gave the staging write at edge 14 of the 15-cycle bound.
+``check-vt``, ``check-scan-shift`` and ``check-flat-timing`` need the
+closed top and were not run.

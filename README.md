@@ -8,13 +8,17 @@ The picture is the placement density of the routed top of run top-19 (218.3 x 65
 
 ## Status
 
-Both levels of the base revision give `SIGNOFF PASS`, in their runs of record and in their release runs (`runs/release-1.0.rst`): the lane on its ECO result (run lane-12, run again with the current RTL) and the top on run top-20. The revision `keyx` gives `SIGNOFF PASS` on its lane (run lane-keyx-04) and is not signed off on its top (run top-keyx-01). Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
+The base lane gives `SIGNOFF PASS`. The base top and the keyx top are not signed off on the lane views that the flow now writes. The keyx lane was signed off in run lane-keyx-04 and, made again from the empty build, matched that run's stages to its first ECO round to the digit before its second round was stopped for memory (run lane-keyx-05); the keyx top was not built again, since it starts from the base top's closed database.
+
+The build folder of this checkout was empty at the start of the latest working session (a new machine), so the lane and the top were made again by `make` from the committed files. The base lane came out equal to its run of record to the last digit and signs off again (run lane-13, `make signoff-lane`, 1 h 35 min at 12 threads from synthesis to the sign-off verdict). Its views are now written without the clock port's driving cell, which `set_drive 0` had not taken out of the model (commit 48573b9): every clock-to-output arc of the earlier fast view was 20.2 ps too long, which is the -20.0 ps of hold at FF that flat timing of runs top-20 and lane-12 read from lane outputs into the line pairs while sign-off on those views passed (`runs/lane-13-rebuild.rst`). The `SIGNOFF PASS` of the base top of run top-20 (release 1.0) therefore rests on fast views that gave the lane outputs 20 ps late, and its database is not on this machine. The base top was built again from synthesis on the corrected views (run top-21, `make top-eco-vt`, `runs/top-21-rebuild.rst`): placed at 72%, a register tree of 742.4 ps at SS (558 ps in runs top-16 and top-keyx-01; the tree builder's latency balance put eight delay buffers on the register trunk, and why it did so here and not there was not found), routed to 1 violation, and its first ECO round routed again to 0 violations. Sign-off's timing checks (slack, clocks, electrical) read, before and after that round: setup -71.8 and -80.8 ps at SS (record slots into lane 3's `rec_data`, through the round's new buffers at the lane input pins), hold -37.8 and -19.9 ps at FF, slew misses 66 and 14 (up to 364 ps, at those buffers), port skew 85.9 and 39.8 ps at SS (48.1 ps at FF after the round, one register over 47.6 ps). The second ECO round and the threshold-voltage swaps, which closed run top-20, had not ended when the session closed, so the base top is not signed off on the corrected views, and `make signoff` from a clean checkout has still not been run to its end.
+
+Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Two changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), and the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735, bench case `pulse_lines`). The top of record has the second change as a gate patched into its routed netlist, which sign-off's equivalence check proved against a new synthesis of the RTL.
 
-Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`). The release run of the same lane (`signoff run --release`, commit 977347b) also gave `SIGNOFF PASS`, 29 checks (record `runs/release-1.0.rst`).
+Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`). The release run of the same lane (`signoff run --release`, commit 977347b) also gave `SIGNOFF PASS`, 29 checks (record `runs/release-1.0.rst`). Run lane-13 made the same lane from an empty build folder by `make signoff-lane` (commit 48573b9) and gave `SIGNOFF PASS`, 29 checks, with the same figures.
 
-Top: `spl_top` gives `SIGNOFF PASS` (29 checks) on run top-20: setup +6.3 ps at SS, hold +1.4 ps, port skew 42.7 ps against 47.6 ps, clock pin slew 51.5 ps at TT, static IR drop 0.90%, 0 DRC violations (record `runs/top-20-vt.rst`). It was made from the routed top of run top-16 (flow of commit f69225f) by two rounds of the top's ECO stage (`make top-eco-run`, runs top-18 and top-19: the head-flag change as a patch that sign-off's equivalence check proved, 145 buffers at lane input pins whose slew reached 751 ps, clock-leaf splits, port-register balance, slew, setup and hold repair, every signal net routed again) and a threshold-voltage swap stage without a new route (`make top-eco-vt-run`, 73 cells and 2 clock buffers). The rounds are now make stages (`make top-eco-vt`: two ECO rounds, each on sign-off's extraction of the round before, then the swaps), with the settings of runs top-18 to top-20 but for the lane-pin buffers, which now keep every lane input under 80 ps of slew, inside the lane views' slew axis (92.16 ps), where run top-18 buffered only pins over 200 ps. A rebuild of the base top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers after a port-register balance that has since been taken out; its register tree was 736.7 ps against 558.3 ps in run top-16. The keyx top, built from synthesis by the same flow (run top-keyx-01), came out at 558.0 ps and routed to 0 violations, so the flow itself reaches a routed top. The base top of record is still not made again by `make` from the committed files, and `make signoff` from a clean checkout was not run (records `runs/top-17-groute.rst`, `runs/top-keyx-01.rst`).
+Top: `spl_top` gave `SIGNOFF PASS` (29 checks) on run top-20, on the lane views whose fast corner had the clock port's driving cell in every clock-to-output arc (see above): setup +6.3 ps at SS, hold +1.4 ps, port skew 42.7 ps against 47.6 ps, clock pin slew 51.5 ps at TT, static IR drop 0.90%, 0 DRC violations (record `runs/top-20-vt.rst`). It was made from the routed top of run top-16 (flow of commit f69225f) by two rounds of the top's ECO stage (`make top-eco-run`, runs top-18 and top-19: the head-flag change as a patch that sign-off's equivalence check proved, 145 buffers at lane input pins whose slew reached 751 ps, clock-leaf splits, port-register balance, slew, setup and hold repair, every signal net routed again) and a threshold-voltage swap stage without a new route (`make top-eco-vt-run`, 73 cells and 2 clock buffers). The rounds are now make stages (`make top-eco-vt`: two ECO rounds, each on sign-off's extraction of the round before, then the swaps), with the settings of runs top-18 to top-20 but for the lane-pin buffers, which now keep every lane input under 80 ps of slew, inside the lane views' slew axis (92.16 ps), where run top-18 buffered only pins over 200 ps. A rebuild of the base top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers after a port-register balance that has since been taken out; its register tree was 736.7 ps against 558.3 ps in run top-16. The keyx top, built from synthesis by the same flow (run top-keyx-01), came out at 558.0 ps and routed to 0 violations, so the flow itself reaches a routed top. The base top of record is still not made again by `make` from the committed files, and `make signoff` from a clean checkout was not run (records `runs/top-17-groute.rst`, `runs/top-keyx-01.rst`).
 
 Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Both levels are built by `make` from the base's own floorplans (`flow/keyx.mk`), and a line-by-line listing of die, rows, tracks, every pin, the macros, the taps, the blockages and the grid equals the base's at each level (106,459 lines for the lane, 163,889 for the top).
 
@@ -28,7 +32,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured |
 |---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off); top: setup +6.3 ps at SS, hold +1.4 ps, clock latency 556 ps at SS, port skew 42.7 ps, clock pin slew 51.5 ps at TT (run top-20, signed off); flat timing of the hierarchy -89.4 ps setup at SS, +6.3 ps hold at SS and -20.0 ps at FF in func mode, -9.4 ps hold at SS in shift mode (`make check-flat-timing` on runs top-20 and lane-12, port budgets on the top's own registers) |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off, and run lane-13 from an empty build, the same figures); top: setup +6.3 ps at SS, hold +1.4 ps, clock latency 556 ps at SS, port skew 42.7 ps, clock pin slew 51.5 ps at TT (run top-20, signed off on the earlier lane views); flat timing of the hierarchy -89.4 ps setup at SS, +6.3 ps hold at SS and -20.0 ps at FF in func mode, -9.4 ps hold at SS in shift mode (`make check-flat-timing` on runs top-20 and lane-12, port budgets on the top's own registers) |
 | Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | top: host-clock port skew 3.6 ps at SS, and no host-clock path among the worst paths (run top-16 sign-off); the +830.8 ps setup figure of the worst host-clock path is from run top-14 |
 | Scan shift clock | 100 MHz | lane: setup +5,389 ps at SS in shift mode (run lane-12); top: +5,271 ps (run top-16); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-20 and lane-12 netlists) |
 | Record port (west) | 430 ps input and output delay | constrained with the specification's budget and met in the run top-19 sign-off but for one scan input, whose hold misses by 4.1 ps at FF |
@@ -52,7 +56,7 @@ Figures that rest on the SRAMs' typical-only views (their paths, power and IR dr
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 1a474aa took 11 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`, with the top's mutant draw at 26 of 30. It ran beside the repair phase of a top ECO and a lane route. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 12648c2 took 11.5 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`. It ran beside the global route of the top and a lane detailed route. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
