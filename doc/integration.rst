@@ -309,7 +309,14 @@ Flat timing            -89.4 ps setup at SS and -20.0 ps hold at FF in
                        netlists and SPEF of runs top-20 and lane-12. The
                        setup miss enters lane 3 at 159 ps of slew, past
                        the end of the lane views' slew axis (92.16 ps);
-                       sign-off with the views passes
+                       sign-off with the views passes. The FF hold miss
+                       came from those lane views: their fast corner kept
+                       the clock port's driving cell in every
+                       clock-to-output arc, 20.2 ps too long, so hand-off
+                       views of release 1.0 overstate the lane's output
+                       delay at FF. Views written now leave the driving
+                       cell out (run lane-13); the top built on them
+                       (run top-21) is not closed yet
 Shift-mode port hold   The hand-off timing reports (OpenSTA) read hold
                        misses of up to -7.3 ps at FF on input ports in
                        shift mode (``line_ready``, ``rec_data``), where
