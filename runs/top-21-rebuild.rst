@@ -154,6 +154,12 @@ electrical``. The setup miss grew, as after the first round of run top-18
 record port, now runs through the buffer that the round put at the lane's
 input pin to keep its slew inside the views' axis, and that buffer's input
 is one of the 14 slew misses. The second round (``top-eco2``, margins 8,
-10 and 20) was started on sign-off's extraction of this result; it and the
-threshold-voltage swaps had not ended when the session closed, so the base
-top has no sign-off verdict on the corrected lane views.
+10 and 20) was started on sign-off's extraction of this result. By its
+own timing before its route it brought the port registers to 39.0 ps from
+the mean (15 clock buffers), buffered 3 lane input pins (93.5 ps worst),
+put in 317 buffers and resized 32 cells for slew, resized 100 cells and
+put in 1 buffer for setup, and 4 hold buffers, leaving setup at +2.9 ps
+on ``u_lane3/rec_data[124]`` (inside its 10 ps margin, RSZ-0062) and hold
+at -11.7 ps on ``u_line_out.read_entry[15]`` (RSZ-0064). Its detailed route and the threshold-voltage
+swaps had not ended when the session closed, so the base top has no
+sign-off verdict on the corrected lane views.
