@@ -8,9 +8,9 @@ The picture is the placement density of the routed top of run top-19 (218.3 x 65
 
 ## Status
 
-The base lane gives `SIGNOFF PASS`. The base top and the keyx top are not signed off on the lane views that the flow now writes. The keyx lane was signed off in run lane-keyx-04 and, made again from the empty build, matched that run's stages to its first ECO round to the digit before its second round was stopped for memory (run lane-keyx-05); the keyx top was not built again, since it starts from the base top's closed database.
+The base lane gives `SIGNOFF PASS`. The base top and the keyx top are not signed off on the lane views that the flow now writes. The keyx lane was signed off in run lane-keyx-04 and, made again from the empty build, matched that run's stages to its first ECO round to the digit before its second round was stopped for memory (run lane-keyx-05, commit 48573b9); the keyx top was not built again, since it starts from the base top's closed database.
 
-The build folder of this checkout was empty at the start of the latest working session (a new machine), so the lane and the top were made again by `make` from the committed files. The base lane came out equal to its run of record to the last digit and signs off again (run lane-13, `make signoff-lane`, 1 h 35 min at 12 threads from synthesis to the sign-off verdict). Its views are now written without the clock port's driving cell, which `set_drive 0` had not taken out of the model (commit 48573b9): every clock-to-output arc of the earlier fast view was 20.2 ps too long, which is the -20.0 ps of hold at FF that flat timing of runs top-20 and lane-12 read from lane outputs into the line pairs while sign-off on those views passed (`runs/lane-13-rebuild.rst`). The `SIGNOFF PASS` of the base top of run top-20 (release 1.0) therefore rests on fast views that gave the lane outputs 20 ps late, and its database is not on this machine. The base top was built again from synthesis on the corrected views (run top-21, `make top-eco-vt`, `runs/top-21-rebuild.rst`): placed at 72%, a register tree of 742.4 ps at SS (558 ps in runs top-16 and top-keyx-01; the tree builder's latency balance put eight delay buffers on the register trunk, and why it did so here and not there was not found), routed to 1 violation, and its first ECO round routed again to 0 violations. Sign-off's timing checks (slack, clocks, electrical) read, before and after that round: setup -71.8 and -80.8 ps at SS (record slots into lane 3's `rec_data`, through the round's new buffers at the lane input pins), hold -37.8 and -19.9 ps at FF, slew misses 66 and 14 (up to 364 ps, at those buffers), port skew 85.9 and 39.8 ps at SS (48.1 ps at FF after the round, one register over 47.6 ps). The second ECO round and the threshold-voltage swaps, which closed run top-20, had not ended when the session closed, so the base top is not signed off on the corrected views, and `make signoff` from a clean checkout has still not been run to its end.
+The build folder of this checkout was empty at the start of the latest working session (a new machine), so the lane and the top were made again by `make` from the committed files. The base lane came out equal to its run of record to the last digit and signs off again (run lane-13, `make signoff-lane`, 1 h 35 min at 12 threads from synthesis to the sign-off verdict). Its views are now written without the clock port's driving cell, which `set_drive 0` had not taken out of the model (commit 48573b9): every clock-to-output arc of the earlier fast view was 20.2 ps too long, which is the -20.0 ps of hold at FF that flat timing of runs top-20 and lane-12 read from lane outputs into the line pairs while sign-off on those views passed (`runs/lane-13-rebuild.rst`). The `SIGNOFF PASS` of the base top of run top-20 (release 1.0) therefore rests on fast views that gave the lane outputs 20 ps late, and its database is not on this machine. The base top was built again from synthesis on the corrected views (run top-21, `make top-eco-vt` at commit 48573b9, sign-off's timing checks at commit 12648c2, `runs/top-21-rebuild.rst`): placed at 72%, a register tree of 742.4 ps at SS (558 ps in runs top-16 and top-keyx-01; the tree builder's latency balance put eight delay buffers on the register trunk, and why it did so here and not there was not found), routed to 1 violation, and its first ECO round routed again to 0 violations. Sign-off's timing checks (slack, clocks, electrical) read, before and after that round: setup -71.8 and -80.8 ps at SS (record slots into lane 3's `rec_data`, through the round's new buffers at the lane input pins), hold -37.8 and -19.9 ps at FF, slew misses 66 and 14 (up to 364 ps, at those buffers), port skew 85.9 and 39.8 ps at SS (48.1 ps at FF after the round, one register over 47.6 ps). The second ECO round and the threshold-voltage swaps, which closed run top-20, had not ended when the session closed, so the base top is not signed off on the corrected views, and `make signoff` from a clean checkout has still not been run to its end.
 
 Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
 
