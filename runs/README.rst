@@ -133,6 +133,22 @@ top-21       top   rebuilt by make,  -80.8      -839     -19.9     0          0 
 lane-keyx-05 lane  rebuilt by make,  +42.4      0        -0.8      0          0   -          -
                    first ECO round;
                    second stopped
+lane-14      lane  tree stage trial, -          -        +5.0      -          -   -          -
+                   scan chains by                        (FF,
+                   clock leaf                            after
+                                                         repair)
+lane-15      lane  rebuilt by make   +40.8      0        +2.0      0          0   6,011 um2  38,448
+                   again, sign-off
+                   PASS
+top-22       top   rebuilt by make   -          -        -         0          -   -          -
+                   again, closure
+                   stages
+top-23       top   global-route      -          -        -         0          -   -          -
+                   trial, M7 as top
+                   layer
+top-24       top   tree stage        -          -        -         -          -   -          -
+                   trial, gate
+                   clusters
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -198,5 +214,10 @@ top-21-rebuild   base top made again from an empty build on the corrected views,
                  first ECO round, sign-off's timing checks
 lane-keyx-05     keyx lane made again, first ECO round as run lane-keyx-03,
                  second round stopped for memory
+lane-14-scan     scan chains ordered by clock leaf after the tree, trial
+lane-15-rebuild  base lane made again from an empty build, signed off
+top-22-rebuild   base top made again from an empty build, closure stages
+top-23-layers    why the global router gave M7 no capacity over the lanes
+top-24-tree      why the register tree came out at 742 ps
 release-1.0      release runs of both revisions
 ================ ==============================================================

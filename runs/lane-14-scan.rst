@@ -1,11 +1,11 @@
 .. ============================================================================
-.. lane-14-scan-order.rst
+.. lane-14-scan.rst
 .. Scan chains ordered by clock leaf, trial on the lane's tree stage
 .. ============================================================================
 
-=====================================================================
+=======================================================================
 Run lane-14: scan chains ordered by clock leaf (trial, not in the flow)
-=====================================================================
+=======================================================================
 
 The lane's hold repair after the tree puts most of its buffers on scan
 inputs, because placement stitches each chain before the tree is built
