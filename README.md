@@ -8,9 +8,17 @@ The picture is the placement density of the routed top of run top-19 (218.3 x 65
 
 ## Status
 
-The base lane gives `SIGNOFF PASS`. The base top and the keyx top are not signed off on the lane views that the flow now writes. The keyx lane was signed off in run lane-keyx-04 and, made again from the empty build, matched that run's stages to its first ECO round to the digit before its second round was stopped for memory (run lane-keyx-05, commit 48573b9); the keyx top was not built again, since it starts from the base top's closed database.
+The base lane gives `SIGNOFF PASS`. The base top, the keyx lane and the keyx top are not signed off on the lane views that the flow now writes.
 
-The build folder of this checkout was empty at the start of the latest working session (a new machine), so the lane and the top were made again by `make` from the committed files. The base lane came out equal to its run of record to the last digit and signs off again (run lane-13, `make signoff-lane`, 1 h 35 min at 12 threads from synthesis to the sign-off verdict). Its views are now written without the clock port's driving cell, which `set_drive 0` had not taken out of the model (commit 48573b9): every clock-to-output arc of the earlier fast view was 20.2 ps too long, which is the -20.0 ps of hold at FF that flat timing of runs top-20 and lane-12 read from lane outputs into the line pairs while sign-off on those views passed (`runs/lane-13-rebuild.rst`). The `SIGNOFF PASS` of the base top of run top-20 (release 1.0) therefore rests on fast views that gave the lane outputs 20 ps late, and its database is not on this machine. The base top was built again from synthesis on the corrected views (run top-21, `make top-eco-vt` at commit 48573b9, sign-off's timing checks at commit 12648c2, `runs/top-21-rebuild.rst`): placed at 72%, a register tree of 742.4 ps at SS (558 ps in runs top-16 and top-keyx-01; the tree builder's latency balance put eight delay buffers on the register trunk, and why it did so here and not there was not found), routed to 1 violation, and its first ECO round routed again to 0 violations. Sign-off's timing checks (slack, clocks, electrical) read, before and after that round: setup -71.8 and -80.8 ps at SS (record slots into lane 3's `rec_data`, through the round's new buffers at the lane input pins), hold -37.8 and -19.9 ps at FF, slew misses 66 and 14 (up to 364 ps, at those buffers), port skew 85.9 and 39.8 ps at SS (48.1 ps at FF after the round, one register over 47.6 ps). The second ECO round and the threshold-voltage swaps, which closed run top-20, had not ended when the session closed, so the base top is not signed off on the corrected views, and `make signoff` from a clean checkout has still not been run to its end.
+The build folder was empty again at the start of the latest working session, so both base levels were made again by `make` from commit 1f07564. The lane came out equal to runs lane-12 and lane-13 to the last digit and signs off again (run lane-15, `runs/lane-15-rebuild.rst`: setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, static IR drop 0.54%, 0 DRC violations). The top came out equal to run top-21 through its first ECO round, with the same 742 ps register tree (run top-22, `runs/top-22-rebuild.rst`), and its second ECO round and threshold-voltage swaps had not ended at commit f15ea7e.
+
+Three causes were found on copies of this session's databases, each with a trial and none yet in the flow that built run top-22:
+
+| Open item | Cause | Trial result |
+|---|---|---|
+| Top register tree at 742 ps (558 ps in runs top-16 and top-keyx-01), hold from `line_ready` into the line output's read pointer not repairable | The tree builder chose 300.2 um clusters for the 32 clock gates' own tree, which came out with 610 um of wire a sink, and its latency balance put 8 delay buffers on the register trunk to match it. The long tree's derates take the whole `line_ready` window: setup plus hold is -26.5 ps before repair | `-macro_clustering_max_diameter 50`: 557.8 ps, 1 delay buffer on the trunk, window +6.3 ps (run top-24, tree stage only) |
+| The top flow names M8 as the global router's top layer (floorplan layers rule) | The router copies a block's obstructions on the layer below its top layer onto the top layer, so the lanes' M6 obstruction blocks M7 over the lanes | Lane master shown to the router as a cell: M7 as top layer with full capacity, M2 to M6 still blocked, no overflow (run top-23, global route only) |
+| 6,028 hold buffers in the lane, 3,174 of them on scan inputs | Placement stitches the chains before the tree, so chain neighbours sit on different leaves | Chains ordered by clock leaf after the tree: 3,197 hold buffers, same timing after repair, all chains shift (run lane-14, tree stage only) |
 
 Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
 
@@ -56,7 +64,7 @@ Figures that rest on the SRAMs' typical-only views (their paths, power and IR dr
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 12648c2 took 11.5 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`. It ran beside the global route of the top and a lane detailed route. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit f15ea7e took 11.5 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`. It ran beside the top's ECO stage before that stage's detailed route. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
