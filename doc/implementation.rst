@@ -347,20 +347,26 @@ clock tree   SKIP_CTS_REPAIR_TIMING = 1, POST_CTS_TCL =   port budgets from
 clock tree   HOLD_SLACK_MARGIN = 5                        over the 8 ps hold
                                                           uncertainty (run
                                                           lane-04)
-routing      top: MAX_ROUTING_LAYER = M8, FASTROUTE_TCL   M7 usable over the
-             and PRE_GLOBAL_ROUTE_TCL = top_fastroute.tcl lanes, M8 empty
-                                                          (run top-05)
+clock tree   top: CTS_ARGS with                           gate tree short,
+             -macro_clustering_max_diameter 50            registers at 558 ps
+                                                          (run top-24)
+clock tree   lane: SPL_SCAN_LEAF_ORDER = 1                chains by clock leaf
+             (scan_leaf_order.tcl)                        (run lane-14)
+routing      top: MAX_ROUTING_LAYER = M7, FASTROUTE_TCL   M7 usable over the
+             and PRE_GLOBAL_ROUTE_TCL = top_fastroute.tcl lanes (run top-23)
 routing      top: PRE_DETAIL_ROUTE_TCL =                  no signal above M7
              top_detail_route.tcl (M2 to M7)
 ============ ============================================ =====================
 
 The top routes signals on M2 to M7, as its limit requires. The lanes hold
 M1 to M6, so a top net crosses a lane only vertically on M7 and turns in
-the channels and bands. With M7 as the router's top layer, the global
-router gives M7 no capacity over the lanes (run top-04). The flow
-therefore names M8 as the top layer and ``flow/scripts/top_fastroute.tcl``
-removes every M8 track, which keeps M7 usable over the lanes and leaves M8
-empty. ``flow/scripts/top_detail_route.tcl`` holds the detailed router to
+the channels and bands. The global router copies a block's obstructions
+on the layer below its top layer onto the top layer, so the lanes' M6
+obstruction left M7 without capacity over the lanes (run top-23).
+``flow/scripts/top_fastroute.tcl`` therefore shows the lane master to the
+global router as a standard cell for the length of each global route. Its
+M1 to M6 obstructions still hold, and M7 keeps its capacity over the
+lanes. ``flow/scripts/top_detail_route.tcl`` holds the detailed router to
 M7 as well.
 
 The scan swap replaces every DFFHQN flop by the SDFH flop of the same

@@ -46,7 +46,8 @@ LANE_FLOORPLAN_IN = $(LANE_STAMPS)/synth $(SCRIPTS)/macro_procs.tcl $(SCRIPTS)/l
 LANE_PLACE_IN = $(LANE_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/detail_place_done.tcl \
                 $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_root.tcl $(SCRIPTS)/supply_connect.tcl
 LANE_CTS_IN    = $(LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
-                 $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl $(SCRIPTS)/clock_procs.tcl
+                 $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl $(SCRIPTS)/clock_procs.tcl \
+                 $(SCRIPTS)/scan_leaf_order.tcl
 LANE_ROUTE_IN  = $(LANE_STAMPS)/cts
 LANE_FINISH_IN = $(LANE_STAMPS)/route
 LANE_ECO_IN    = $(LANE_STAMPS)/finish $(SCRIPTS)/eco.tcl

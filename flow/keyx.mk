@@ -56,7 +56,8 @@ KEYX_LANE_PLACE_IN  = $(KEYX_LANE_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl 
                       $(SCRIPTS)/detail_place_done.tcl $(SCRIPTS)/scan_stitch.tcl \
                       $(SCRIPTS)/clock_root.tcl $(SCRIPTS)/supply_connect.tcl
 KEYX_LANE_CTS_IN    = $(KEYX_LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
-                      $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl $(SCRIPTS)/clock_procs.tcl
+                      $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl $(SCRIPTS)/clock_procs.tcl \
+                      $(SCRIPTS)/scan_leaf_order.tcl
 KEYX_LANE_GRT_IN    = $(KEYX_LANE_STAMPS)/cts
 KEYX_LANE_ROUTE_IN  = $(KEYX_LANE_STAMPS)/grt
 KEYX_LANE_FINISH_IN = $(KEYX_LANE_STAMPS)/route

@@ -65,6 +65,11 @@ source $::env(SPL_ROOT)/flow/scripts/port_leaves.tcl
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Scan chains by clock leaf
+if {[info exists ::env(SPL_SCAN_LEAF_ORDER)] && $::env(SPL_SCAN_LEAF_ORDER)} {
+  source $::env(SPL_ROOT)/flow/scripts/scan_leaf_order.tcl
+}
+
 set repair_args {}
 if {[info exists ::env(SPL_REPAIR_ARGS)]} {
   set repair_args $::env(SPL_REPAIR_ARGS)

@@ -3,8 +3,7 @@
 # Detailed-route layers of the top, M2 to M7
 # ============================================================================
 
-# The global router was given M8 as its top layer with no tracks
-# (top_fastroute.tcl), so the detailed router is held to M7 here.
+# Routing layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M7 -clock $::env(MIN_ROUTING_LAYER)-M7
 
 # Global route is allowed to finish with congestion at the top

@@ -79,6 +79,11 @@ export POST_CTS_TCL           = $(SPL_ROOT)/flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SPL_FLOW_SDC           = $(SDC_FILE)
 
+# Placement stitches the chains before the tree exists, and hold repair
+# then buffered 3,174 scan inputs between neighbours on different leaves
+# (run lane-14). Each chain is ordered by clock leaf once the tree is built.
+export SPL_SCAN_LEAF_ORDER    = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

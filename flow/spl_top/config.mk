@@ -100,6 +100,14 @@ export POST_CTS_TCL           = $(SPL_ROOT)/flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SPL_FLOW_SDC           = $(SDC_FILE)
 
+# The 32 clock gates get a tree of their own, for which the tree builder
+# chose a cluster diameter of 300.2 um in run top-21. That tree came out
+# with 610 um of average sink wire, and the latency balance put eight delay
+# buffers ahead of the register tree to match it (742 ps of insertion at
+# SS). Clusters of at most 50 um bring the registers to 558 ps.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -macro_clustering_max_diameter 50
+
 # Hold repair after the tree needed more than the default fifth of the
 # instance count in buffers (RSZ-0060 at 12,619 in run top-07).
 export SPL_REPAIR_ARGS        = -max_buffer_percent 30
@@ -108,11 +116,10 @@ export SPL_REPAIR_ARGS        = -max_buffer_percent 30
 # Routing
 # ----------------------------------------------------------------------------
 
-# The global router gives its top layer no capacity over the lanes, so M8
-# is named as the top layer and top_fastroute.tcl removes all of its tracks.
-# Signals stay on M2 to M7.
+# The global router takes the lanes' M6 obstructions onto its top layer, so
+# top_fastroute.tcl shows the lane master to it as a cell (M7 over the lanes).
 export MIN_ROUTING_LAYER    = M2
-export MAX_ROUTING_LAYER    = M8
+export MAX_ROUTING_LAYER    = M7
 export FASTROUTE_TCL        = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SPL_ROOT)/flow/scripts/top_fastroute.tcl
 
