@@ -140,9 +140,10 @@ lane-14      lane  tree stage trial, -          -        +5.0      -          - 
 lane-15      lane  rebuilt by make   +40.8      0        +2.0      0          0   6,011 um2  38,448
                    again, sign-off
                    PASS
-top-22       top   rebuilt by make   -          -        -         0          -   -          -
-                   again, closure
-                   stages
+top-22       top   rebuilt by make,  -9.3       -33.6    -6.2      0          0   -          78,227
+                   two ECO rounds    (SS)                (FF)
+                   and swaps,
+                   sign-off FAIL
 top-23       top   global-route      -          -        -         0          -   -          -
                    trial, M7 as top
                    layer

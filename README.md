@@ -10,15 +10,17 @@ The picture is the placement density of the routed top of run top-19 (218.3 x 65
 
 The base lane gives `SIGNOFF PASS`. The base top, the keyx lane and the keyx top are not signed off on the lane views that the flow now writes.
 
-The build folder was empty again at the start of the latest working session, so both base levels were made again by `make` from commit 1f07564. The lane came out equal to runs lane-12 and lane-13 to the last digit and signs off again (run lane-15, `runs/lane-15-rebuild.rst`: setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, static IR drop 0.54%, 0 DRC violations). The top came out equal to run top-21 through its first ECO round, with the same 742 ps register tree (run top-22, `runs/top-22-rebuild.rst`), and its second ECO round and threshold-voltage swaps had not ended at commit f15ea7e.
+The build folder was empty again at the start of the latest working session, so both base levels were made again by `make` from commit 1f07564. The lane came out equal to runs lane-12 and lane-13 to the last digit and signs off again (run lane-15, `runs/lane-15-rebuild.rst`: setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, static IR drop 0.54%, 0 DRC violations). The top came out equal to run top-21 through its first ECO round, with the same 742 ps register tree, and went on through the second round and the threshold-voltage swaps (run top-22, `runs/top-22-rebuild.rst`). Its full sign-off run (at commit 2b816e7) gave `SIGNOFF FAIL` on two checks, each a row of `signoff/pending`: slack (setup -9.3 ps at SS on 7 record paths from the selector's `load_valid` into lane 3, hold -6.2 ps at FF on 7 paths from `line_ready` into the line output's read pointer copies) and clocks (port skew 52.5 ps at FF on 7 of 1,606 port registers, 47.6 ps allowed). Every other check passed, lvs and macros among them, on a top built on the lane views it is signed off with. The SLVT share (6.6% of 78,227 cells) and scan shift through all 41 top chains pass on its netlist.
 
-Three causes were found on copies of this session's databases, each with a trial and none yet in the flow that built run top-22:
+Three causes were found on copies of this session's databases, and the flow was changed for each at commit 091a122, after run top-22 had been built with the flow before it. None of the three has been through a full build of a level yet:
 
 | Open item | Cause | Trial result |
 |---|---|---|
 | Top register tree at 742 ps (558 ps in runs top-16 and top-keyx-01), hold from `line_ready` into the line output's read pointer not repairable | The tree builder chose 300.2 um clusters for the 32 clock gates' own tree, which came out with 610 um of wire a sink, and its latency balance put 8 delay buffers on the register trunk to match it. The long tree's derates take the whole `line_ready` window: setup plus hold is -26.5 ps before repair | `-macro_clustering_max_diameter 50`: 557.8 ps, 1 delay buffer on the trunk, window +6.3 ps (run top-24, tree stage only) |
-| The top flow names M8 as the global router's top layer (floorplan layers rule) | The router copies a block's obstructions on the layer below its top layer onto the top layer, so the lanes' M6 obstruction blocks M7 over the lanes | Lane master shown to the router as a cell: M7 as top layer with full capacity, M2 to M6 still blocked, no overflow (run top-23, global route only) |
+| The top flow named M8 as the global router's top layer (floorplan layers rule) | The router copies a block's obstructions on the layer below its top layer onto the top layer, so the lanes' M6 obstruction blocks M7 over the lanes | Lane master shown to the router as a cell: M7 as top layer with full capacity, M2 to M6 still blocked, no overflow (run top-23, global route only). `make check-floorplan-top` now passes |
 | 6,028 hold buffers in the lane, 3,174 of them on scan inputs | Placement stitches the chains before the tree, so chain neighbours sit on different leaves | Chains ordered by clock leaf after the tree: 3,197 hold buffers, same timing after repair, all chains shift (run lane-14, tree stage only) |
+
+Because the changed configurations are inputs of both levels' first stages, the next `make` rebuilds both levels from synthesis, and the lane of record (run lane-15) is not what the current flow makes until that rebuild has signed off.
 
 Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
 
@@ -40,7 +42,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured |
 |---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off, and run lane-13 from an empty build, the same figures); top: setup +6.3 ps at SS, hold +1.4 ps, clock latency 556 ps at SS, port skew 42.7 ps, clock pin slew 51.5 ps at TT (run top-20, signed off on the earlier lane views); flat timing of the hierarchy -89.4 ps setup at SS, +6.3 ps hold at SS and -20.0 ps at FF in func mode, -9.4 ps hold at SS in shift mode (`make check-flat-timing` on runs top-20 and lane-12, port budgets on the top's own registers) |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +40.8 ps at SS, hold +1.95 ps at FF, clock latency 327 ps and skew 90.5 ps at SS, clock pin slew 52.2 ps at TT (run lane-12, signed off, and run lane-13 from an empty build, the same figures); top: setup +6.3 ps at SS, hold +1.4 ps, clock latency 556 ps at SS, port skew 42.7 ps, clock pin slew 51.5 ps at TT (run top-20, signed off on the earlier lane views); top on the corrected views: setup -9.3 ps at SS, hold -6.2 ps at FF, register tree 742 ps at SS, port skew 52.5 ps at FF, not signed off (run top-22); flat timing of the hierarchy -89.4 ps setup at SS, +6.3 ps hold at SS and -20.0 ps at FF in func mode, -9.4 ps hold at SS in shift mode (`make check-flat-timing` on runs top-20 and lane-12, port budgets on the top's own registers) |
 | Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | top: host-clock port skew 3.6 ps at SS, and no host-clock path among the worst paths (run top-16 sign-off); the +830.8 ps setup figure of the worst host-clock path is from run top-14 |
 | Scan shift clock | 100 MHz | lane: setup +5,389 ps at SS in shift mode (run lane-12); top: +5,271 ps (run top-16); every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane (`scripts/check_scan_shift.py` on the run top-20 and lane-12 netlists) |
 | Record port (west) | 430 ps input and output delay | constrained with the specification's budget and met in the run top-19 sign-off but for one scan input, whose hold misses by 4.1 ps at FF |
@@ -48,7 +50,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 | Skew report port (north) | 1.25 ns input and output delay | `skew_ready` paths +830.8 ps at SS (run top-14 sign-off) |
 | Modes | functional and scan shift, full scan, clock gating | both modes timed in the sign-off runs of both levels (runs lane-12 and top-19); every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top |
 | Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 51.4% at the floorplan, 58.7% routed (run lane-11) |
-| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 71.4% utilization at placement, 852 mm of wire and none above M7, 0 DRC violations (run top-16) |
+| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 71.4% utilization at placement, 852 mm of wire and none above M7, 0 DRC violations (run top-16); the flow names M7 as the global router's top layer from commit 091a122 (floorplan rules pass on the placed top of run top-22) |
 | Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 38,448 routed with its hold buffers (run lane-12); top 45,721 synthesized, 71,551 routed (run top-16) 73,436 after the first ECO round (run top-18) and 75,079 after the second (run top-19), 42,080 without buffers and ties by the sign-off size check |
 | SLVT share | at most 35% of cells | lane 6.2% of 38,448 cells, top 5.9% of 75,079 (`scripts/check_vt.py` on the final netlists of runs lane-12 and top-20) |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (run lane-12), top 0.90% with ideal supplies at its M7 pin shapes (run top-16; the ir check passed again on runs top-18 and top-19); estimates, since the SRAM powers are the specification's |
