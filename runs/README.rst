@@ -150,6 +150,9 @@ top-23       top   global-route      -          -        -         0          - 
 top-24       top   tree stage        -          -        -         -          -   -          -
                    trial, gate
                    clusters
+lane-keyx-06 lane  keyx rebuilt by  +41.2      0        +5.6      0          0   -          -
+                   make, sign-off
+                   PASS
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -220,5 +223,6 @@ lane-15-rebuild  base lane made again from an empty build, signed off
 top-22-rebuild   base top made again from an empty build, closure stages
 top-23-layers    why the global router gave M7 no capacity over the lanes
 top-24-tree      why the register tree came out at 742 ps
+lane-keyx-06     keyx lane made again from an empty build, signed off
 release-1.0      release runs of both revisions
 ================ ==============================================================

@@ -10,7 +10,7 @@ The picture is the placement density of the routed top of run top-19 (218.3 x 65
 
 The base lane gives `SIGNOFF PASS`. The base top, the keyx lane and the keyx top are not signed off on the lane views that the flow now writes.
 
-The build folder was empty again at the start of the latest working session, so both base levels were made again by `make` from commit 1f07564. The lane came out equal to runs lane-12 and lane-13 to the last digit and signs off again (run lane-15, `runs/lane-15-rebuild.rst`: setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, static IR drop 0.54%, 0 DRC violations). The top came out equal to run top-21 through its first ECO round, with the same 742 ps register tree, and went on through the second round and the threshold-voltage swaps (run top-22, `runs/top-22-rebuild.rst`). Its full sign-off run (at commit 2b816e7) gave `SIGNOFF FAIL` on two checks, each a row of `signoff/pending`: slack (setup -9.3 ps at SS on 7 record paths from the selector's `load_valid` into lane 3, hold -6.2 ps at FF on 7 paths from `line_ready` into the line output's read pointer copies) and clocks (port skew 52.5 ps at FF on 7 of 1,606 port registers, 47.6 ps allowed). Every other check passed, lvs and macros among them, on a top built on the lane views it is signed off with. The SLVT share (6.6% of 78,227 cells) and scan shift through all 41 top chains pass on its netlist.
+The build folder was empty again at the start of the latest working session, so both base levels were made again by `make` from commit 1f07564. The lane came out equal to runs lane-12 and lane-13 to the last digit and signs off again (run lane-15, `runs/lane-15-rebuild.rst`: setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, static IR drop 0.54%, 0 DRC violations). The top came out equal to run top-21 through its first ECO round, with the same 742 ps register tree, and went on through the second round and the threshold-voltage swaps (run top-22, `runs/top-22-rebuild.rst`). Its full sign-off run (at commit 2b816e7) gave `SIGNOFF FAIL` on two checks, each a row of `signoff/pending`: slack (setup -9.3 ps at SS on 7 record paths from the selector's `load_valid` into lane 3, hold -6.2 ps at FF on 7 paths from `line_ready` into the line output's read pointer copies) and clocks (port skew 52.5 ps at FF on 7 of 1,606 port registers, 47.6 ps allowed). Every other check passed, lvs and macros among them, on a top built on the lane views it is signed off with. The SLVT share (6.6% of 78,227 cells) and scan shift through all 41 top chains pass on its netlist. The sign-off run also fails its record check, since its figures differ from those recorded for run top-20. The keyx lane, made again from the empty build with its second ECO round, gives `SIGNOFF PASS` (30 checks, run lane-keyx-06, `make signoff-lane-keyx` at commit 2b816e7); the keyx top was not built again, since it starts from the base top's closed database.
 
 Three causes were found on copies of this session's databases, and the flow was changed for each at commit 091a122, after run top-22 had been built with the flow before it. None of the three has been through a full build of a level yet:
 
