@@ -150,7 +150,7 @@ top-23       top   global-route      -          -        -         0          - 
 top-24       top   tree stage        -          -        -         -          -   -          -
                    trial, gate
                    clusters
-lane-keyx-06 lane  keyx rebuilt by  +41.2      0        +5.6      0          0   -          -
+lane-keyx-06 lane  keyx rebuilt by   +41.2      0        +5.6      0          0   -          -
                    make, sign-off
                    PASS
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
