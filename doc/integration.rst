@@ -324,9 +324,9 @@ Shift-mode port hold   The hand-off timing reports (OpenSTA) read hold
                        reference register for the port budgets apart
 Top floorplan rule     The tops on record were routed with M8 named as the
                        global router's top layer, with every M8 track
-                       removed, so the layers rule fails on them. They have
-                       no wire above M7. The flow now names M7 (run
-                       top-23), and no top has been built with it yet
+                       removed. They have no wire above M7. The flow now
+                       names M7 (run top-23), and no top has been built
+                       with it yet
 Revision keyx top      Routed with one ECO round (run top-keyx-01), not
                        signed off: setup -50.3 ps at SS, hold -23.8 ps at
                        FF, port skew 56.8 ps, 4 slew misses (release run).

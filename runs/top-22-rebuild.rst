@@ -47,6 +47,11 @@ result then read::
 The capture-clock swap on the read pointer's leaf was taken back because
 it cost more setup than it gained hold.
 
+The routed top after the swaps, placement density (``runs/top-22-routed.png``,
+``flow/scripts/save_layout.tcl`` on the final database):
+
+.. image:: top-22-routed.png
+
 3. Sign-off
 ===========
 
