@@ -112,7 +112,7 @@ signoff:
 # report, named after the lane's flow result).
 signoff-lane: lane-views
 	@mkdir -p build/release
-	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane.toml --out build/signoff/spl_lane-eco | tee build/release/spl_lane.log
+	signoff run -j $(SIGNOFF_CORES) signoff/spl_lane.toml --out build/signoff/spl_lane-eco2 | tee build/release/spl_lane.log
 	tail -n 1 build/release/spl_lane.log | grep -q "SIGNOFF PASS"
 
 signoff-top: top-eco-vt

@@ -51,7 +51,8 @@ LANE_CTS_IN    = $(LANE_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_
 LANE_ROUTE_IN  = $(LANE_STAMPS)/cts
 LANE_FINISH_IN = $(LANE_STAMPS)/route
 LANE_ECO_IN    = $(LANE_STAMPS)/finish $(SCRIPTS)/eco.tcl
-LANE_VIEWS_IN  = $(LANE_STAMPS)/eco $(SCRIPTS)/lane_abstract.tcl
+LANE_ECO2_IN   = $(LANE_STAMPS)/eco-rc $(SCRIPTS)/eco.tcl
+LANE_VIEWS_IN  = $(LANE_STAMPS)/eco2 $(SCRIPTS)/lane_abstract.tcl
 
 TOP_SYNTH_IN = flow/spl_top/config.mk \
                $(sort $(wildcard rtl/top/*.v rtl/lane/*.v rtl/common/*.v constraints/spl_top_*.sdc)) \
@@ -118,11 +119,25 @@ lane-finish-run:
 # old wires kept the router stopped on the same three pins in each attempt,
 # and routed again from the guides the lane of run lane-12 reached 0
 # violations in 57 minutes without a stop.
-LANE_ECO_RESULTS     = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco
+LANE_ECO1_RESULTS    = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco
 LANE_ECO_HOLD_MARGIN = 2
 LANE_ECO_VARIANT    ?= eco
 LANE_ECO_REROUTE    ?= all
 LANE_ECO_SPEF_DIR   ?=
+LANE_ECO_FROM       ?= $(LANE_RESULTS)
+
+# A second round on sign-off's extraction of the first. Sign-off of the
+# first round of run lane-16 read -0.6 ps of hold at FF on two functional
+# endpoints (u_store.u_state.read_heavy), where the round's own timing had
+# +2.3 ps before every net was routed again. The second round repairs hold
+# to 4 ps on that extraction and routes only the nets whose pins changed
+# (LANE_ECO2_REROUTE = touched), so that the wires of every other net, and
+# with them the lane views' port arcs, stay as the first round left them.
+# The lane of record is the second round's result (variant eco2).
+LANE_ECO_RC           = build/signoff/spl_lane-eco-rc
+LANE_ECO_RESULTS      = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco2
+LANE_ECO2_HOLD_MARGIN = 4
+LANE_ECO2_REROUTE     = touched
 
 # The ECO reads sign-off's own extraction of the finished lane, one SPEF a
 # corner, made by a sign-off run of the base result limited to parasitics.
@@ -138,12 +153,23 @@ lane-eco: lane-base-rc
 	  LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) LANE_ECO_REROUTE=$(LANE_ECO_REROUTE) \
 	  LANE_ECO_SPEF_DIR=$(CURDIR)/$(LANE_BASE_RC)/parasitics
 
-.PHONY: lane-base-rc lane-eco lane-eco-run
+lane-eco-rc: lane-eco
+	$(STAGE) $(LANE_STAMPS)/eco-rc "$(LANE_STAMPS)/eco signoff/spl_lane.toml" \
+	  signoff run -j $(NUM_CORES) signoff/spl_lane.toml -D result=eco --only parasitics --out $(LANE_ECO_RC)
+
+lane-eco2: lane-eco-rc
+	$(STAGE) $(LANE_STAMPS)/eco2 "$(LANE_ECO2_IN)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run \
+	  LANE_ECO_FROM=$(LANE_ECO1_RESULTS) LANE_ECO_VARIANT=eco2 \
+	  LANE_ECO_HOLD_MARGIN=$(LANE_ECO2_HOLD_MARGIN) LANE_ECO_REROUTE=$(LANE_ECO2_REROUTE) \
+	  LANE_ECO_SPEF_DIR=$(CURDIR)/$(LANE_ECO_RC)/parasitics
+
+.PHONY: lane-base-rc lane-eco lane-eco-run lane-eco-rc lane-eco2
 lane-eco-run:
 	mkdir -p $(FLOW_BUILD)/lane/results/asap7/spl_lane/$(LANE_ECO_VARIANT)
-	SPL_ECO_DB=$(LANE_RESULTS)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
-	SPL_ECO_FLOW_SDC=$(LANE_RESULTS)/6_final.sdc SPL_ECO_SPEF_DIR=$(LANE_ECO_SPEF_DIR) \
-	SPL_ECO_SPEF=$(LANE_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) SPL_ECO_TOP_LAYER=M6 \
+	SPL_ECO_DB=$(LANE_ECO_FROM)/6_final.odb SPL_ECO_SDC=$(CURDIR)/constraints/spl_lane_func.sdc \
+	SPL_ECO_FLOW_SDC=$(LANE_ECO_FROM)/6_final.sdc SPL_ECO_SPEF_DIR=$(LANE_ECO_SPEF_DIR) \
+	SPL_ECO_SPEF=$(LANE_ECO_FROM)/6_final.spef SPL_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) SPL_ECO_TOP_LAYER=M6 \
 	SPL_ECO_REROUTE=$(LANE_ECO_REROUTE) \
 	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) CORNERS="slow fast typical" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
@@ -153,7 +179,7 @@ lane-eco-run:
 # Views of the finished lane, each corner in a session of its own, since a
 # session with several corners loaded gives the fast view the slow
 # clock-to-output.
-lane-views: lane-eco
+lane-views: lane-eco2
 	$(STAGE) $(LANE_STAMPS)/views "$(LANE_VIEWS_IN)" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-abstract \
 	  LANE_VIEW_DB=$(LANE_ECO_RESULTS)/6_final.odb LANE_VIEW_SPEF=$(LANE_ECO_RESULTS)/6_final.spef

@@ -11,10 +11,10 @@ REVISION       ?= base
 HANDOFF_LEVELS ?= spl_lane spl_top
 HANDOFF_JOBS   ?= 2
 
-HANDOFF_LANE_RESULTS_base := build/flow/lane/results/asap7/spl_lane/eco
+HANDOFF_LANE_RESULTS_base := build/flow/lane/results/asap7/spl_lane/eco2
 HANDOFF_LANE_VIEWS_base   := build/flow/views
 HANDOFF_TOP_RESULTS_base  := build/flow/top/results/asap7/spl_top/eco6
-HANDOFF_LANE_SIGNOFF_base := build/signoff/spl_lane-eco
+HANDOFF_LANE_SIGNOFF_base := build/signoff/spl_lane-eco2
 HANDOFF_TOP_SIGNOFF_base  := build/signoff/spl_top-20
 
 HANDOFF_LANE_RESULTS_keyx := build/flow/lane/results/asap7/spl_lane/keyx-eco2

@@ -13,7 +13,7 @@ patience = 2
 [vars]
 variant = "base"
 stage   = "6_final"
-result  = "eco"
+result  = "eco2"
 
 # ------------------------------------------------------------------------------
 # Flow results

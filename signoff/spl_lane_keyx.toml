@@ -32,7 +32,7 @@ gds   = "build/flow/lane/results/asap7/spl_lane/$result/6_final.gds"
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/lane/results/asap7/spl_lane/eco/6_final.odb"
+start  = "build/flow/lane/results/asap7/spl_lane/eco2/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the revision keyx is placed in the outline of the base and keeps every pin of it"
 

@@ -18,7 +18,7 @@ stage   = "6_final"
 # eco6 for the top of record (run top-20)
 result  = "eco-vt"
 # flow variant of the lane that the top takes (the ECO result by default)
-lane    = "eco"
+lane    = "eco2"
 
 # ------------------------------------------------------------------------------
 # Flow results

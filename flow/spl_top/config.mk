@@ -104,9 +104,18 @@ export SPL_FLOW_SDC           = $(SDC_FILE)
 # chose a cluster diameter of 300.2 um in run top-21. That tree came out
 # with 610 um of average sink wire, and the latency balance put eight delay
 # buffers ahead of the register tree to match it (742 ps of insertion at
-# SS). Clusters of at most 50 um bring the registers to 558 ps.
+# SS). Clusters of at most 50 um brought the registers to 558 ps on that
+# placement (run top-24), but on the placement of run top-25 (lane views of
+# run lane-16) the same setting gave 720 ps, 40 delay buffers and gated
+# registers 66 ps (SS) and 54 ps (FF) later on average than ungated ones,
+# with scan-input hold at -99.9 ps at FF that repair after the tree could
+# not mend. On that placement, tree stage only: 25 um gave 530 ps, gated
+# less ungated +14.4 ps (SS) and -0.3 ps (FF), gated registers within
+# 508-576 ps at SS; 100 um gave 564 ps and +58.0/+33.7 ps. The builder's
+# tree for the gates thus varies with the placement, and the setting is
+# checked on each new placement (runs/top-25-tree.rst).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -macro_clustering_max_diameter 50
+                                -macro_clustering_max_diameter 25
 
 # Hold repair after the tree needed more than the default fifth of the
 # instance count in buffers (RSZ-0060 at 12,619 in run top-07).
