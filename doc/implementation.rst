@@ -348,8 +348,10 @@ clock tree   HOLD_SLACK_MARGIN = 5                        over the 8 ps hold
                                                           uncertainty (run
                                                           lane-04)
 clock tree   top: CTS_ARGS with                           gate tree short,
-             -macro_clustering_max_diameter 50            registers at 558 ps
-                                                          (run top-24)
+             -macro_clustering_max_diameter 25            gated and ungated
+                                                          registers balanced
+                                                          (runs top-24,
+                                                          top-25)
 clock tree   lane: SPL_SCAN_LEAF_ORDER = 1                chains by clock leaf
              (scan_leaf_order.tcl)                        (run lane-14)
 routing      top: MAX_ROUTING_LAYER = M7, FASTROUTE_TCL   M7 usable over the
