@@ -130,14 +130,28 @@ LANE_ECO_FROM       ?= $(LANE_RESULTS)
 # first round of run lane-16 read -0.6 ps of hold at FF on two functional
 # endpoints (u_store.u_state.read_heavy), where the round's own timing had
 # +2.3 ps before every net was routed again. The second round repairs hold
-# to 4 ps on that extraction and routes only the nets whose pins changed
-# (LANE_ECO2_REROUTE = touched), so that the wires of every other net, and
-# with them the lane views' port arcs, stay as the first round left them.
+# to 4 ps on that extraction. Routed with only the changed nets' wires
+# destroyed, it stopped twice on a pin without an access point (DRT-1231)
+# and ended at 352 spacing violations between the clock nets, whose
+# non-default rule asks for double spacing, and the supply rails (run
+# lane-16), so every signal net is routed again, as in the first round.
 # The lane of record is the second round's result (variant eco2).
 LANE_ECO_RC           = build/signoff/spl_lane-eco-rc
 LANE_ECO_RESULTS      = $(FLOW_BUILD)/lane/results/asap7/spl_lane/eco2
 LANE_ECO2_HOLD_MARGIN = 4
-LANE_ECO2_REROUTE     = touched
+LANE_ECO2_REROUTE     = all
+
+# An ECO round whose detailed route leaves violations stops the build:
+# eco.tcl writes the router's report, or logs FLW-0975 when nothing
+# changed. $(1) report folder, $(2) log folder.
+define ECO_ROUTE_CHECK
+	@if [ -f $(1)/eco_route_drc.rpt ]; then \
+	  n=$$(grep -c "violation type" $(1)/eco_route_drc.rpt || true); \
+	  if [ $$n -ne 0 ]; then echo "eco: $$n detailed-route violations left in $(1)/eco_route_drc.rpt"; exit 1; fi; \
+	elif ! grep -q "FLW-0975" $(2)/eco.log; then \
+	  echo "eco: neither $(1)/eco_route_drc.rpt nor FLW-0975 in $(2)/eco.log"; exit 1; \
+	fi
+endef
 
 # The ECO reads sign-off's own extraction of the finished lane, one SPEF a
 # corner, made by a sign-off run of the base result limited to parasitics.
@@ -173,6 +187,7 @@ lane-eco-run:
 	SPL_ECO_REROUTE=$(LANE_ECO_REROUTE) \
 	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) CORNERS="slow fast typical" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(call ECO_ROUTE_CHECK,$(FLOW_BUILD)/lane/reports/asap7/spl_lane/$(LANE_ECO_VARIANT),$(FLOW_BUILD)/lane/logs/asap7/spl_lane/$(LANE_ECO_VARIANT))
 	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) do-6_report
 	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) do-gds
 
@@ -358,6 +373,7 @@ top-eco-run:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS="slow fast typical" \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(LANE_VIEWS)/spl_lane_typical.lib' \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(call ECO_ROUTE_CHECK,$(FLOW_BUILD)/top/reports/asap7/spl_top/$(TOP_ECO_VARIANT),$(FLOW_BUILD)/top/logs/asap7/spl_top/$(TOP_ECO_VARIANT))
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ADDITIONAL_GDS=$(LANE_GDS) do-gds
 

@@ -204,6 +204,7 @@ keyx-lane-eco-run:
 	SPL_ECO_TOP_LAYER=M6 SPL_ECO_REROUTE=$(LANE_ECO_REROUTE) \
 	$(KEYX_LANE_ECO_ORFS) CORNERS="slow fast typical" \
 	  RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(call ECO_ROUTE_CHECK,$(FLOW_BUILD)/lane/reports/asap7/spl_lane/$(KEYX_LANE_ECO_VARIANT),$(FLOW_BUILD)/lane/logs/asap7/spl_lane/$(KEYX_LANE_ECO_VARIANT))
 	$(KEYX_LANE_ECO_ORFS) do-6_report
 	$(KEYX_LANE_ECO_ORFS) do-gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-lane-compare \

@@ -148,6 +148,10 @@ top-23       top   global-route      -          -        -         0          - 
                    trial, M7 as top
                    layer
 top-24       top   tree stage        -          -        -         -          -   -          -
+top-25       top   rebuilt, gate     -14.9      -1,800   -11.3     0          15  -          -
+                   clusters 25 um,   (global             (global
+                   route stopped at  route)              route
+                   15 violations                         repair)
                    trial, gate
                    clusters
 lane-keyx-06 lane  keyx rebuilt by   +41.2      0        +5.6      0          0   -          -
@@ -224,5 +228,6 @@ top-22-rebuild   base top made again from an empty build, closure stages
 top-23-layers    why the global router gave M7 no capacity over the lanes
 top-24-tree      why the register tree came out at 742 ps
 lane-keyx-06     keyx lane made again from an empty build, signed off
+top-25-tree      gate clusters of 25 um; top routed to 15 violations at the lane pins
 release-1.0      release runs of both revisions
 ================ ==============================================================

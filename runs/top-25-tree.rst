@@ -1,10 +1,11 @@
 .. ============================================================================
 .. top-25-tree.rst
-.. The gate-tree cluster diameter on the placement of run top-25
+.. The gate-tree cluster diameter on the placement of run top-25, and
+.. the route that followed
 .. ============================================================================
 
 ==========================================================================
-Run top-25, tree stage: gate clusters of 50 um no longer served
+Run top-25: gate clusters of 25 um, routed to 15 violations, stopped
 ==========================================================================
 
 Run top-25 is the base top made again on the lane views of run lane-16
@@ -58,7 +59,56 @@ ungated registers balanced within 15 ps at both corners. The setting is
 now 25 um in the top's configuration, and run top-25 was started again
 from synthesis with it.
 
-3. Open
+3. The run with 25 um
+=====================
+
+Run top-25 was made again from synthesis with the 25 um setting (commit
+a388ecf; the placement is the same, since the setting is read only by
+the tree stage), at 11 threads. On the lane views of run lane-16's first
+ECO round:
+
+============================== ======================================
+Stage                          Result
+============================== ======================================
+Tree                           top registers 552.3 ps at SS, lane
+                               registers 558.9 ps after 1 delay
+                               buffer on the lane trunk, 42 delay
+                               buffers in the tree
+Repair after the tree          318 hold buffers, worst hold -46.2 ps
+                               left (RSZ-0064) on
+                               ``u_line_out.read_entry[2]`` (scan
+                               input)
+Global route                   0 overflow, M7 as the top layer;
+                               43 slew buffers, 241 hold buffers,
+                               hold -11.3 ps left on
+                               ``u_line_out.read_entry[10]`` (the
+                               ``line_ready`` window) by the repair's
+                               own timing; the stage's report reads
+                               setup -14.9 ps (TNS -1,800 ps) at SS
+                               and hold -57.1 ps at FF on a scan input
+                               of ``u_skew``
+Detailed route                 15 violations after 64 iterations,
+                               unchanged from iteration 40 on
+============================== ======================================
+
+The 15 violations are metal spacing and end-of-line spacing on M4 and M6
+at the lanes' west edge (x = 37.10 um), each between a top net and the
+lane instance, at the lane pins. Run top-22, routed with M8 named as the
+global router's top layer and without the lane shown to it as a cell,
+ended its detailed route at 1 violation. The guides that the global
+router now draws to the lane pins, while it takes the lane for a
+standard cell, are the suspected cause; it was not confirmed. The run was
+stopped in its finish stage, and no ECO round or sign-off ran on it.
+
+The hold and setup figures after the tree come from clock nets that
+leave the lane column through the 10.8 um channels between the lanes:
+the net ``net4547``, driven from x = 77 um in the channel between lanes
+1 and 2, feeds leaf buffers at x = 198 to 204 um in the east column,
+among them the leaf of the line output's read pointer copies
+(``clkbuf_leaf_151``, 73.6 ps at FF after the tree). The register tree
+has no branch of its own for the east column.
+
+4. Open
 =======
 
 - The builder's tree for the 32 gates changes with the placement: the
@@ -68,3 +118,7 @@ from synthesis with it.
   balance itself or stop on it.
 - Timing after repair, the ``line_ready`` window and port skew were not
   measured in the trial.
+- The 15 route violations at the lanes' west pins (section 3).
+- Run top-25 was built on the views of run lane-16's first ECO round.
+  The lane's second round, added after it, routes every lane net again,
+  so the top is to be made again on the second round's views.
