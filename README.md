@@ -8,31 +8,35 @@ The picture is the placement density of the routed top of run top-19 (218.3 x 65
 
 ## Status
 
-The base lane gives `SIGNOFF PASS`. The base top, the keyx lane and the keyx top are not signed off on the lane views that the flow now writes.
+Neither level of either revision is signed off with the current flow. The last signed-off results are the base lane of run lane-15 (`SIGNOFF PASS`, flow of commit 1f07564) and the keyx lane of run lane-keyx-06; the base top of run top-22 (same flow) gave `SIGNOFF FAIL` on slack (setup -9.3 ps at SS, hold -6.2 ps at FF, 7 endpoints each) and port skew (52.5 ps at FF on 7 of 1,606 port registers), with every other check passing (`runs/top-22-rebuild.rst`). The top of run top-20, the only signed-off top, rests on lane views that were later found optimistic at FF.
 
-The build folder was empty again at the start of the latest working session, so both base levels were made again by `make` from commit 1f07564. The lane came out equal to runs lane-12 and lane-13 to the last digit and signs off again (run lane-15, `runs/lane-15-rebuild.rst`: setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, static IR drop 0.54%, 0 DRC violations). The top came out equal to run top-21 through its first ECO round, with the same 742 ps register tree, and went on through the second round and the threshold-voltage swaps (run top-22, `runs/top-22-rebuild.rst`). Its full sign-off run (at commit 2b816e7) gave `SIGNOFF FAIL` on two checks, each a row of `signoff/pending`: slack (setup -9.3 ps at SS on 7 record paths from the selector's `load_valid` into lane 3, hold -6.2 ps at FF on 7 paths from `line_ready` into the line output's read pointer copies) and clocks (port skew 52.5 ps at FF on 7 of 1,606 port registers, 47.6 ps allowed). Every other check passed, lvs and macros among them, on a top built on the lane views it is signed off with. The SLVT share (6.6% of 78,227 cells) and scan shift through all 41 top chains pass on its netlist. The sign-off run also fails its record check, since its figures differ from those recorded for run top-20. The keyx lane, made again from the empty build with its second ECO round, gives `SIGNOFF PASS` (30 checks, run lane-keyx-06, `make signoff-lane-keyx` at commit 2b816e7); the keyx top was not built again, since it starts from the base top's closed database.
+The flow was changed at commits 091a122 to bc6bbc7, and both base levels were made again from synthesis with it (records `runs/top-25-tree.rst` and, for the lane, the run table in `runs/README.rst`):
 
-Three causes were found on copies of this session's databases, and the flow was changed for each at commit 091a122, after run top-22 had been built with the flow before it. None of the three has been through a full build of a level yet:
-
-| Open item | Cause | Trial result |
+| Change | Reason | Result so far |
 |---|---|---|
-| Top register tree at 742 ps (558 ps in runs top-16 and top-keyx-01), hold from `line_ready` into the line output's read pointer not repairable | The tree builder chose 300.2 um clusters for the 32 clock gates' own tree, which came out with 610 um of wire a sink, and its latency balance put 8 delay buffers on the register trunk to match it. The long tree's derates take the whole `line_ready` window: setup plus hold is -26.5 ps before repair | `-macro_clustering_max_diameter 50`: 557.8 ps, 1 delay buffer on the trunk, window +6.3 ps (run top-24, tree stage only) |
-| The top flow named M8 as the global router's top layer (floorplan layers rule) | The router copies a block's obstructions on the layer below its top layer onto the top layer, so the lanes' M6 obstruction blocks M7 over the lanes | Lane master shown to the router as a cell: M7 as top layer with full capacity, M2 to M6 still blocked, no overflow (run top-23, global route only). `make check-floorplan-top` now passes |
-| 6,028 hold buffers in the lane, 3,174 of them on scan inputs | Placement stitches the chains before the tree, so chain neighbours sit on different leaves | Chains ordered by clock leaf after the tree: 3,197 hold buffers, same timing after repair, all chains shift (run lane-14, tree stage only) |
+| Lane scan chains ordered by clock leaf after the tree (`flow/scripts/scan_leaf_order.tcl`) | 3,174 of the lane's 6,028 hold buffers sat on scan inputs of chains stitched before the tree (run lane-14) | run lane-16: 3,197 hold buffers after the tree, routed to 0 violations; its first ECO round missed hold by 0.6 ps at FF on 2 endpoints in sign-off (setup +47.9 ps, all else passed but the record check, whose area figure changed) |
+| Base lane: a second ECO round on sign-off's extraction of the first, every net routed again | the 0.6 ps hold miss above | routed with only the changed nets' wires destroyed, the round ended at 352 clock-to-rail spacing violations; routing every net again is the current flow, and its run had not finished when this was written |
+| ECO rounds stop when their detailed route leaves violations | the round above went on to its views with 352 violations | `ECO_ROUTE_CHECK` in `flow/flow.mk`, seen to fail on that report |
+| Top gate clusters of at most 25 um | 50 um gave 720 ps of register insertion and gated registers 54 ps later than ungated ones at FF on run top-25's placement; 25 um gave 530 ps and -0.3 ps | run top-25: 552 ps after the tree, global route without overflow with M7 as the top layer |
+| M7 as the top's global-route top layer, the lane shown to the global router as a cell (`flow/scripts/top_fastroute.tcl`) | the router gave M7 no capacity over the lanes (run top-23) | run top-25's detailed route stopped at 15 spacing violations at the lanes' west pins, where run top-22 ended at 1; the guides to the lane pins are the suspected cause, not confirmed |
 
-Because the changed configurations are inputs of both levels' first stages, the next `make` rebuilds both levels from synthesis, and the lane of record (run lane-15) is not what the current flow makes until that rebuild has signed off.
+Run top-25 was built on the views of run lane-16's first ECO round and was stopped at its finish stage; the top is to be made again on the views of the lane's second round. The keyx lane starts from the base lane's final database, so it is made again after the base lane; the keyx top was not built.
 
 Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Two changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), and the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735, bench case `pulse_lines`). The top of record has the second change as a gate patched into its routed netlist, which sign-off's equivalence check proved against a new synthesis of the RTL.
 
-Lane: `spl_lane` is signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`). The release run of the same lane (`signoff run --release`, commit 977347b) also gave `SIGNOFF PASS`, 29 checks (record `runs/release-1.0.rst`). Run lane-13 made the same lane from an empty build folder by `make signoff-lane` (commit 48573b9) and gave `SIGNOFF PASS`, 29 checks, with the same figures.
+### Earlier runs
+
+The paragraphs below give the runs before the flow changes above, each with the flow of its time.
+
+Lane: `spl_lane` was signed off. Run lane-11 rebuilt the lane from synthesis and routed it to 0 DRC violations, and run lane-12 repaired it by the scripted ECO stage (`make lane-eco`): three hold buffers and one clock leaf buffer, on sign-off's own extraction per corner, with every signal net routed again from its guides. Its full `signoff run` (flow of commit f69225f) gave `SIGNOFF PASS` (28 checks): setup +40.8 ps at SS, hold +1.95 ps at FF, port skew 22.2 ps, clock pin slew 52.2 ps at TT, static IR drop 0.54% and 0 DRC violations (record `runs/lane-12-eco.rst`). The release run of the same lane (`signoff run --release`, commit 977347b) also gave `SIGNOFF PASS`, 29 checks (record `runs/release-1.0.rst`). Run lane-13 made the same lane from an empty build folder by `make signoff-lane` (commit 48573b9) and gave `SIGNOFF PASS`, 29 checks, with the same figures.
 
 Top: `spl_top` gave `SIGNOFF PASS` (29 checks) on run top-20, on the lane views whose fast corner had the clock port's driving cell in every clock-to-output arc (see above): setup +6.3 ps at SS, hold +1.4 ps, port skew 42.7 ps against 47.6 ps, clock pin slew 51.5 ps at TT, static IR drop 0.90%, 0 DRC violations (record `runs/top-20-vt.rst`). It was made from the routed top of run top-16 (flow of commit f69225f) by two rounds of the top's ECO stage (`make top-eco-run`, runs top-18 and top-19: the head-flag change as a patch that sign-off's equivalence check proved, 145 buffers at lane input pins whose slew reached 751 ps, clock-leaf splits, port-register balance, slew, setup and hold repair, every signal net routed again) and a threshold-voltage swap stage without a new route (`make top-eco-vt-run`, 73 cells and 2 clock buffers). The rounds are now make stages (`make top-eco-vt`: two ECO rounds, each on sign-off's extraction of the round before, then the swaps), with the settings of runs top-18 to top-20 but for the lane-pin buffers, which now keep every lane input under 80 ps of slew, inside the lane views' slew axis (92.16 ps), where run top-18 buffered only pins over 200 ps. A rebuild of the base top from synthesis with the current flow (run top-17) stopped at global route, where hold repair ran out of buffers after a port-register balance that has since been taken out; its register tree was 736.7 ps against 558.3 ps in run top-16. The keyx top, built from synthesis by the same flow (run top-keyx-01), came out at 558.0 ps and routed to 0 violations, so the flow itself reaches a routed top. The base top of record is still not made again by `make` from the committed files, and `make signoff` from a clean checkout was not run (records `runs/top-17-groute.rst`, `runs/top-keyx-01.rst`).
 
 Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run, which passes (`make keyx-bench`: 12 of 12 runs, mutants 26 of 30), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Both levels are built by `make` from the base's own floorplans (`flow/keyx.mk`), and a line-by-line listing of die, rows, tracks, every pin, the macros, the taps, the blockages and the grid equals the base's at each level (106,459 lines for the lane, 163,889 for the top).
 
-Lane `keyx`: signed off. Run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593, +8.1%) and routed it; the first ECO round at the base lane's margins left -1.9 ps of hold and 35 slew misses (run lane-keyx-02), the round at its own margins -0.8 ps of hold and 5 clock pins at 61.3 ps (run lane-keyx-03), and a second round on sign-off's extraction of that result gave `SIGNOFF PASS` (29 checks): setup +41.2 ps at SS, hold +5.6 ps at FF, clock pin slew 50.1 ps at TT, IR drop 0.54%, 0 DRC violations (run lane-keyx-04, record `runs/lane-keyx-04.rst`).
+Lane `keyx`: signed off (run lane-keyx-04, and again as run lane-keyx-06 from an empty build). Run lane-keyx-01 synthesized it at 30,898 logic cells (base 28,593, +8.1%) and routed it; the first ECO round at the base lane's margins left -1.9 ps of hold and 35 slew misses (run lane-keyx-02), the round at its own margins -0.8 ps of hold and 5 clock pins at 61.3 ps (run lane-keyx-03), and a second round on sign-off's extraction of that result gave `SIGNOFF PASS` (29 checks): setup +41.2 ps at SS, hold +5.6 ps at FF, clock pin slew 50.1 ps at TT, IR drop 0.54%, 0 DRC violations (run lane-keyx-04, record `runs/lane-keyx-04.rst`).
 
 Top `keyx`: not signed off. Run top-keyx-01 built it from synthesis (48,023 cells, base 45,543) on the base lane's views through placement, tree and route (0 DRC violations), and ran its first ECO round on the keyx lane's views. Its release run (`signoff run --release`, commit 297ea3e) gave `SIGNOFF FAIL`, 25 checks passed: setup -50.3 ps at SS (82 endpoints, sampler SRAM read data into the selector), hold -23.8 ps at FF (68 endpoints from `line_ready`), port skew 56.8 ps against 47.6 ps, 4 slew misses at up to 354 ps, and drc and lvs on a lane GDS of the previous keyx lane round, which passes lvs once merged again (record `runs/top-keyx-01.rst`; each miss is a row of `signoff/pending`). The second ECO round and the threshold-voltage swaps, which closed the base top, were not run on it.
 
@@ -66,7 +70,7 @@ Figures that rest on the SRAMs' typical-only views (their paths, power and IR dr
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit f15ea7e took 11.5 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`. It ran beside the top's ECO stage before that stage's detailed route. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit b96cc16, with an empty HOME, took 10 minutes on this machine's 15 cores beside a 4-thread ECO route of the lane, and ended with `4 passed, 0 failed`. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
