@@ -252,7 +252,21 @@ check-faults:
 	  scripts/check_flat_timing.sh >$(FAULT_OUT)/flat_timing_nohook.log 2>&1
 	grep -q "spl_top_func.sdc does not source the port budget helper" $(FAULT_OUT)/flat_timing_nohook.log
 
+# ECO route check, a router report with a violation left, and a round
+# that changed nets but wrote no router report
+	! $(MAKE) --no-print-directory check-eco-route ECO_REPORTS=tests/cases/eco/left ECO_LOGS=tests/cases/eco/left \
+	  >$(FAULT_OUT)/eco_left.log 2>&1
+	grep -q "1 detailed-route violations left" $(FAULT_OUT)/eco_left.log
+	! $(MAKE) --no-print-directory check-eco-route ECO_REPORTS=tests/cases/eco/silent ECO_LOGS=tests/cases/eco/silent \
+	  >$(FAULT_OUT)/eco_silent.log 2>&1
+	grep -q "neither tests/cases/eco/silent/eco_route_drc.rpt nor FLW-0975" $(FAULT_OUT)/eco_silent.log
+
 	@echo "every own check failed on its bad input"
+
+# The ECO route check of flow/flow.mk on a given report and log folder
+.PHONY: check-eco-route
+check-eco-route:
+	$(call ECO_ROUTE_CHECK,$(ECO_REPORTS),$(ECO_LOGS))
 
 # ----------------------------------------------------------------------------
 # Late change (keyx)
