@@ -157,6 +157,17 @@ top-25       top   rebuilt, gate     -14.9      -1,800   -11.3     0          15
 lane-keyx-06 lane  keyx rebuilt by   +41.2      0        +5.6      0          0   -          -
                    make, sign-off
                    PASS
+lane-16      lane  scan chains by    +47.9      0        -0.6      0          0   5,794 um2  -
+                   clock leaf, first                     (FF)
+                   ECO round,
+                   sign-off FAIL
+lane-17      lane  rebuilt by make,  +43.7      0        +0.06     0          0   5,796 um2  35,488
+                   second ECO round,                     (FF)
+                   sign-off PASS
+top-26       top   rebuilt on        -23.8      -324.8   -27.3     0          -   -          -
+                   lane-17's views,  (global             (FF,
+                   lane-pin guides   route)              global
+                   widened                               route)
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -229,5 +240,7 @@ top-23-layers    why the global router gave M7 no capacity over the lanes
 top-24-tree      why the register tree came out at 742 ps
 lane-keyx-06     keyx lane made again from an empty build, signed off
 top-25-tree      gate clusters of 25 um; top routed to 15 violations at the lane pins
+lane-17-eco2     base lane with scan chains by clock leaf and two ECO rounds, signed off
+top-26-route     top on run lane-17's views; guides at the lane pins widened
 release-1.0      release runs of both revisions
 ================ ==============================================================

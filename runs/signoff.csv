@@ -4,7 +4,7 @@ spl_lane-base,bench_classify_start_ns,90677
 spl_lane-base,bench_cycles,99866
 spl_lane-base,bench_periodic_records_per_cycle,3.55
 spl_lane-base,bench_records_per_cycle,4
-spl_lane-base,cell_area_um2,6011.39
+spl_lane-base,cell_area_um2,5795.97
 spl_lane-base,core_area_um2,21892.2
 spl_lane-base,die_area_um2,22536
 spl_lane-base,excepted_endpoints,0
