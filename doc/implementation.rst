@@ -356,8 +356,10 @@ clock tree   lane: SPL_SCAN_LEAF_ORDER = 1                chains by clock leaf
              (scan_leaf_order.tcl)                        (run lane-14)
 routing      top: MAX_ROUTING_LAYER = M7, FASTROUTE_TCL   M7 usable over the
              and PRE_GLOBAL_ROUTE_TCL = top_fastroute.tcl lanes (run top-23)
-routing      top: PRE_DETAIL_ROUTE_TCL =                  no signal above M7
-             top_detail_route.tcl (M2 to M7)
+routing      top: PRE_DETAIL_ROUTE_TCL =                  no signal above M7;
+             top_detail_route.tcl (M2 to M7, lane-pin     lane pins reached
+             guides widened at the lane edges)            from outside the
+                                                          lane (run top-26)
 ============ ============================================ =====================
 
 The top routes signals on M2 to M7, as its limit requires. The lanes hold
@@ -368,8 +370,13 @@ obstruction left M7 without capacity over the lanes (run top-23).
 ``flow/scripts/top_fastroute.tcl`` therefore shows the lane master to the
 global router as a standard cell for the length of each global route. Its
 M1 to M6 obstructions still hold, and M7 keeps its capacity over the
-lanes. ``flow/scripts/top_detail_route.tcl`` holds the detailed router to
-M7 as well.
+lanes. Taken for a standard cell, though, a lane gets via stacks from its
+M4 pins up to M7 inside the routing cell that straddles its edge, where
+only 54 nm lie outside its obstruction, and the detailed router left
+spacing violations there (run top-26, section 1).
+``flow/scripts/top_detail_route.tcl`` therefore widens every guide of a
+lane-pin net that crosses the lane edge beside the pin by one routing cell
+away from the lane, and holds the detailed router to M7 as well.
 
 The scan swap replaces every DFFHQN flop by the SDFH flop of the same
 drive, in odb, because ``scan_replace`` crashes on ASAP7. After detailed
