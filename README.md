@@ -8,19 +8,20 @@ The picture is the placement density of the routed top of run top-19 (218.3 x 65
 
 ## Status
 
-Neither level of either revision is signed off with the current flow. The last signed-off results are the base lane of run lane-15 (`SIGNOFF PASS`, flow of commit 1f07564) and the keyx lane of run lane-keyx-06; the base top of run top-22 (same flow) gave `SIGNOFF FAIL` on slack (setup -9.3 ps at SS, hold -6.2 ps at FF, 7 endpoints each) and port skew (52.5 ps at FF on 7 of 1,606 port registers), with every other check passing (`runs/top-22-rebuild.rst`). The top of run top-20, the only signed-off top, rests on lane views that were later found optimistic at FF.
+The base lane is signed off with the current flow: run lane-17, made from an empty build by `make signoff-lane` at commit 516e3f2, gave `SIGNOFF PASS` (29 checks): setup +43.7 ps at SS, hold +0.06 ps at FF, port skew 28.8 ps, clock pin slew 50.3 ps at TT, static IR drop 0.54%, 0 DRC violations, 3,578 hold buffers (record `runs/lane-17-eco2.rst`). The base top and both keyx levels are not signed off with the current flow. The keyx lane was last signed off as run lane-keyx-06, on the base lane of the flow before (lane-15); the base top of run top-22 (same flow) gave `SIGNOFF FAIL` on slack (setup -9.3 ps at SS, hold -6.2 ps at FF, 7 endpoints each) and port skew (52.5 ps at FF on 7 of 1,606 port registers), with every other check passing (`runs/top-22-rebuild.rst`). The top of run top-20, the only signed-off top, rests on lane views that were later found optimistic at FF.
 
 The flow was changed at commits 091a122 to bc6bbc7, and both base levels were made again from synthesis with it (records `runs/top-25-tree.rst` and, for the lane, the run table in `runs/README.rst`):
 
 | Change | Reason | Result so far |
 |---|---|---|
 | Lane scan chains ordered by clock leaf after the tree (`flow/scripts/scan_leaf_order.tcl`) | 3,174 of the lane's 6,028 hold buffers sat on scan inputs of chains stitched before the tree (run lane-14) | run lane-16: 3,197 hold buffers after the tree, routed to 0 violations; its first ECO round missed hold by 0.6 ps at FF on 2 endpoints in sign-off (setup +47.9 ps, all else passed but the record check, whose area figure changed) |
-| Base lane: a second ECO round on sign-off's extraction of the first, every net routed again | the 0.6 ps hold miss above | routed with only the changed nets' wires destroyed, the round ended at 352 clock-to-rail spacing violations; routing every net again is the current flow, and its run had not finished when this was written |
+| Base lane: a second ECO round on sign-off's extraction of the first, every net routed again | the 0.6 ps hold miss above | routed with only the changed nets' wires destroyed, the round ended at 352 clock-to-rail spacing violations; with every net routed again (the current flow), run lane-17: 21 hold buffers, 0 violations, `SIGNOFF PASS` |
 | ECO rounds stop when their detailed route leaves violations | the round above went on to its views with 352 violations | `ECO_ROUTE_CHECK` in `flow/flow.mk`, seen to fail on that report |
 | Top gate clusters of at most 25 um | 50 um gave 720 ps of register insertion and gated registers 54 ps later than ungated ones at FF on run top-25's placement; 25 um gave 530 ps and -0.3 ps | run top-25: 552 ps after the tree, global route without overflow with M7 as the top layer |
-| M7 as the top's global-route top layer, the lane shown to the global router as a cell (`flow/scripts/top_fastroute.tcl`) | the router gave M7 no capacity over the lanes (run top-23) | run top-25's detailed route stopped at 15 spacing violations at the lanes' west pins, where run top-22 ended at 1; the guides to the lane pins are the suspected cause, not confirmed |
+| M7 as the top's global-route top layer, the lane shown to the global router as a cell (`flow/scripts/top_fastroute.tcl`) | the router gave M7 no capacity over the lanes (run top-23) | run top-25's detailed route stopped at 15 spacing violations at the lanes' west pins, where run top-22 ended at 1 |
+| Guides of lane-pin nets that cross a lane edge beside the pin widened by one routing cell away from the lane (`flow/scripts/top_detail_route.tcl`) | taken for a standard cell, the lane got via stacks from its M4 pins to M7 in the routing cell that straddles its edge, 54 nm outside its obstruction; the lane-pin nets alone routed to 3 M6 violations there, to 0 with the lanes as blocks (run top-26, section 1) | 0 violations in that trial; run top-26's whole route was stopped after two iterations (3,837 violations), so its effect there is not known |
 
-Run top-25 was built on the views of run lane-16's first ECO round and was stopped at its finish stage; the top is to be made again on the views of the lane's second round. The keyx lane starts from the base lane's final database, so it is made again after the base lane; the keyx top was not built.
+Run top-26 built the top again on the views of run lane-17 (record `runs/top-26-route.rst`): hold repair after the tree needed 6,373 buffers (run top-25: 318), because the record-input port registers of the south slice hang on late leaves (513.9 ps at FF against 381.4 ps at the budgets' reference pin), whose cause in the tree was not found; after global route the stage report reads setup -23.8 ps at SS and hold -27.3 ps at FF. Its detailed route was stopped after two iterations for the session's end, and it had no ECO round or sign-off. The keyx lane starts from the base lane's final database, so it is to be made again on run lane-17; the keyx top was not built.
 
 Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
 
