@@ -207,7 +207,7 @@ timing/LEVEL_MODE_CORNER.rpt   OpenSTA reports at SS and FF in both modes
 Beside them, ``sources.txt`` names the origin of each view,
 ``timing_summary.txt`` gives the worst slack of every report, and
 ``SHA256SUMS`` holds a checksum of every file. The base revision takes the
-lane of the second ECO round (flow variant ``eco2``, run lane-16) with its
+lane of the second ECO round (flow variant ``eco2``, run lane-17, signed off) with its
 sign-off run ``build/signoff/spl_lane-eco2``, and the top of record (run top-20, flow
 variant ``eco6``) with its sign-off run ``build/signoff/spl_top-20``. The revision
 ``keyx`` takes the lane's second ECO round (flow variant ``keyx-eco2``)
