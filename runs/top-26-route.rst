@@ -60,6 +60,10 @@ widens, before the detailed route, every guide of a lane-pin net that
 crosses the lane edge beside the pin by one routing cell away from the
 lane, so that the stack fits outside the lane. In the trial this gave 0
 violations; in run top-26 it widened 4,947 guides.
+The hook acts on the edge pins of every block master, the sampler SRAMs
+included: on the trial's globally routed database with all its nets it
+widened 4,800 guides, against 3,837 with only the lane-pin nets, and the
+route of the other pins' widened guides was not tried on its own.
 
 2. Tree and repair
 ==================

@@ -12,16 +12,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M7 -clock $::env(MIN_ROUTIN
 # guides are written again unmarked, so that the detailed router, which
 # sees the layers' full capacity, clears the overflow. grt::have_routes is
 # not asked first, since it reads the guides only once.
+# A guide is written again with another box or congestion mark; its layers
+# and its jumper and terminal flags are kept.
+proc spl_replace_guide {net guide box congested} {
+  set new [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $box $congested]
+  $new setIsJumper [$guide isJumper]
+  $new setIsConnectedToTerm [$guide isConnectedToTerm]
+  odb::dbGuide_destroy $guide
+}
+
 set remarked 0
 foreach net [[ord::get_db_block] getNets] {
   foreach guide [$net getGuides] {
     if {![$guide isCongested]} {
       continue
     }
-    set new [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-    $new setIsJumper [$guide isJumper]
-    $new setIsConnectedToTerm [$guide isConnectedToTerm]
-    odb::dbGuide_destroy $guide
+    spl_replace_guide $net $guide [$guide getBox] 0
     incr remarked
   }
 }
@@ -87,10 +93,7 @@ proc spl_widen_edge_guides {} {
         } else {
           set new [odb::new_Rect [$box xMin] [$box yMin] [expr {[$box xMax] + $cell}] [$box yMax]]
         }
-        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $new [$guide isCongested]]
-        $copy setIsJumper [$guide isJumper]
-        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-        odb::dbGuide_destroy $guide
+        spl_replace_guide $net $guide $new [$guide isCongested]
         incr widened
       }
     }
