@@ -98,7 +98,13 @@ Total                                   6,539       3,578
 Ordering the chains by clock leaf took the scan class from 3,513 to 652
 buffers. The functional class grew by 386; it was not read further.
 
-4. Clock
+4. Layout
+=========
+
+``runs/lane-17-routed.png`` is the final database (variant eco2) drawn by
+``flow/scripts/save_layout.tcl``: the cells (grey) and the SRAM outlines.
+
+5. Clock
 ========
 
 Sign-off reads 93.6 ps of skew and 328.7 ps of latency. What sets the
