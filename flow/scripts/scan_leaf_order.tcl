@@ -47,7 +47,39 @@ proc ::spl_scan_hops {net} {
   return $hops
 }
 
-# Chains as traced, index -> {flops scan_out_load buffered_links}
+# Whether a net reaches the pin of a hardened block, through buffers
+proc ::spl_scan_enters_block {net} {
+  set seen  [dict create]
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set net   [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return 1
+      }
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend stack [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Chains as traced, index -> {flops scan_out_load buffered_links}. A chain
+# whose scan input enters a hardened block is the block's own, ordered in
+# the block's run (the lane chains at the top), and is left out.
 proc ::spl_scan_chains {block} {
   set chains [dict create]
   set seen   [dict create]
@@ -57,6 +89,9 @@ proc ::spl_scan_chains {block} {
     }
     set net      [$bterm getNet]
     set last     [$bterm getName]
+    if {[llength [::spl_scan_hops $net]] == 0 && [::spl_scan_enters_block $net]} {
+      continue
+    }
     set flops    {}
     set buffered 0
     while {1} {
@@ -90,8 +125,25 @@ proc ::spl_scan_chains {block} {
   return $chains
 }
 
+# The second stage's register name for a synchronizer's first stage (stage1
+# in spl_sync and spl_reset_sync), or an empty string
+proc ::spl_scan_second_stage {inst} {
+  set register [lindex [split [$inst getName] "\$"] 0]
+  if {[regexp {^(.+)\.stage1((\\\[[0-9]+\\\])?)$} $register -> prefix bit]} {
+    return "$prefix.stage2$bit"
+  }
+  return ""
+}
+
+# The flops of a chain without synchronizer first stages, which ride with
+# their second stage as the stitch made them
+proc ::spl_scan_leaf_flops {flops} {
+  return [lmap inst $flops {expr {[::spl_scan_second_stage $inst] eq "" ? $inst : [continue]}}]
+}
+
 # Neighbours on different leaves
 proc ::spl_leaf_breaks {flops} {
+  set flops [::spl_scan_leaf_flops $flops]
   set breaks 0
   set previous ""
   foreach inst $flops {
@@ -109,7 +161,7 @@ proc ::spl_leaf_breaks {flops} {
 proc ::spl_scan_leaf_check {block} {
   set failed {}
   dict for {index chain} [::spl_scan_chains $block] {
-    set flops  [lindex $chain 0]
+    set flops  [::spl_scan_leaf_flops [lindex $chain 0]]
     set leaves [lsort -unique [lmap inst $flops {[$inst findITerm CLK] getNet}]]
     set breaks [::spl_leaf_breaks $flops]
     if {$breaks > [llength $leaves] - 1} {
@@ -170,21 +222,27 @@ proc ::spl_port_xy {block name} {
 set chains [::spl_scan_chains $block]
 
 # Every SI pin is moved straight onto the QN net of its new predecessor, so
-# a buffer already in a chain would be left driving nothing. A synchronizer
-# first stage must drive only its own second stage on the chain, which a
-# leaf order does not keep.
+# a buffer on an old link (placement repair buffers a few long links at
+# the top) is left driving nothing, and is removed after the moves. A
+# synchronizer first stage must drive only its own second stage on the
+# chain: each first stage keeps its place right ahead of its own second
+# stage, as the stitch put it, and the pair moves with the second stage.
+set first_stage [dict create]
 dict for {index chain} $chains {
   lassign $chain flops tail buffered
-  if {$buffered > 0} {
-    utl::error FLW 944 "scan_leaf_order: chain $index has $buffered buffered links, run it before timing repair"
-  }
   if {$tail eq ""} {
     utl::error FLW 944 "scan_leaf_order: scan_out\[$index\] hangs on the last flop's net without a port buffer"
   }
-  foreach inst $flops {
-    if {[string match *.stage1* [$inst getName]]} {
-      utl::error FLW 944 "scan_leaf_order: chain $index holds synchronizer stage [$inst getName]"
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    set second [::spl_scan_second_stage [lindex $flops $i]]
+    if {$second eq ""} {
+      continue
     }
+    set next [lindex $flops [expr {$i + 1}]]
+    if {$next eq "" || [lindex [split [$next getName] "\$"] 0] ne $second} {
+      utl::error FLW 944 "scan_leaf_order: synchronizer stage [[lindex $flops $i] getName] is not followed by its second stage (chain $index)"
+    }
+    dict set first_stage $next [lindex $flops $i]
   }
 }
 
@@ -205,6 +263,7 @@ set wire_before   0
 set wire_after    0
 set groups_total  0
 set rewired       0
+set left_nets     {}
 dict for {index chain} $chains {
   lassign $chain flops tail
   set start [::spl_port_xy $block "scan_in\[$index\]"]
@@ -212,7 +271,7 @@ dict for {index chain} $chains {
 
   # flops by leaf
   set groups [dict create]
-  foreach inst $flops {
+  foreach inst [::spl_scan_leaf_flops $flops] {
     dict lappend groups [[$inst findITerm CLK] getNet] $inst
   }
   set centroids {}
@@ -263,11 +322,17 @@ dict for {index chain} $chains {
     }
   }
 
+  # synchronizer first stages back ahead of their second stages
+  set order [concat {*}[lmap inst $order {
+    expr {[dict exists $first_stage $inst] ? [list [dict get $first_stage $inst] $inst] : [list $inst]}
+  }]]
+
   # new SI and scan-out connections
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $order {
     set scan_in [$inst findITerm SI]
     if {[$scan_in getNet] ne $net} {
+      lappend left_nets [[$scan_in getNet] getName]
       $scan_in disconnect
       $scan_in connect $net
       incr rewired
@@ -275,6 +340,7 @@ dict for {index chain} $chains {
     set net [[$inst findITerm QN] getNet]
   }
   if {[$tail getNet] ne $net} {
+    lappend left_nets [[$tail getNet] getName]
     $tail disconnect
     $tail connect $net
   }
@@ -285,6 +351,35 @@ dict for {index chain} $chains {
   incr wire_before   [::spl_path_length [concat [list $start] [lmap inst $flops {dict get $xy $inst}] [list $end]]]
   incr wire_after    [::spl_path_length [concat [list $start] [lmap inst $order {dict get $xy $inst}] [list $end]]]
   dict set chains $index [list $order $tail 0]
+}
+
+# Buffers of old links that now drive nothing, back to the flop that fed them
+set removed 0
+while {[llength $left_nets] > 0} {
+  set net       [$block findNet [lindex $left_nets end]]
+  set left_nets [lrange $left_nets 0 end-1]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend left_nets [$input getName]
+  }
 }
 
 estimate_parasitics -placement
@@ -304,6 +399,6 @@ dict for {index chain} $chains {
 
 utl::info FLW 946 "scan_leaf_order: [dict size $chains] chains, neighbours on different leaves\
   $breaks_before before and $breaks_after after (fewest possible [expr {$groups_total - [dict size $chains]}]),\
-  $rewired scan inputs moved"
+  $rewired scan inputs moved, $removed link buffers removed"
 utl::info FLW 946 [format "scan_leaf_order: chain wire estimate %.0f um before, %.0f um after" \
   [expr {double($wire_before) / $dbu}] [expr {double($wire_after) / $dbu}]]

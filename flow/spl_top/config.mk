@@ -94,9 +94,10 @@ export SKIP_REPORT_METRICS  ?= 0
 
 # The lanes stay on the core tree, whose builder reads their insertion delay
 # from the lane Liberty views. Timing is repaired in POST_CTS_TCL once the
-# SDC is read again with the built tree.
+# SDC is read again with the built tree; the top's hook first takes the
+# tree's off-mean leaves to the mean (top_leaf_balance.tcl).
 export PRE_CTS_TCL            = $(SPL_ROOT)/flow/scripts/cts_prepare.tcl
-export POST_CTS_TCL           = $(SPL_ROOT)/flow/scripts/cts_repair.tcl
+export POST_CTS_TCL           = $(SPL_ROOT)/flow/scripts/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SPL_FLOW_SDC           = $(SDC_FILE)
 
@@ -116,6 +117,13 @@ export SPL_FLOW_SDC           = $(SDC_FILE)
 # checked on each new placement (runs/top-25-tree.rst).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -macro_clustering_max_diameter 25
+
+# Placement stitches the chains before the tree exists: of the 8,733 hold
+# buffers in the tree stage's database of run top-26, 4,338 sat on scan
+# inputs between neighbours on different leaves, as on the lane (run
+# lane-14). Each top chain is ordered by clock leaf once the tree is built
+# (the lane chains are the lanes' own).
+export SPL_SCAN_LEAF_ORDER    = 1
 
 # Hold repair after the tree needed more than the default fifth of the
 # instance count in buffers (RSZ-0060 at 12,619 in run top-07).
