@@ -13,6 +13,30 @@ proc ::spl_net_driver {net} {
   return ""
 }
 
+# The clock gate above a clock net, or the net at the root of the free tree
+proc ::spl_clock_branch {net} {
+  while {1} {
+    set driver [::spl_net_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set upstream ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set upstream [$iterm getNet]
+      }
+    }
+    if {$upstream eq ""} {
+      return [$net getName]
+    }
+    set net $upstream
+  }
+}
+
 # A clock buffer of the given master placed at x y (dbu), fed from input_net
 # and driving a new clock net, which is returned. Made with odb, so that an
 # incremental global route in progress sees the new net.

@@ -18,30 +18,6 @@ set dbu   [$block getDbUnitsPerMicron]
 
 source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
 
-# The clock gate above a clock net, or the port that drives the free tree
-proc ::spl_port_branch {net} {
-  while {1} {
-    set driver [::spl_net_driver $net]
-    if {$driver eq ""} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set upstream ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set upstream [$iterm getNet]
-      }
-    }
-    if {$upstream eq ""} {
-      return [$net getName]
-    }
-    set net $upstream
-  }
-}
-
 proc ::spl_port_arrivals {pin_name} {
   set pin [get_pins $pin_name]
   return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
@@ -85,7 +61,7 @@ dict for {name arrivals} $leaves {
   set late  [expr {$late / [llength $arrivals]}]
   set early [expr {$early / [llength $arrivals]}]
   lassign [[$driver getInst] getLocation] x y
-  dict set leaf_info $name [list [::spl_port_branch $net] $late $early $x $y]
+  dict set leaf_info $name [list [::spl_clock_branch $net] $late $early $x $y]
 }
 
 utl::info FLW 940 "port_leaves: mean arrival [format %.1f $late_mean] ps (SS), [format %.1f $early_mean] ps (FF) over $count registers"
@@ -136,7 +112,7 @@ foreach name [dict keys $registers] {
     continue
   }
 
-  set branch [::spl_port_branch $net]
+  set branch [::spl_clock_branch $net]
   lassign [$inst getLocation] x y
   set best     ""
   set best_off $off

@@ -1,6 +1,6 @@
 # ============================================================================
 # top_leaf_balance.tcl
-# Leaves of the top's tree taken to the mean arrival by their feed
+# Port-register leaves of the top's tree taken to the mean by their feed
 # ============================================================================
 
 # The tree builder spreads the top's registers over about 110 ps at SS
@@ -13,23 +13,32 @@
 # south and north ends of the west column) and 18 line-output ones (the
 # read pointer copies) lay more than 47.6 ps after the mean at SS.
 #
-# Each leaf buffer whose registers lie off the mean by more than the
+# Each leaf buffer that clocks a record-input or line-output port register
+# and whose registers lie off their clock's mean by more than the
 # tolerance at SS is fed again: from a chain of feed buffers beside a tap
-# net of the same branch (the same clock gate, or the free tree), chosen
-# so that the leaf's registers come nearest the mean. A leaf keeps its
-# place, its master and its registers, so neighbours on it stay together.
-# The feed chain keeps the long wire off the tap net, whose own registers
-# then see only one more buffer input. Leaves still off after a pass are
-# fed again with the error measured on that pass.
+# net of the branch that it is on (the gate above it, or the free tree),
+# chosen so that its registers come nearest the mean. The builder's dummy
+# loads on a leaf are left where they are. A leaf keeps its place, master
+# and registers, so neighbours on it stay together, and the feed chain
+# keeps the long wire off the tap net. Leaves still off after a pass are
+# fed again with the error measured on that pass, and one that ends worse
+# than before goes back to its best state.
 #
+# Only the port registers' leaves are fed. Fed from distant taps, a leaf
+# shares less of its clock path with its neighbours, and the timer's
+# reconvergence credit shrinks with it: a balance of every leaf and clock
+# gate on run top-26's placement took 155 of 592 leaves to 26 but raised
+# the hold buffers after the tree from 3,835 to 5,898 (run top-27).
+# Nets on a leaf's own path to the root, which keep that credit, lay too
+# far or too early: 50 record-input registers ended beyond the limit.
+
 # Run before cts_repair.tcl, whose lane trunk and port budgets then count
 # from the balanced mean.
 
 # Hook scripts are sourced inside a procedure, so the settings that the
 # procedures below read are global.
 set ::spl_balance(tolerance) 15.0
-set ::spl_balance(reach)     160.0
-set ::spl_balance(passes)    4
+set ::spl_balance(reach)     250.0
 set ::spl_balance(max_feed)  4
 
 set block [ord::get_db_block]
@@ -55,29 +64,6 @@ proc ::spl_balance_input {inst} {
     }
   }
   return ""
-}
-
-# The clock gate above a net, or the root net of the free tree
-proc ::spl_balance_branch {net} {
-  while {1} {
-    set driver [::spl_net_driver $net]
-    if {$driver eq ""} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set upstream [::spl_balance_input $inst]
-    if {$upstream eq ""} {
-      return [$net getName]
-    }
-    set net $upstream
-  }
-}
-
-proc ::spl_balance_pin {inst name} {
-  return [get_pins [$inst getName]/$name]
 }
 
 # The clock port above a net, through buffers and clock gates
@@ -127,8 +113,27 @@ proc ::spl_balance_report {means} {
   return [join $words {; }]
 }
 
-# Leaves: buffers whose loads are registers (and hung SRAM clock pins) only.
-# {leaf_inst {sink_insts} clock_port_net}
+# A load that drives nothing: the builder's dummy loads (inverters whose
+# output is left open), which trim a leaf's delay
+proc ::spl_balance_dummy {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          return 0
+        }
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Units fed again: {inst input_pin {sink_insts} clock_port_net}.
+# Leaves: buffers whose loads are registers (hung SRAM clock pins and the
+# builder's dummy loads aside) only.
 proc ::spl_balance_leaves {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -148,12 +153,12 @@ proc ::spl_balance_leaves {} {
       set master [[$iterm getInst] getMaster]
       if {[string match SDF* [$master getName]]} {
         lappend sinks [$iterm getInst]
-      } elseif {![$master isBlock]} {
+      } elseif {![$master isBlock] && ![::spl_balance_dummy [$iterm getInst]]} {
         set pure 0
       }
     }
     if {$pure && [llength $sinks] > 0} {
-      lappend leaves [list $inst $sinks [::spl_balance_root [$output getNet]]]
+      lappend leaves [list $inst A $sinks [::spl_balance_root [$output getNet]]]
     }
   }
   return $leaves
@@ -189,7 +194,7 @@ proc ::spl_balance_taps {leaf_names} {
     }
     set net [$output getNet]
     lassign [$inst getLocation] x y
-    dict lappend taps [::spl_balance_branch $net] \
+    dict lappend taps [::spl_clock_branch $net] \
       [list $net $x $y [get_property [::spl_balance_pin $inst Y] arrival_max_rise]]
   }
   return $taps
@@ -234,41 +239,12 @@ proc ::spl_balance_choose {candidates leaf_x leaf_y target leaf_delay error} {
 # Passes
 # ----------------------------------------------------------------------------
 
-set leaves [::spl_balance_leaves]
-set leaf_names [dict create]
-foreach entry $leaves {
-  dict set leaf_names [[lindex $entry 0] getName] 1
-}
-
-set means [::spl_balance_means]
-proc ::spl_balance_off {means leaves} {
-  set off   0
-  set worst 0.0
-  foreach entry $leaves {
-    lassign $entry leaf sinks root
-    lassign [::spl_balance_sink_mean $sinks] late early
-    set miss  [expr {abs($late - [lindex [dict get $means $root] 0])}]
-    set worst [expr {max($worst, $miss)}]
-    if {$miss > $::spl_balance(tolerance)} {
-      incr off
-    }
-  }
-  return [list $off $worst]
-}
-lassign [::spl_balance_off $means $leaves] off worst
-utl::info FLW 915 [format "top_leaf_balance: %s; %d of %d leaves off their clock's mean by more than %.0f ps\
-  at SS, worst %.1f ps" [::spl_balance_report $means] $off [llength $leaves] $::spl_balance(tolerance) $worst]
-
-# leaf name -> {feed buffer names, predicted arrival, leaf delay, tap net}
-set fed    [dict create]
-# leaf name -> {miss at SS, tap net name or "", feeds} of its best state
-set best   [dict create]
-
-# Takes out a leaf's feed chain and, with a tap net, feeds the leaf from a
-# new chain of the given length beside the tap's driver. Returns the feeds.
-proc ::spl_balance_feed {leaf old_feeds tap_net feeds original} {
+# Takes out a unit's feed chain and, with a tap net, feeds the unit from a
+# new chain of the given length beside the tap's driver; without one, the
+# unit goes back to its original net. Returns the feed buffers' names.
+proc ::spl_balance_feed {inst pin_name old_feeds tap_net feeds original} {
   set block [ord::get_db_block]
-  set input [$leaf findITerm A]
+  set input [$inst findITerm $pin_name]
   $input disconnect
   set old_nets {}
   foreach feed_name $old_feeds {
@@ -289,108 +265,161 @@ proc ::spl_balance_feed {leaf old_feeds tap_net feeds original} {
   set net   $tap_net
   set names {}
   for {set k 0} {$k < $feeds} {incr k} {
-    incr ::spl_balance(serial)
-    set serial $::spl_balance(serial)
-    set net [::spl_clock_buffer $::spl_balance(feed_master) $net $tx $ty spl_leaf_feed_$serial spl_leaf_feed_net_$serial]
+    set serial [incr ::spl_balance(serial)]
+    set net [::spl_clock_buffer $::spl_balance(feed_master) $net $tx $ty spl_leaf_feed_$serial \
+               spl_leaf_feed_net_$serial]
     lappend names spl_leaf_feed_$serial
   }
   $input connect $net
   return $names
 }
+
+# Units off their clock's mean by more than the tolerance at SS, and the
+# worst miss
+proc ::spl_balance_off {means units} {
+  set off   0
+  set worst 0.0
+  foreach unit $units {
+    lassign $unit inst pin_name sinks root
+    lassign [::spl_balance_sink_mean $sinks] late early
+    set miss  [expr {abs($late - [lindex [dict get $means $root] 0])}]
+    set worst [expr {max($worst, $miss)}]
+    if {$miss > $::spl_balance(tolerance)} {
+      incr off
+    }
+  }
+  return [list $off $worst]
+}
+
+# Feeds the units again over the given passes; each unit's taps are the
+# nets of the branch that its input is on (outside the unit's own subtree).
+# A unit that ends worse than a state it had before goes back to that
+# state. Returns the number of units fed.
+proc ::spl_balance_units {units passes label exclude} {
+  set block    [ord::get_db_block]
+  set original [dict create]
+  foreach unit $units {
+    lassign $unit inst pin_name
+    dict set original [$inst getName] [[$inst findITerm $pin_name] getNet]
+  }
+  set means [::spl_balance_means]
+  lassign [::spl_balance_off $means $units] off worst
+  utl::info FLW 915 [format "top_leaf_balance: %s; %d of %d %s off their clock's mean by more than %.0f ps\
+    at SS, worst %.1f ps" [::spl_balance_report $means] $off [llength $units] $label \
+    $::spl_balance(tolerance) $worst]
+
+  # name -> {feed names, predicted arrival, unit delay, tap net, feeds}
+  set fed  [dict create]
+  # name -> {miss, tap net or "", feeds} of the unit's best state
+  set best [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set taps    [::spl_balance_taps $exclude]
+    set changed 0
+    foreach unit $units {
+      lassign $unit inst pin_name sinks root
+      set name      [$inst getName]
+      set late_mean [lindex [dict get $means $root] 0]
+      lassign [::spl_balance_sink_mean $sinks] late early
+      set miss [expr {abs($late - $late_mean)}]
+      set now  [expr {[dict exists $fed $name] ? [lrange [dict get $fed $name] 3 4] : {"" 0}}]
+      if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 0]} {
+        dict set best $name [list $miss {*}$now]
+      }
+      if {$miss <= $::spl_balance(tolerance)} {
+        continue
+      }
+      set branch [::spl_clock_branch [dict get $original $name]]
+      if {![dict exists $taps $branch]} {
+        continue
+      }
+      set taps_here [dict get $taps $branch]
+      # The unit's own delay (from its input to its registers) is taken as
+      # it stands before its first feed; a later pass adds the error between
+      # the arrival predicted for the feed and the one measured.
+      set old_feeds {}
+      set error     0.0
+      if {[dict exists $fed $name]} {
+        lassign [dict get $fed $name] old_feeds predicted unit_delay
+        set error [expr {$late - $predicted}]
+      } else {
+        set unit_delay [expr {$late - [get_property [::spl_balance_pin $inst $pin_name] arrival_max_rise]}]
+      }
+      lassign [$inst getLocation] ux uy
+      set choice [::spl_balance_choose $taps_here $ux $uy $late_mean $unit_delay $error]
+      if {$choice eq ""} {
+        continue
+      }
+      lassign $choice tap_net feeds predicted
+      set predicted [expr {$predicted - $error}]
+      set names [::spl_balance_feed $inst $pin_name $old_feeds $tap_net $feeds [dict get $original $name]]
+      dict set fed $name [list $names $predicted $unit_delay $tap_net $feeds]
+      incr changed
+    }
+    estimate_parasitics -placement
+    set means [::spl_balance_means]
+    utl::info FLW 916 [format "top_leaf_balance: %s pass %d fed %d" $label $pass $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+
+  set restored 0
+  foreach unit $units {
+    lassign $unit inst pin_name sinks root
+    set name [$inst getName]
+    if {![dict exists $fed $name]} {
+      continue
+    }
+    lassign [::spl_balance_sink_mean $sinks] late early
+    set miss [expr {abs($late - [lindex [dict get $means $root] 0])}]
+    lassign [dict get $best $name] best_miss tap_net feeds
+    if {$best_miss >= $miss - 0.5} {
+      continue
+    }
+    set names [::spl_balance_feed $inst $pin_name [lindex [dict get $fed $name] 0] $tap_net $feeds \
+                 [dict get $original $name]]
+    if {$tap_net eq ""} {
+      dict unset fed $name
+    } else {
+      dict set fed $name [list $names 0.0 0.0 $tap_net $feeds]
+    }
+    incr restored
+  }
+  if {$restored > 0} {
+    estimate_parasitics -placement
+    set means [::spl_balance_means]
+  }
+  set feeds_total 0
+  dict for {name entry} $fed {
+    incr feeds_total [llength [lindex $entry 0]]
+  }
+  lassign [::spl_balance_off $means $units] off worst
+  utl::info FLW 917 [format "top_leaf_balance: %d %s fed again by %d feed buffers (%d taken back to their best\
+    state); %d off their clock's mean by more than %.0f ps at SS, worst %.1f ps" [dict size $fed] $label \
+    $feeds_total $restored $off $::spl_balance(tolerance) $worst]
+  return [dict size $fed]
+}
+
 set ::spl_balance(serial)      0
 set ::spl_balance(feed_master) $feed_master
-# each leaf's own input net, for a return to the builder's feed
-set original [dict create]
-foreach entry $leaves {
-  set leaf [lindex $entry 0]
-  dict set original [$leaf getName] [[$leaf findITerm A] getNet]
-}
-for {set pass 1} {$pass <= $::spl_balance(passes)} {incr pass} {
-  set taps    [::spl_balance_taps $leaf_names]
-  set changed 0
-  foreach entry $leaves {
-    lassign $entry leaf sinks root
-    set name      [$leaf getName]
-    set late_mean [lindex [dict get $means $root] 0]
-    lassign [::spl_balance_sink_mean $sinks] late early
-    set miss [expr {abs($late - $late_mean)}]
-    set now  [expr {[dict exists $fed $name] ? [lrange [dict get $fed $name] 3 4] : {"" 0}}]
-    if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 0]} {
-      dict set best $name [list $miss {*}$now]
-    }
-    if {$miss <= $::spl_balance(tolerance)} {
-      continue
-    }
-    set branch [::spl_balance_branch [[$leaf findITerm Y] getNet]]
-    if {![dict exists $taps $branch]} {
-      continue
-    }
-    # The leaf's own delay (buffer and wire to its registers) is taken as it
-    # stands before its first feed; a later pass adds the error between the
-    # arrival predicted for the feed and the one measured.
-    set old_feeds {}
-    set error     0.0
-    if {[dict exists $fed $name]} {
-      lassign [dict get $fed $name] old_feeds predicted leaf_delay
-      set error [expr {$late - $predicted}]
-    } else {
-      set leaf_delay [expr {$late - [get_property [::spl_balance_pin $leaf A] arrival_max_rise]}]
-    }
-    lassign [$leaf getLocation] lx ly
-    set choice [::spl_balance_choose [dict get $taps $branch] $lx $ly $late_mean $leaf_delay $error]
-    if {$choice eq ""} {
-      continue
-    }
-    lassign $choice tap_net feeds predicted
-    set predicted [expr {$predicted - $error}]
-    set names [::spl_balance_feed $leaf $old_feeds $tap_net $feeds [dict get $original $name]]
-    dict set fed $name [list $names $predicted $leaf_delay $tap_net $feeds]
-    incr changed
-  }
-  estimate_parasitics -placement
-  set means [::spl_balance_means]
-  utl::info FLW 916 [format "top_leaf_balance: pass %d fed %d leaves; %s" $pass $changed [::spl_balance_report $means]]
-  if {$changed == 0} {
-    break
-  }
-}
 
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
-# A leaf that ended worse than a state it had before goes back to that state.
-set restored 0
-foreach entry $leaves {
-  lassign $entry leaf sinks root
-  set name [$leaf getName]
-  if {![dict exists $fed $name]} {
-    continue
-  }
-  lassign [::spl_balance_sink_mean $sinks] late early
-  set miss [expr {abs($late - [lindex [dict get $means $root] 0])}]
-  lassign [dict get $best $name] best_miss tap_net feeds
-  if {$best_miss >= $miss - 0.5} {
-    continue
-  }
-  set names [::spl_balance_feed $leaf [lindex [dict get $fed $name] 0] $tap_net $feeds [dict get $original $name]]
-  if {$tap_net eq ""} {
-    dict unset fed $name
-  } else {
-    dict set fed $name [list $names 0.0 0.0 $tap_net $feeds]
-  }
-  incr restored
+# The leaves of the core clock's port registers (record input and line
+# output), whose arrival sign-off bounds
+set ports [dict create]
+foreach inst [::spl_port_registers {^(rec_|line_)}] {
+  dict set ports [$inst getName] 1
 }
-if {$restored > 0} {
-  estimate_parasitics -placement
-  set means [::spl_balance_means]
+set leaves {}
+foreach unit [::spl_balance_leaves] {
+  foreach sink [lindex $unit 2] {
+    if {[dict exists $ports [$sink getName]]} {
+      lappend leaves $unit
+      break
+    }
+  }
 }
-utl::info FLW 916 "top_leaf_balance: $restored leaves taken back to their best state"
-
-set feeds_total 0
-dict for {name entry} $fed {
-  incr feeds_total [llength [lindex $entry 0]]
+set leaf_names [dict create]
+foreach unit [::spl_balance_leaves] {
+  dict set leaf_names [[lindex $unit 0] getName] 1
 }
-lassign [::spl_balance_off $means $leaves] off worst
-utl::info FLW 917 [format "top_leaf_balance: %d leaves fed again by %d feed buffers; %d leaves off their clock's mean\
-  by more than %.0f ps at SS, worst %.1f ps" [dict size $fed] $feeds_total $off $::spl_balance(tolerance) $worst]
+::spl_balance_units $leaves 4 "port register leaves" $leaf_names
