@@ -66,6 +66,10 @@ proc ::spl_balance_input {inst} {
   return ""
 }
 
+proc ::spl_balance_pin {inst name} {
+  return [get_pins [$inst getName]/$name]
+}
+
 # The clock port above a net, through buffers and clock gates
 proc ::spl_balance_root {net} {
   while {1} {
