@@ -352,8 +352,12 @@ clock tree   top: CTS_ARGS with                           gate tree short,
                                                           registers balanced
                                                           (runs top-24,
                                                           top-25)
-clock tree   lane: SPL_SCAN_LEAF_ORDER = 1                chains by clock leaf
-             (scan_leaf_order.tcl)                        (run lane-14)
+clock tree   SPL_SCAN_LEAF_ORDER = 1                      chains by clock leaf
+             (scan_leaf_order.tcl)                        (runs lane-14,
+                                                          top-27)
+clock tree   top: POST_CTS_TCL = top_cts_repair.tcl       port registers near
+             (top_leaf_balance.tcl, then cts_repair.tcl)  the mean (run
+                                                          top-27)
 routing      top: MAX_ROUTING_LAYER = M7, FASTROUTE_TCL   M7 usable over the
              and PRE_GLOBAL_ROUTE_TCL = top_fastroute.tcl lanes (run top-23)
 routing      top: PRE_DETAIL_ROUTE_TCL =                  no signal above M7;
@@ -402,6 +406,28 @@ from that mean, at either corner, to the leaf of its own branch that lies
 nearest the mean. Setup and hold are then repaired at both corners. The
 lanes stay on the top's tree, whose builder balances them with the
 insertion delay that their views give.
+
+At the top, the builder's own repair of long clock wires, made after its
+balance, leaves the leaves at the ends of the west column and the read
+pointer copies in the east column up to 70 ps after the mean at SS (run
+top-27). Before the steps above, ``top_leaf_balance.tcl`` feeds each leaf
+that clocks a record-input or line-output port register and lies more
+than 15 ps off its clock's mean from a short chain of BUFx24 feed buffers
+beside a tap net of its own branch (the same clock gate, or the free
+tree), chosen with a delay model (25.3 ps a feed buffer, 0.3 ps a micron
+of wire) and corrected over four passes by the error measured on the leaf.
+A leaf that ends worse than a state it had goes back to that state. Only
+these leaves are fed: a leaf fed from a distant tap shares less clock path
+with its neighbours, and the timer's reconvergence credit shrinks with
+it, so a balance of every leaf raised the hold buffers.
+
+``scan_leaf_order.tcl`` then orders each chain by clock leaf: the leaves
+of a chain are visited by nearest neighbour from the scan input and the
+path is shortened by 2-opt with the scan output as its end, so that
+neighbours in a chain share a leaf wherever they can. At the top it skips
+the chains that enter a lane (the lane's own), keeps each synchronizer's
+first stage right ahead of its second stage, and removes the link buffers
+of placement repair that the new order leaves driving nothing.
 
 The lane views for the top (``make lane-views``) are written from the
 routed lane and its own parasitics, in one session per corner (slow, fast,

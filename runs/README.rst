@@ -168,6 +168,15 @@ top-26       top   rebuilt on        -23.8      -324.8   -27.3     0          - 
                    lane-17's views,  (global             (FF,
                    lane-pin guides   route)              global
                    widened                               route)
+top-27       top   tree stage        -15.7      -25.9    +5.0      -          -   -          -
+                   trials on         (trial 8)           (trial 8,
+                   top-26's                              2,613
+                   placement                             buffers)
+top-28       top   rebuilt with the  -          -        -         0          -   -          -
+                   first leaf
+                   balance (commit
+                   339ed41), stopped
+                   in detailed route
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -242,5 +251,7 @@ lane-keyx-06     keyx lane made again from an empty build, signed off
 top-25-tree      gate clusters of 25 um; top routed to 15 violations at the lane pins
 lane-17-eco2     base lane with scan chains by clock leaf and two ECO rounds, signed off
 top-26-route     top on run lane-17's views; guides at the lane pins widened
+top-27-tree      what makes the top's port registers late; scan order and leaf
+                 balance trials at the tree stage
 release-1.0      release runs of both revisions
 ================ ==============================================================

@@ -20,6 +20,8 @@ The flow was changed at commits 091a122 to bc6bbc7, and both base levels were ma
 | Top gate clusters of at most 25 um | 50 um gave 720 ps of register insertion and gated registers 54 ps later than ungated ones at FF on run top-25's placement; 25 um gave 530 ps and -0.3 ps | run top-25: 552 ps after the tree, global route without overflow with M7 as the top layer |
 | M7 as the top's global-route top layer, the lane shown to the global router as a cell (`flow/scripts/top_fastroute.tcl`) | the router gave M7 no capacity over the lanes (run top-23) | run top-25's detailed route stopped at 15 spacing violations at the lanes' west pins, where run top-22 ended at 1 |
 | Guides of lane-pin nets that cross a lane edge beside the pin widened by one routing cell away from the lane (`flow/scripts/top_detail_route.tcl`) | taken for a standard cell, the lane got via stacks from its M4 pins to M7 in the routing cell that straddles its edge, 54 nm outside its obstruction; the lane-pin nets alone routed to 3 M6 violations there, to 0 with the lanes as blocks (run top-26, section 1) | 0 violations in that trial; run top-26's whole route was stopped after two iterations (3,837 violations), so its effect there is not known |
+| Top scan chains ordered by clock leaf after the tree (`SPL_SCAN_LEAF_ORDER` for the top; `flow/scripts/scan_leaf_order.tcl` now skips chains into a lane, keeps a synchronizer's first stage ahead of its second, and removes link buffers left driving nothing) | 4,338 of the 8,733 hold buffers in run top-26's tree-stage database sat on scan inputs (run top-27, section 1) | tree-stage trial on run top-26's placement: neighbours on different leaves 5,112 -> 943 (the fewest possible), hold buffers after the tree 6,373 -> 3,835 (run top-27, trial 5) |
+| Leaves of the record-input and line-output port registers fed again from a tap of their branch near the mean (`flow/scripts/top_leaf_balance.tcl`) | the builder's wire repair leaves the ends of the west column and the read pointer copies late: 20 record-input and 18 line-output port registers beyond the 47.6 ps that sign-off allows at SS (run top-27, section 1) | same trial: every port register within 47.6 ps at SS and FF, hold buffers after the tree 2,613 (run top-27, trial 8); a balance of every leaf and clock gate raised them to 5,898 and was dropped |
 
 Run top-26 built the top again on the views of run lane-17 (record `runs/top-26-route.rst`): hold repair after the tree needed 6,373 buffers (run top-25: 318), because the record-input port registers of the south slice hang on late leaves (513.9 ps at FF against 381.4 ps at the budgets' reference pin), whose cause in the tree was not found; after global route the stage report reads setup -23.8 ps at SS and hold -27.3 ps at FF. Its detailed route was stopped after two iterations for the session's end, and it had no ECO round or sign-off. The keyx lane starts from the base lane's final database, so it is to be made again on run lane-17; the keyx top was not built.
 
