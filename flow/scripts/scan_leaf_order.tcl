@@ -327,8 +327,9 @@ dict for {index chain} $chains {
     expr {[dict exists $first_stage $inst] ? [list [dict get $first_stage $inst] $inst] : [list $inst]}
   }]]
 
-  # new SI and scan-out connections
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # new SI and scan-out connections; the chain starts on the net of the
+  # first flop as stitched, behind the scan input's port buffer
+  set net [[[lindex $flops 0] findITerm SI] getNet]
   foreach inst $order {
     set scan_in [$inst findITerm SI]
     if {[$scan_in getNet] ne $net} {
