@@ -177,6 +177,11 @@ top-28       top   rebuilt with the  -          -        -         0          - 
                    balance (commit
                    339ed41), stopped
                    in detailed route
+top-29       top   port-register     -41.5      -411.8   -34.4     0          4   -          -
+                   leaves balanced,  (SS)                (FF)                 (DRT)
+                   routed, partial
+                   sign-off, no ECO
+                   round
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -253,5 +258,7 @@ lane-17-eco2     base lane with scan chains by clock leaf and two ECO rounds, si
 top-26-route     top on run lane-17's views; guides at the lane pins widened
 top-27-tree      what makes the top's port registers late; scan order and leaf
                  balance trials at the tree stage
+top-29-route     top with its port-register leaves balanced, routed to 4
+                 violations, partial sign-off
 release-1.0      release runs of both revisions
 ================ ==============================================================

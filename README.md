@@ -19,11 +19,11 @@ The flow was changed at commits 091a122 to bc6bbc7, and both base levels were ma
 | ECO rounds stop when their detailed route leaves violations | the round above went on to its views with 352 violations | `ECO_ROUTE_CHECK` in `flow/flow.mk`, seen to fail on that report |
 | Top gate clusters of at most 25 um | 50 um gave 720 ps of register insertion and gated registers 54 ps later than ungated ones at FF on run top-25's placement; 25 um gave 530 ps and -0.3 ps | run top-25: 552 ps after the tree, global route without overflow with M7 as the top layer |
 | M7 as the top's global-route top layer, the lane shown to the global router as a cell (`flow/scripts/top_fastroute.tcl`) | the router gave M7 no capacity over the lanes (run top-23) | run top-25's detailed route stopped at 15 spacing violations at the lanes' west pins, where run top-22 ended at 1 |
-| Guides of lane-pin nets that cross a lane edge beside the pin widened by one routing cell away from the lane (`flow/scripts/top_detail_route.tcl`) | taken for a standard cell, the lane got via stacks from its M4 pins to M7 in the routing cell that straddles its edge, 54 nm outside its obstruction; the lane-pin nets alone routed to 3 M6 violations there, to 0 with the lanes as blocks (run top-26, section 1) | 0 violations in that trial; run top-26's whole route was stopped after two iterations (3,837 violations), so its effect there is not known |
-| Top scan chains ordered by clock leaf after the tree (`SPL_SCAN_LEAF_ORDER` for the top; `flow/scripts/scan_leaf_order.tcl` now skips chains into a lane, keeps a synchronizer's first stage ahead of its second, and removes link buffers left driving nothing) | 4,338 of the 8,733 hold buffers in run top-26's tree-stage database sat on scan inputs (run top-27, section 1) | tree-stage trial on run top-26's placement: neighbours on different leaves 5,112 -> 943 (the fewest possible), hold buffers after the tree 6,373 -> 3,835 (run top-27, trial 5) |
-| Leaves of the record-input and line-output port registers fed again from a tap of their branch near the mean (`flow/scripts/top_leaf_balance.tcl`) | the builder's wire repair leaves the ends of the west column and the read pointer copies late: 20 record-input and 18 line-output port registers beyond the 47.6 ps that sign-off allows at SS (run top-27, section 1) | same trial: every port register within 47.6 ps at SS and FF, hold buffers after the tree 2,613 (run top-27, trial 8); a balance of every leaf and clock gate raised them to 5,898 and was dropped |
+| Guides of lane-pin nets that cross a lane edge beside the pin widened by one routing cell away from the lane (`flow/scripts/top_detail_route.tcl`) | taken for a standard cell, the lane got via stacks from its M4 pins to M7 in the routing cell that straddles its edge, 54 nm outside its obstruction; the lane-pin nets alone routed to 3 M6 violations there, to 0 with the lanes as blocks (run top-26, section 1) | 0 violations in that trial; run top-29's whole route left no violation at a lane pin, but 4 M6 spacing violations at lane edges on two nets that are not lane-pin nets and have guides in the routing cell straddling the edge (run top-29, section 2) |
+| Top scan chains ordered by clock leaf after the tree (`SPL_SCAN_LEAF_ORDER` for the top; `flow/scripts/scan_leaf_order.tcl` now skips chains into a lane, keeps a synchronizer's first stage ahead of its second, and removes link buffers left driving nothing) | 4,338 of the 8,733 hold buffers in run top-26's tree-stage database sat on scan inputs (run top-27, section 1) | tree-stage trial on run top-26's placement: neighbours on different leaves 5,112 -> 943 (the fewest possible), hold buffers after the tree 6,373 -> 3,835 (run top-27, trial 5); in run top-29 the order took the scan input's port buffer off chain 0, fixed at commit bc47f26 (tree stage only) |
+| Leaves of the record-input and line-output port registers fed again from a tap of their branch near the mean (`flow/scripts/top_leaf_balance.tcl`) | the builder's wire repair leaves the ends of the west column and the read pointer copies late: 20 record-input and 18 line-output port registers beyond the 47.6 ps that sign-off allows at SS (run top-27, section 1) | same trial: every port register within 47.6 ps at SS and FF, hold buffers after the tree 2,613 (run top-27, trial 8); a balance of every leaf and clock gate raised them to 5,898 and was dropped; run top-29 (routed, no ECO round): port skew 48.5 ps at SS in sign-off, 5 of 1,608 registers over |
 
-Run top-26 built the top again on the views of run lane-17 (record `runs/top-26-route.rst`): hold repair after the tree needed 6,373 buffers (run top-25: 318), because the record-input port registers of the south slice hang on late leaves (513.9 ps at FF against 381.4 ps at the budgets' reference pin), whose cause in the tree was not found; after global route the stage report reads setup -23.8 ps at SS and hold -27.3 ps at FF. Its detailed route was stopped after two iterations for the session's end, and it had no ECO round or sign-off. The keyx lane starts from the base lane's final database, so it is to be made again on run lane-17; the keyx top was not built.
+Run top-26 built the top again on the views of run lane-17 (record `runs/top-26-route.rst`): hold repair after the tree needed 6,373 buffers (run top-25: 318). Run top-27 found why (record `runs/top-27-tree.rst`): 4,338 of them sat on scan inputs of the top's chains, which were never ordered by clock leaf, and the tree builder's own repair of long clock wires left the leaves at the ends of the west column and the read pointer copies up to 70 ps after the mean. Run top-29 built the top with both fixes (record `runs/top-29-route.rst`, flow of commit 3e58233): after the tree every port register lay within 33.2 ps of the mean on the flow's estimate; its detailed route ended at 4 M6 spacing violations at the west edge of lanes 0 and 1, on two nets that are not lane-pin nets but have guides in the routing cell that straddles the lane edge. A partial sign-off of the finished top without any ECO round read port skew 48.5 ps at SS (47.6 allowed, 5 of 1,608 registers), setup -41.5 ps at SS, hold -34.4 ps at FF (110 endpoints) and 48 slew misses; its ECO rounds did not run. The keyx lane was made again on run lane-17 in this session as far as its ECO rounds, not signed off; the keyx top was not built.
 
 Only a `SIGNOFF PASS` from the `signoff` command at every level, together with a pass of every own check in `scripts/`, signs the design off; flat timing is still open (`signoff/pending`). The figures below come from the runs named with them; the README and `runs/` were last brought up to date at the commit that carries them.
 
