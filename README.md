@@ -73,7 +73,7 @@ Figures that rest on the SRAMs' typical-only views (their paths, power and IR dr
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 737f707, with an empty HOME and nothing else running, took 15 minutes on this machine's 15 cores and ended with `4 passed, 0 failed`. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit bc47f26, with an empty HOME, took 18 minutes on this machine's 15 cores beside a 6-thread ECO round of the keyx lane, and ended with `4 passed, 0 failed` (a clean clone of commit 737f707 with nothing else running took 15 minutes). Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
