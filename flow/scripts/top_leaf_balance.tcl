@@ -41,9 +41,6 @@ set ::spl_balance(tolerance) 15.0
 set ::spl_balance(reach)     250.0
 set ::spl_balance(max_feed)  4
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
 source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
 
 set_propagated_clock [all_clocks]
@@ -300,7 +297,6 @@ proc ::spl_balance_off {means units} {
 # A unit that ends worse than a state it had before goes back to that
 # state. Returns the number of units fed.
 proc ::spl_balance_units {units passes label exclude} {
-  set block    [ord::get_db_block]
   set original [dict create]
   foreach unit $units {
     lassign $unit inst pin_name
@@ -413,17 +409,15 @@ set ports [dict create]
 foreach inst [::spl_port_registers {^(rec_|line_)}] {
   dict set ports [$inst getName] 1
 }
-set leaves {}
+set leaves     {}
+set leaf_names [dict create]
 foreach unit [::spl_balance_leaves] {
+  dict set leaf_names [[lindex $unit 0] getName] 1
   foreach sink [lindex $unit 2] {
     if {[dict exists $ports [$sink getName]]} {
       lappend leaves $unit
       break
     }
   }
-}
-set leaf_names [dict create]
-foreach unit [::spl_balance_leaves] {
-  dict set leaf_names [[lindex $unit 0] getName] 1
 }
 ::spl_balance_units $leaves 4 "port register leaves" $leaf_names
