@@ -292,8 +292,7 @@ TOP_ECO_BLOCK_PIN_SLEW = 80
 TOP_ECO_REROUTE       ?= all
 TOP_ECO_SPEF_DIR      ?=
 
-# The closure of a finished top, as runs top-18 to top-20 made the top of
-# record from run top-16's routed top: a first ECO round on sign-off's
+# The closure of a finished top: a first ECO round on sign-off's
 # extraction of the finished top, a second with wider margins on sign-off's
 # extraction of the first (run top-18 came out 44 ps worse in setup and
 # 6 ps in hold than its margins), and threshold-voltage swaps without a new
@@ -352,7 +351,8 @@ endef
 
 $(eval $(call TOP_CLOSURE,top,$(TOP_STAMPS),signoff/spl_top.toml,base,,$(FLOW_BUILD)/views,$(LANE_ECO_RESULTS)/6_final.gds))
 
-# The closed top of the base: make signoff's result and the own checks'
+# The closed top of the base: make signoff's result, the own checks', the
+# start of the keyx top's floorplan and the hand-off's
 TOP_FINAL_RESULTS ?= $(TOP_VARIANTS)/eco-vt
 
 # TOP_ECO_DB names another routed top (for trials on a kept database).

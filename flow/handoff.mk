@@ -11,17 +11,19 @@ REVISION       ?= base
 HANDOFF_LEVELS ?= spl_lane spl_top
 HANDOFF_JOBS   ?= 2
 
-HANDOFF_LANE_RESULTS_base := build/flow/lane/results/asap7/spl_lane/eco2
-HANDOFF_LANE_VIEWS_base   := build/flow/views
-HANDOFF_TOP_RESULTS_base  := build/flow/top/results/asap7/spl_top/eco6
-HANDOFF_LANE_SIGNOFF_base := build/signoff/spl_lane-eco2
-HANDOFF_TOP_SIGNOFF_base  := build/signoff/spl_top-20
+# The closed database of each level, as make signoff builds and signs it
+# off, and the top's GDS holds that lane's GDS.
+HANDOFF_LANE_RESULTS_base = $(LANE_ECO_RESULTS)
+HANDOFF_LANE_VIEWS_base   = $(LANE_VIEWS)
+HANDOFF_TOP_RESULTS_base  = $(TOP_FINAL_RESULTS)
+HANDOFF_LANE_SIGNOFF_base = build/signoff/spl_lane-eco2
+HANDOFF_TOP_SIGNOFF_base  = build/signoff/spl_top-eco-vt
 
-HANDOFF_LANE_RESULTS_keyx := build/flow/lane/results/asap7/spl_lane/keyx-eco2
-HANDOFF_LANE_VIEWS_keyx   := build/flow/views/keyx
-HANDOFF_TOP_RESULTS_keyx  := build/flow/top/results/asap7/spl_top/keyx-eco
-HANDOFF_LANE_SIGNOFF_keyx := build/signoff/spl_lane-keyx
-HANDOFF_TOP_SIGNOFF_keyx  := build/signoff/spl_top-keyx
+HANDOFF_LANE_RESULTS_keyx = $(KEYX_LANE_FINAL_RESULTS)
+HANDOFF_LANE_VIEWS_keyx   = $(KEYX_LANE_VIEWS)
+HANDOFF_TOP_RESULTS_keyx  = $(TOP_VARIANTS)/keyx-eco-vt
+HANDOFF_LANE_SIGNOFF_keyx = build/signoff/spl_lane-keyx
+HANDOFF_TOP_SIGNOFF_keyx  = build/signoff/spl_top-keyx
 
 HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_LANE_SIGNOFF_$(REVISION))
 HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_TOP_SIGNOFF_$(REVISION))

@@ -224,8 +224,9 @@ keyx-lane-abstract:
 # Top of the revision keyx
 # ============================================================================
 
-# The keyx top is the patched RTL in the floorplan of the base top of
-# record, placed and routed by the base top's own settings and scripts
+# The keyx top is the patched RTL in the floorplan of the closed base top
+# (make top-eco-vt, the top that make signoff signs off), placed and
+# routed by the base top's own settings and scripts
 # (flow/spl_top/config.mk) on the keyx lane's views. As for the lane, the
 # DEF of the base's final database gives the die, rows, tracks, pins, the
 # lane and SRAM placement and the channel blockages; the grid and the taps
@@ -237,7 +238,7 @@ KEYX_TOP_VARIANT    = keyx
 KEYX_TOP_RESULTS    = $(FLOW_BUILD)/top/results/asap7/spl_top/$(KEYX_TOP_VARIANT)
 KEYX_TOP_LOGS       = $(FLOW_BUILD)/top/logs/asap7/spl_top/$(KEYX_TOP_VARIANT)
 KEYX_TOP_STAMPS     = $(FLOW_BUILD)/top/stamps-keyx
-KEYX_TOP_BASE_DB   ?= $(CURDIR)/$(HANDOFF_TOP_RESULTS_base)/6_final.odb
+KEYX_TOP_BASE_DB   ?= $(TOP_FINAL_RESULTS)/6_final.odb
 KEYX_TOP_LANE_VIEWS ?= $(KEYX_LANE_VIEWS)
 KEYX_TOP_LANE_GDS   ?= $(KEYX_LANE_FINAL_RESULTS)/6_final.gds
 KEYX_TOP_FLOORPLAN_DEF = $(KEYX_TOP_RESULTS)/2_0_base_floorplan.def
@@ -276,9 +277,9 @@ keyx-top-synth:
 	$(STAGE) $(KEYX_TOP_STAMPS)/synth "$(KEYX_TOP_SYNTH_IN)" \
 	  $(KEYX_TOP_ORFS) clean_synth synth
 
-# Without KEYX_TOP_LANE_VIEWS on the command line, the keyx lane's views
-# are brought up to date first.
-keyx-top-floorplan: keyx-top-synth $(if $(filter command line,$(origin KEYX_TOP_LANE_VIEWS)),,keyx-lane-views)
+# The closed base top is brought up to date first, and without
+# KEYX_TOP_LANE_VIEWS on the command line the keyx lane's views too.
+keyx-top-floorplan: keyx-top-synth top-eco-vt $(if $(filter command line,$(origin KEYX_TOP_LANE_VIEWS)),,keyx-lane-views)
 	$(STAGE) $(KEYX_TOP_STAMPS)/floorplan "$(KEYX_TOP_FLOORPLAN_IN)" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) keyx-top-floorplan-run \
 	  KEYX_TOP_LANE_VIEWS=$(KEYX_TOP_LANE_VIEWS)

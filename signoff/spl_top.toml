@@ -14,8 +14,7 @@ patience = 4
 variant = "base"
 stage   = "6_final"
 # flow variant of the top: the closed top by default (make top-eco-vt);
-# base, eco and eco2 for the stages whose extraction the next ECO reads;
-# eco6 for the top of record (run top-20)
+# base, eco and eco2 for the stages whose extraction the next ECO reads
 result  = "eco-vt"
 # flow variant of the lane that the top takes (the ECO result by default)
 lane    = "eco2"

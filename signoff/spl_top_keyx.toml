@@ -21,8 +21,9 @@ result  = "keyx-eco-vt"
 lane    = "keyx"
 # flow variant of the lane whose GDS the views were written from
 lane_result = "keyx-eco"
-# flow variant of the base top of record, the start of the frozen table
-base_result = "eco6"
+# flow variant of the closed base top (make top-eco-vt), the start of the
+# frozen table
+base_result = "eco-vt"
 
 # ------------------------------------------------------------------------------
 # Flow results
