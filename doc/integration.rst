@@ -110,7 +110,7 @@ on the top's tree and need no clock of their own.
 =========
 
 ``core_rst_n`` and ``host_rst_n`` are active low and asynchronous to their
-clocks. Each must be held low for at least one cycle of its clock. Each
+clocks. Each must be held low for at least two cycles of its clock. Each
 enters a three-flop synchronizer in its own domain, and the logic behind it
 is reset synchronously. The port registers (``rec_ready``, ``line_valid``,
 ``skew_valid``) are cleared from the second stage and all other logic from
@@ -119,9 +119,11 @@ it is in reset. In test mode the reset pin drives the logic directly.
 
 Either reset can be asserted alone. A core reset loses the records and
 lines in flight and returns the threshold, the seed, the key format and the
-heavy-key table to their reset values, but keeps the splitters. A host
-reset alone loses no report, because the reports not yet taken are sent
-again after the handshake across the skew FIFO.
+heavy-key table to their reset values, but keeps the splitters, except a
+splitter load in flight (Euphonia-SPL Interface Description, section 10.1).
+Reports of the pass not yet taken are not sent again. A host reset alone
+loses no report, because the reports not yet taken are sent again after
+the handshake across the skew FIFO.
 
 The constraints bound each reset pin to one period of its clock (952 ps
 and 2,500 ps, 10 ns in the shift mode) with no hold check. The lane's
@@ -283,7 +285,8 @@ The source of records and configuration words must keep the rules below.
   discards that beat.
 - Send a FLUSH before any change of splitters or heavy keys, and at the end
   of every classify pass.
-- Load all 255 splitters after power-up, because a reset does not clear them.
+- Load all 255 splitters after power-up, because a reset does not clear them,
+  and again after a core reset during a splitter load.
 - Write reserved bits of configuration words as 0.
 - Take skew reports on the host side. A flush completes only when every
   skewed bucket of the pass has been delivered, so a host that never raises

@@ -195,7 +195,7 @@ Code   Name         Stops Action
 1      SPLITTER     no    s[index] = value. Index 255 is ignored
 2      HEAVY        no    Entry index = (valid, bucket, value). Index at or above HEAVY_KEYS is ignored
 3      THRESHOLD    no    Skew threshold = value[21:0]
-4      KEYFMT       no    Key format of the next pass. No effect in the base revision
+4      KEYFMT       no    Key format of the records behind the word. No effect in the base revision
 5      SEED         no    Sampler seed = value[31:0]
 6      SAMPLE_START yes   Flush, then start a sampling pass
 7      SAMPLE_END   yes   End the sampling pass, sort, select, load the lanes
@@ -206,7 +206,7 @@ Code   Name         Stops Action
 -------------
 
 The registers that configuration words write are listed below with their
-state after a core reset. ``HEAVY_KEYS`` is 8 by default and can be 4 to 16.
+state after a core reset. ``HEAVY_KEYS`` is 4 by default and can be 4 to 16.
 
 ============== ======================= ==================== ====================================
 Register       Written by              After a core reset   Use
@@ -223,7 +223,8 @@ pass           Each completed flush    0                    Pass field of skew r
 ============== ======================= ==================== ====================================
 
 The host must load the splitters before the first classify pass, because a
-reset does not clear them.
+reset does not clear them, and again after a core reset during a splitter
+load (section 10.1).
 
 The KEYFMT fields are listed below. The key is bytes ``offset`` to
 ``offset+7`` of the record, that is ``record[8*offset+63:8*offset]``.
@@ -272,8 +273,11 @@ holds one to three records), and clears every bucket's count and fill. The
 flush is complete when every lane has drained its rows and its line output
 and every bucket marked skewed during the pass has had its report taken by
 the host. The skewed and reported maps are then cleared, the pass number is
-incremented, and ``rec_ready`` rises. With random keys a flush takes about
-800 cycles.
+incremented, and ``rec_ready`` rises. When ``rec_ready`` rises, up to ten
+lines of the pass can still be in the top's arbiters and output buffer.
+Each lane's lines leave in order, but lines of the next pass from other
+lanes can leave before them. With random keys a flush takes about 800
+cycles.
 
 A change of splitters or heavy keys must be preceded by a flush. Without
 one, records of two passes may share a line.
@@ -403,7 +407,8 @@ Drain read against staging write    The staging write goes first. The drain read
 Lanes at the line arbiters          The order of lines from different lanes is free. Lines of
                                     one lane keep their order (section 7)
 One bucket skewed in several lanes  One report for the bucket in the pass. Its heavy flag is set
-                                    when any lane's event was flagged
+                                    when an event flagged as heavy came before the report was
+                                    queued
 Configuration word mid-pass         The word reaches every stage in order with the records.
                                     Records ahead of it see the old value and records behind it
                                     the new one, stage by stage
@@ -425,20 +430,31 @@ Stopping word while one runs        Cannot happen, because ``rec_ready`` stays l
 10.1 Reset behaviour
 --------------------
 
-Each reset input enters a three-flop synchronizer in its own domain. The
-port registers (``rec_ready``, ``line_valid``, ``skew_valid``) are cleared
-from the second stage and all other logic from the third, so no port
-accepts or offers a transfer while the logic behind it is in reset. In test
-mode the reset pin drives the logic directly. The cases below cover each
-reset alone and the first cycle after it.
+Each reset input enters a three-flop synchronizer in its own domain. Each
+reset must be held low for at least two cycles of its clock. The port
+registers (``rec_ready``, ``line_valid``, ``skew_valid``) are cleared from
+the second stage and all other logic from the third, so no port accepts or
+offers a transfer while the logic behind it is in reset. ``rec_ready`` and
+``line_valid`` (core reset) and ``skew_valid`` (host reset) can still be 1
+up to the third edge of their clock at which the reset is low, and are 0
+from the fourth. A beat accepted at those edges is lost with the reset, and
+a report taken then counts as delivered. In test mode the reset pin drives
+the logic directly. The cases below cover each reset alone and the first
+cycle after it.
 
 =================================== ============================================================
 Case                                Outcome
 =================================== ============================================================
 Core reset alone                    Clears the core logic. Records and lines in flight are lost.
-                                    ``rec_ready`` and ``line_valid`` are 0 from the second
-                                    synchronizer stage on. Every bucket reads empty, and the
-                                    registers take their reset values (section 5.4)
+                                    Every bucket reads empty, and the registers take their reset
+                                    values (section 5.4). Reports offered before the reset can
+                                    still be taken up to five core cycles plus four host cycles
+                                    after the first ``core_clk`` edge at which ``core_rst_n`` is
+                                    low, and none of the old pass after that. A SPLITTER word
+                                    accepted in the ten cycles before ``core_rst_n`` falls, or
+                                    during the reset, may or may not be written, and a reset
+                                    during the load of SAMPLE_END leaves the splitters
+                                    undefined. No other splitter changes
 Host reset alone                    Clears the host side of the skew FIFO and ``skew_valid``.
                                     Reports not yet taken are sent again
 Skew FIFO on either reset           The reset is stretched and sent across. Both sides hold

@@ -31,7 +31,7 @@ u_port         host_clk       output register at the ``skew_valid`` and
 A report is delivered only when the host takes it at the pin. The host
 side counts taken entries and sends the count back to the core side, which
 marks each taken bucket as delivered. Reports that are lost from the FIFO
-or from the output register by a reset are therefore sent again.
+or from the output register by a host reset are therefore sent again.
 
 2. Ports
 ========
@@ -176,7 +176,7 @@ is taken or the host side closes the port for a handshake.
 6.1 Levels
 ----------
 
-A reset of either side must reach the other side, however short it is. Both
+A reset that one side sees must reach the other side, however short it is. Both
 sides must clear their pointers together, without one pointer jumping under
 a side that is still running. The two sides therefore exchange the levels
 below.
@@ -220,10 +220,10 @@ Release  0       0        1       host_ack reads low                         Run
 ======== ======= ======== ======= ========================================== =========
 
 On leaving Hold the core side clears its write and done pointers, clears
-``aligned`` and loads sent from delivered, so that every report not taken by
-the host is sent again. A core reset clears ``running``, ``cleared``,
-``aligned`` and the maps, and leaves ``core_req`` as it is. The core side then
-continues in Wait or Hold.
+``aligned`` and loads sent from delivered, so that after a host reset every
+report not taken by the host is sent again. A core reset clears ``running``,
+``cleared``, ``aligned`` and the maps, and leaves ``core_req`` as it is. The
+core side then continues in Wait or Hold.
 
 6.3 Host side states
 --------------------
@@ -275,12 +275,18 @@ cleared take count has arrived.
 6.5 Timing seen at the port
 ---------------------------
 
-A core reset reaches the host side through ``core_req``. Reports offered before
-that can still be taken. This is possible up to one core cycle plus four host
-cycles after the first edge at which ``core_rst_n`` is low. No report of the
-old pass is offered after that. A host reset clears ``skew_valid`` at the first
-edge of ``host_port_rst_n``. The logic behind the port leaves reset one cycle
-after the port register, and the port opens only after the handshake.
+A core reset reaches the host side through ``core_req``, which rises at the
+fifth ``core_clk`` edge after the first edge at which the pin ``core_rst_n`` is
+low (three synchronizer stages, the unit's local reset register, then
+``running`` clears). It crosses the two flops of ``u_core_req_sync``, and
+``skew_valid`` falls at the next host edge, at which a take can still happen.
+Reports offered before the reset can therefore be taken up to five core cycles
+plus three host cycles after that first edge, and one host cycle later when the
+synchronizer resolves late. No report of the old pass is offered after that,
+and none is sent again, because the core reset clears the maps. A host reset
+clears ``skew_valid`` at the first edge of ``host_port_rst_n``. The logic
+behind the port leaves reset one cycle after the port register, and the port
+opens only after the handshake.
 
 7. Test mode
 ============

@@ -224,9 +224,10 @@ Heavy entries with an index at or above ``HEAVY_KEYS`` are ignored.
 After a core reset the threshold is 3FFFFF (hex), the seed is 0, the key
 format is 0 (unsigned, offset 0, ascending), every heavy entry is
 invalid, and the top is in the classify mode. Splitter
-storage is not cleared by a reset. It keeps the values last loaded and
-is undefined after power-up, so the host must load splitters before the
-first classify pass.
+storage is not cleared by a reset and is undefined after power-up, so the
+host must load splitters before the first classify pass. A splitter load
+in flight at a core reset is covered by the Euphonia-SPL Interface
+Description (section 10.1).
 
 4.4 Stopping words
 ------------------
@@ -482,7 +483,7 @@ sets the bucket's bit in the skewed map, and its heavy flag in the heavy
 map. A scanner sends every skewed bucket once per pass through an
 asynchronous FIFO to the host clock domain. A report counts as delivered
 only when the host takes it from ``skew_data``. Reports that are lost
-from the FIFO by a reset of either side are sent again. A flush waits
+from the FIFO by a host reset are sent again. A flush waits
 for every skewed bucket to be delivered.
 
 The fields of ``skew_data`` are listed below.
@@ -528,16 +529,18 @@ the second stage directly.
 In test mode the synchronizer output is the reset pin itself. Resets are
 synchronous inside the block.
 
-A reset input must be held low for at least one cycle of its clock. A
-core reset alone clears the core logic and loses the records and lines
-in flight, and with them the skew state of the pass. Reports already in
-the skew FIFO when the core reset reaches the skew unit can still be
-taken for up to five host cycles. No report of the old pass appears after
-that. A host reset alone clears the host side of the skew
-FIFO and ``skew_valid``. Either reset starts a handshake across the skew
-FIFO: the reset is stretched and sent across, both sides hold their
-pointers at zero until each has seen the other's acknowledgement, and
-reports not yet taken by the host are sent again.
+Each reset must be held low for at least two cycles of its clock,
+because the pin enters the first synchronizer flop as data at a rising
+edge, with no asynchronous clear, and a pulse of one period can be
+missed. A core reset alone clears the core logic and loses the records
+and lines in flight, and with them the skew state of the pass. Reports
+offered before it can still be taken for a few cycles (Euphonia-SPL
+Interface Description, section 10.1), and none of the old pass is sent
+again. A host reset alone clears the host side of the skew FIFO and
+``skew_valid``. Either reset starts a handshake across the skew FIFO, in
+which the reset is stretched and sent across and both sides hold their
+pointers at zero until each has seen the other's acknowledgement. After
+a host reset, reports not yet taken are sent again.
 
 8.3 Modes
 ---------
@@ -552,7 +555,7 @@ chain (``scan_in[8]``), and eight chains for each lane ``k``
 =====================
 
 The KEYFMT word sets the key format for the records that follow it. It
-is sent between passes, after a flush. Its fields are
+is normally sent after a flush. Its fields are
 ``value[3:0]`` (byte offset 0 to 8), ``value[5:4]`` (0 unsigned, 1
 signed two's complement, 2 IEEE double) and ``value[6]`` (descending).
 The key is bytes ``offset`` to ``offset+7`` of the record, that is

@@ -142,8 +142,8 @@ Line                   Records in slots 0 to ``line_fill`` equal the head of
 Line                   Slots above ``line_fill`` are 0
 Line port              ``line_valid`` stays high with unchanged data and
                        identifiers until the line is taken
-Flush                  Every record of the pass has left in a line, and no
-                       record of an earlier pass is still missing
+Flush                  No record of an earlier pass is still missing. Lines
+                       of the pass that ends can still leave after it
 Report                 Bucket, heavy flag and pass match an expected report
                        that has not been taken, and bits 63:32 and 15:9 are 0
 Report port            ``skew_valid`` and ``skew_data`` hold until taken,
@@ -159,9 +159,11 @@ Run end                No record missing and no report offered
 ====================== =====================================================
 
 After a core reset, a report of the reset pass that was not yet taken
-may arrive once within five host cycles of the core reset reaching the
-skew unit, or not at all. A later one fails, as does a second copy of
-any report, or a report that no pass produced.
+may be taken once, up to four core cycles plus five host cycles after the
+first rising edge at which the pin is low, or not at all. This window is
+1,548 ps longer than the bound of the Euphonia-SPL Interface Description
+(section 10.1). A later one fails, as does a second copy of any report,
+or a report that no pass produced.
 
 A failing check prints ``BENCH FAIL`` with the run, the cycle and the
 expected and received values. Every run has a cycle limit, and every wait
