@@ -180,7 +180,8 @@ check-scan-shift:
 	python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) --out $(CHECK_OUT)/scan_shift/top
 
 # Top and lane final netlists with their own SPEF, the lane's read once per
-# instance. Slack is listed, and the check fails only when it cannot run.
+# instance. The check fails on negative setup or hold slack of the flat top
+# in any mode and corner, and when it cannot run or read a slack.
 check-flat-timing:
 	FLAT_NO_SPEF=0 OUT=$(CHECK_OUT)/flat_timing JOBS=2 THREADS=2 \
 	FLAT_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
@@ -251,6 +252,25 @@ check-faults:
 	  FLAT_MODES=func FLAT_CORNERS=slow OUT=$(FAULT_OUT)/flat_timing_nohook \
 	  scripts/check_flat_timing.sh >$(FAULT_OUT)/flat_timing_nohook.log 2>&1
 	grep -q "spl_top_func.sdc does not source the port budget helper" $(FAULT_OUT)/flat_timing_nohook.log
+
+# flat timing, small netlists whose functional constraints miss setup at
+# the slow corner and hold at both, while shift mode meets both
+	! FLAT_CONSTRAINTS=tests/cases/flat FLAT_MODES="func shift" FLAT_CORNERS="slow fast" \
+	  FLAT_TOP_NETLIST=tests/cases/flat/spl_top.v FLAT_LANE_NETLIST=tests/cases/flat/spl_lane.v \
+	  FLAT_TOP_SPEF=tests/cases/flat/spl_top.spef FLAT_LANE_SPEF=tests/cases/flat/spl_lane.spef \
+	  OUT=$(FAULT_OUT)/flat_timing_slack \
+	  scripts/check_flat_timing.sh >$(FAULT_OUT)/flat_timing_slack.log 2>&1
+	grep -q "FLAT FAIL: func slow setup slack -" $(FAULT_OUT)/flat_timing_slack.log
+	grep -q "FLAT FAIL: func fast hold slack -" $(FAULT_OUT)/flat_timing_slack.log
+	grep -q "3 of 8 slacks are negative" $(FAULT_OUT)/flat_timing_slack.log
+
+# flat timing, the same case in shift mode alone, which must pass
+	FLAT_CONSTRAINTS=tests/cases/flat FLAT_MODES=shift FLAT_CORNERS="slow fast" \
+	  FLAT_TOP_NETLIST=tests/cases/flat/spl_top.v FLAT_LANE_NETLIST=tests/cases/flat/spl_lane.v \
+	  FLAT_TOP_SPEF=tests/cases/flat/spl_top.spef FLAT_LANE_SPEF=tests/cases/flat/spl_lane.spef \
+	  OUT=$(FAULT_OUT)/flat_timing_met \
+	  scripts/check_flat_timing.sh >$(FAULT_OUT)/flat_timing_met.log 2>&1
+	grep -q "^FLAT PASS" $(FAULT_OUT)/flat_timing_met.log
 
 # ECO route check, a router report with a violation left, and a round
 # that changed nets but wrote no router report

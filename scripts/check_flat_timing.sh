@@ -37,6 +37,10 @@ loud_note() {
 # Inputs
 # ----------------------------------------------------------------------------
 
+case "$no_spef" in
+  0|1) ;;
+  *) fail "FLAT_NO_SPEF must be 0 or 1, not '$no_spef'" ;;
+esac
 inputs="$top_netlist $lane_netlist"
 if [ "$no_spef" = 1 ]; then
   loud_note
@@ -207,7 +211,37 @@ table=$out/summary.txt
 } >"$table"
 
 cat "$table"
+echo
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+# Setup and hold of the flat top at every mode and corner. The lane alone
+# is timed only for the comparison of lane hold above.
+checked=0
+negative=0
+for mode in $modes; do
+  for corner in $corners; do
+    top=$out/top/$mode/$corner/summary.txt
+    for check in setup hold; do
+      slack=$(figure "$top" "${check}_wns_ps") || exit 1
+      checked=$((checked + 1))
+
+      # The sign is tested, not the number, so that a miss which rounds
+      # to -0.0 still fails
+      if [[ "$slack" == -* ]]; then
+        negative=$((negative + 1))
+        echo "FLAT FAIL: $mode $corner $check slack $slack ps, $(value "$top" "${check}_worst_path")"
+      fi
+    done
+  done
+done
+[ "$checked" -gt 0 ] || fail "no mode or corner was timed (FLAT_MODES '$modes', FLAT_CORNERS '$corners')"
+
 if [ "$no_spef" = 1 ]; then
   loud_note
 fi
-echo "FLAT DONE: figures in $table"
+[ "$negative" = 0 ] || fail "$negative of $checked slacks are negative (figures in $table)"
+[ "$no_spef" = 0 ] || fail "timed without parasitics, which is never a pass (figures in $table)"
+echo "FLAT PASS: setup and hold met in modes $modes at corners $corners (figures in $table)"

@@ -1,6 +1,6 @@
 // ============================================================================
 // spl_top.v
-// Small top netlist for the flat timing fault case
+// Small top netlist for the flat timing cases
 // ============================================================================
 
 module spl_top (core_clk, din, dout);
