@@ -77,7 +77,7 @@ ci-bench-top:
 # the full sign-off of the lane and then of the top, and then every own
 # check. Each step is reported and the target fails if any step failed.
 SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top check-vt \
-                 check-xprop check-latency check-scan-shift check-flat-timing check-faults \
+                 check-xprop check-latency check-throughput check-scan-shift check-flat-timing check-faults \
                  check-internal-runs check-mutant-proofs \
                  signoff-lane-keyx signoff-top-keyx check-latency-keyx
 SIGNOFF_CORES ?= 8
@@ -137,7 +137,7 @@ signoff-top-keyx: keyx-top-eco-vt
 # Own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-floorplan-top check-vt check-xprop check-latency check-faults
+.PHONY: check-floorplan check-floorplan-top check-vt check-xprop check-latency check-throughput check-faults
 .PHONY: check-scan-shift check-flat-timing check-internal-runs check-mutant-proofs
 
 # The lane pin script places the scan pins on the west edge
@@ -159,6 +159,11 @@ check-xprop:
 
 check-latency:
 	OUT=$(CHECK_OUT)/latency scripts/check_latency.sh $(TOP_DESIGN)
+
+# The periodic key orders of the bench run test=periodic, each judged at the
+# specification's four records per cycle. Every order is below it.
+check-throughput:
+	OUT=$(CHECK_OUT)/throughput scripts/check_throughput.sh $(TOP_DESIGN)
 
 # Top bench runs that set state inside the design, and runs kept out of the
 # sign-off list, with the saturation run also on a count that wraps

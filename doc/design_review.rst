@@ -79,8 +79,8 @@ The findings and their coverage are listed below.
 |         | held in the top input registers reach the    |           | ready margins count the top registers    | pressure, both revisions,          |
 |         | staging SRAM at edge 53 instead of 13.       |           | and the ready lag (sections 3.2, 6.7).   | test=backpressure                  |
 +---------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
-| DR-10   | A 2 ns core reset pulse takes the skew FIFO  | serious   | Reset handshake across the FIFO. Pulses  | test=resets with core pulses of 1, |
-|         | write pointer from gray(5) to 0. The host    |           | are stretched and both sides are cleared | 2 and 20 cycles on pending         |
+| DR-10   | A 2 ns core reset pulse takes the skew FIFO  | serious   | Reset handshake across the FIFO. Pulses  | test=resets with core pulses of 2, |
+|         | write pointer from gray(5) to 0. The host    |           | are stretched and both sides are cleared | 3 and 20 cycles on pending         |
 |         | side misses the pulse and shows three stale  |           | together (section 8.2).                  | reports, and a host reset alone;   |
 |         | reports.                                     |           |                                          | a second reset inside the          |
 |         |                                              |           |                                          | handshake of the first;            |

@@ -445,11 +445,43 @@ from different lanes is free and a busy lane waits at most three lines
 of the others.
 
 With keys in random order and ``line_ready`` held at 1, the block takes
-four records per cycle. Keys in a periodic order (for example the record
-index) close lines in bursts and give a lower rate, which the testbench
-records. For each lane and
-bucket, the records of its lines, in line order and slot order, are the
-records of that bucket in the order in which the lane received them.
+four records per cycle. Periodic key orders give less. The table below
+gives the rate of four such orders, each of 12,000 full beats (48,000
+records) followed by FLUSH, with splitters ``s[k] = (k+1) * 2^56 - 1``
+(the bucket is the top byte of the key), the threshold and heavy entries
+at their reset values, ``line_ready`` and ``skew_ready`` at 1, and a beat
+offered in every cycle. Slot ``p`` of beat ``i`` holds record
+``j = 4i + p``. The rate counts the records accepted from the first
+record to the last beat before FLUSH, divided by the cycles between
+them. Partial lines are those that leave before FLUSH.
+
+===== ================================= ========= ===== ===== =============
+Order Key of slot ``p`` in beat ``i``   Buckets   Rate  Rate  Partial lines
+                                                  base  keyx  (base)
+===== ================================= ========= ===== ===== =============
+a     ``(i mod 256) * 2^56 + p``        256       0.91  0.91  47,774
+b     ``(i mod 248) * 2^56 + p``        248       1.76  1.72  0
+c     ``(i mod 128) * 2^57 + p``        128       2.79  2.80  0
+d     ``j * floor((2^62 - 1) / 12000)`` 256, once 3.50  3.41  1,012
+===== ================================= ========= ===== ===== =============
+
+The rates are the same with ``HEAVY_KEYS`` at 4 and at 16, and the
+partial-line counts of the keyx revision differ from the base by at most
+four. Order a is the worst case, in which every lane visits every bucket
+in turn and nearly every line holds one record. Each lane's 256 pooled
+staging rows serve 256 buckets. When nearly every bucket holds an open
+row, the free rows run short, and the early close of section 6.6 queues
+every open row as a partial line. Every bucket then starts again with
+one record in a new row, and the rows run short again one rotation
+later. Lines therefore carry one record each, and the line port, which
+takes one line per cycle for all four lanes, carries about one record
+per cycle. In orders b to d the rows of the four lanes close in bursts,
+and the lanes hold ``rec_ready`` low while their free rows or drain-queue
+entries are short (section 6.7).
+
+For each lane and bucket, the records of its lines, in line order and
+slot order, are the records of that bucket in the order in which the
+lane received them.
 
 6.6 Walker
 ----------

@@ -37,6 +37,9 @@ File                                Contents
                                     inside the design (section 4.2)
 ``tests/internal/run_internal.sh``  Runs outside the sign-off list
                                     (``make check-internal-runs``)
+``scripts/check_throughput.sh``     Key orders of ``periodic`` judged at four
+                                    records per cycle
+                                    (``make check-throughput``)
 ``tests/mutants/prove_mutants.py``  Proofs for surviving mutants
                                     (``make check-mutant-proofs``, section 8)
 =================================== ==========================================
@@ -54,6 +57,9 @@ Plusarg         Default   Meaning
 ``+test=NAME``  workload  Run to perform (section 4)
 ``+seed=N``     1         Seed of ``$urandom``
 ``+period_ns``  0.952     Core clock period in ns
+``+beats=N``    12000     Beats of each key order in ``periodic``
+``+min_rate=R`` 0         Raises every key-order floor of ``periodic`` to R
+                          records per cycle
 =============== ========= ==================================================
 
 1.2 Port handling
@@ -189,17 +195,17 @@ workload         DR-2, DR-13    SEED, sampling pass of 66,000 beats, so that    
 resets           DR-4, DR-10,   Core reset of 20 cycles in mid-traffic with      31,254
                  DR-11          ``rec_valid`` high and lanes holding open rows
                                 in bucket 7, whose next records are the first
-                                beat after the reset. Core pulses of 1, 2 and
+                                beat after the reset. Core pulses of 2, 3 and
                                 20 cycles after reports were taken and while
-                                others wait. A core pulse of 1 cycle while
+                                others wait. A core pulse of 2 cycles while
                                 every lane and arbiter holds full lines
                                 against ``line_ready`` low. Host resets of 6
-                                cycles and 1 cycle with reports pending and
+                                and 2 cycles with reports pending and
                                 records flowing. Then 56 cases of a reset
                                 inside the handshake of another: six skewed
                                 buckets queued with the host taking some, a
-                                reset of 2 cycles and a second one of 1
-                                cycle, 0 to 13 host cycles after the first,
+                                reset of 2 cycles and a second one of 2
+                                cycles, 0 to 13 host cycles after the first,
                                 in all four orders of host and core reset.
                                 Two more buckets follow the resets, and a
                                 FLUSH must end with every report of the pass
@@ -247,8 +253,15 @@ two_passes       DR-12          Random splitters, 500 beats, FLUSH with a       
                                 with a SAMPLE_START trailer. Then one
                                 splitter of each tree level and one heavy
                                 entry changed between records in mid-pass
-periodic         DR-14          Key = record index times 2^56 with uniform       3,650
-                                splitters, 2,500 beats. Prints the rate
+periodic         DR-14          Key = record index times 2^56 with uniform       115,777
+                                splitters, 2,500 beats. Prints the rate. Then
+                                the four key orders of the throughput table
+                                of the Euphonia-SPL Splitter Specification
+                                (section 6.5), 12,000 beats each, with FLUSH
+                                after each. Prints each order's rate and
+                                partial lines before FLUSH, and fails below
+                                0.91, 1.7, 2.7 and 3.4 records per cycle for
+                                orders a to d
 one_lane         DR-15          1,024 beats with records in slot 0 only, keys    2,567
                                 that close 64 lines in bursts. Then lanes 1
                                 to 3 with rows that never fill until FLUSH
@@ -259,7 +272,7 @@ partial_beats    DR-20          Passes ending in 1, 2 and 3 records, words that 
                                 is offered only after the operation
 ================ ============== ================================================ =========
 
-All eleven runs take about 8 s of simulation together, against a limit
+All eleven runs take about 11 s of simulation together, against a limit
 of 40 s. Probe records test the loaded splitters directly. A key equal to
 ``s[k]`` goes to bucket ``k`` unless an earlier splitter has the same
 value, and a key one above goes to the next bucket, so one wrong splitter
@@ -334,23 +347,21 @@ saturation       DR-18     Counts of 3FFFFD (lanes 0 to 2) and 3FFFFC     pass
                            apart. A threshold of 1 must then give no
                            event, and a threshold of 3FFFFE one report
                            each for lanes 2 and 3
-pulse_lines      DR-11     Core pulses of 1 cycle while full lines leave  pass
-                           at full rate
+pulse_lines      DR-11     Core pulses of 2 cycles while full lines       pass
+                           leave at full rate
 ================ ========= ============================================== ==========
 
 The script also builds the bench on a copy of the RTL in which the
 count wraps instead of saturating, and the saturation run must fail
 there. It does, on unexpected reports of buckets 90 and 91.
 
-``pulse_lines`` failed on the RTL before commit 7d64735. At the edge
-at which the line output logic is reset (the first edge of the third
-synchronizer stage), the output buffer's head flag, a port register
-whose own clear came one edge earlier, loaded from a push that the input
-skids still offered before their clear took effect. ``line_valid`` was
-then high for one cycle inside the reset window, at cycles 414, 861 and
-1,309 of the run. The head flag now takes the core reset into its next
-value, as ``rec_ready`` does, and the run passes. It stays outside the
-sign-off run list, which holds at most 12 runs.
+The head flag of the line output takes the core reset into its next
+value (commit 7d64735), so that it cannot load a push that the input
+skids still offer at the edge at which the line output logic is reset.
+That push needs a core pulse of one cycle, below the specified minimum,
+so ``pulse_lines`` does not fail with the gate taken out, and the gate
+has no run that fails without it. The run stays outside the sign-off run
+list, which holds at most 12 runs.
 
 5. Figures
 ==========
@@ -429,7 +440,7 @@ run. Coverage and mutants also run in continuous integration.
 ========== ========= ============================================================
 Level      Check     Result
 ========== ========= ============================================================
-spl_top    bench     11 of 11 runs pass, about 8 s of simulation
+spl_top    bench     11 of 11 runs pass, about 11 s of simulation
 spl_top    coverage  100% of 954 lines, 99.1% of 463 branches
 spl_top    mutants   26 of 30 caught (85% needed), 18 of 20 in control logic
                      (70% needed)
@@ -479,10 +490,10 @@ Mutant   Effect                                       Answer
          offered again at once                        specification allows
 93       The line output leaves reset one cycle       Survivor (control). It is
          before the line pairs                        seen only in
-                                                      ``pulse_lines``, which
-                                                      runs outside the
-                                                      sign-off list
-                                                      (section 4.2)
+                                                      ``pulse_lines`` with
+                                                      pulses of one cycle,
+                                                      below the specified
+                                                      minimum (section 4.2)
 99       The pass-start flag is written in every      Proved: ``spl_control``
          RUN cycle, and it is read only in the        is equal to the original
          flush that it was written for

@@ -102,6 +102,7 @@ module spl_tb;
   bit [3:0]    stop_opcode              = OP_NOP;
   longint      records_at_stop          = 0;
   longint      last_record_cycle        = 0;
+  longint      first_record_cycle       = -1;
   longint      last_record_at_stop      = 0;
   realtime     last_record_time         = 0.0;
   realtime     last_record_at_stop_time = 0.0;
@@ -124,6 +125,7 @@ module spl_tb;
   bit [523:0]  line_seen          = '0;
   longint      lines_taken        = 0;
   longint      partial_lines      = 0;
+  longint      partial_at_stop    = 0;
   int          lines_by_lane [4]  = '{0, 0, 0, 0};
   int          pair_run           = 0;
   int          pair_run_longest   = 0;
@@ -242,6 +244,8 @@ module spl_tb;
     if (!beat.cfg) begin
       records_accepted += $countones(beat.keep);
       last_record_cycle = cycle + 1;
+      if (first_record_cycle < 0)
+        first_record_cycle = cycle + 1;
       last_record_time  = $realtime;
     end
     if (is_stop(opcode)) begin
@@ -251,6 +255,7 @@ module spl_tb;
       stop_opcode              = opcode;
       records_at_stop          = records_accepted;
       last_record_at_stop      = last_record_cycle;
+      partial_at_stop          = partial_lines;
       last_record_at_stop_time = last_record_time;
       full_lines_only          = 1'b0;
     end
@@ -706,7 +711,7 @@ module spl_tb;
     beat_t     held;
     int        base;
     int        next_bucket;
-    int        pulses [3] = '{1, 2, 20};
+    int        pulses [3] = '{2, 3, 20};
 
     cycle_limit = 80000;
     uniform_splitters(values);
@@ -762,7 +767,7 @@ module spl_tb;
       flush_pass(0, 20000);
     end
 
-    // One-cycle core reset while the lanes and line arbiters hold full
+    // Two-cycle core reset while the lanes and line arbiters hold full
     // lines against a stopped line port
     skew_mode          = SKEW_ALWAYS;
     line_ready_percent = 0;
@@ -770,7 +775,7 @@ module spl_tb;
       put_same(bucket_key(160 + b), 4);
     wait_idle(20000, "lines held by back-pressure");
     wait_cycles(40);
-    core_reset_pulse(1);
+    core_reset_pulse(2);
     wait_cycles(20);
     line_ready_percent = 100;
     put_random(50, 4'hF);
@@ -800,11 +805,8 @@ module spl_tb;
     wait_idle(20000, "skewed records");
     while (!skew_valid)
       @(posedge core_clk);
-    @(negedge host_clk);
-    host_rst_n = 1'b0;
-    @(negedge host_clk);
-    host_rst_n = 1'b1;
-    skew_mode  = SKEW_ALWAYS;
+    host_reset_pulse(2);
+    skew_mode = SKEW_ALWAYS;
     put_random(100, 4'hF);
     flush_pass(0, 20000);
 
@@ -816,7 +818,7 @@ module spl_tb;
         nested_case(order[1], order[0], delay, next_bucket);
   endtask
 
-  // One-cycle core resets while full lines stream out at full rate. The run
+  // Two-cycle core resets while full lines stream out at full rate. The run
   // stays out of the sign-off list, which holds at most 12 runs.
   task automatic run_pulse_lines();
     bit [63:0] values [255];
@@ -829,7 +831,7 @@ module spl_tb;
         put_same(bucket_key(100 + b), 4);
       wait_idle(20000, "full lines");
       wait_cycles(offset);
-      core_reset_pulse(1);
+      core_reset_pulse(2);
       wait_cycles(40);
       flush_pass(0, 20000);
     end
@@ -863,9 +865,9 @@ module spl_tb;
         @(negedge host_clk);
         repeat (delay) @(negedge host_clk);
         if (second_core)
-          core_reset_pulse(1);
+          core_reset_pulse(2);
         else
-          host_reset_pulse(1);
+          host_reset_pulse(2);
       end
     join
     repeat (40) @(negedge host_clk);
@@ -1341,12 +1343,67 @@ module spl_tb;
     flush_pass(0, 30000);
   endtask
 
-  // Keys in record-index order, which close lines in bursts
+  // Key of slot p in beat i of order a to d (0 to 3), in a pass of the given beats
+  function automatic bit [63:0] order_key(int order, int beats, int i, int p);
+    bit [63:0] step;
+    case (order)
+      0:       return {8'(i % 256), 56'(p)};
+      1:       return {8'(i % 248), 56'(p)};
+      2:       return {7'(i % 128), 57'(p)};
+      default: begin
+        step = ((64'd1 << 62) - 64'd1) / 64'(beats);
+        return 64'(4 * i + p) * step;
+      end
+    endcase
+  endfunction
+
+  // One key order at full offered rate, measured from the first record to
+  // the last record beat before FLUSH
+  task automatic key_order_pass(int order, int beats, real floor);
+    string     name;
+    bit [63:0] keys [4];
+    longint    records_before;
+    longint    partial_before;
+    longint    records;
+    longint    cycles;
+    real       rate;
+
+    name               = $sformatf("%c", 8'd97 + 8'(order));
+    records_before     = records_accepted;
+    partial_before     = partial_lines;
+    first_record_cycle = -1;
+    for (int i = 0; i < beats; i++) begin
+      foreach (keys[p])
+        keys[p] = order_key(order, beats, i, p);
+      put_keys(keys, 4'hF);
+    end
+    flush_pass(0, 20 * beats + 20000);
+
+    records = records_at_stop - records_before;
+    cycles  = last_record_at_stop - first_record_cycle + 1;
+    rate    = real'(records) / real'(cycles);
+    $display("RATE order %s %.3f records per cycle, floor %.2f, %0d records in %0d cycles, %0d partial lines before FLUSH",
+             name, rate, floor, records, cycles, partial_at_stop - partial_before);
+    if (rate < floor)
+      fail($sformatf("order %s: %.3f records per cycle, below %.2f", name, rate, floor));
+  endtask
+
+  // Keys in record-index order, which close lines in bursts, then four more
+  // periodic key orders, each after its own flush
   task automatic run_periodic();
     bit [63:0] values [255];
     bit [63:0] keys [4];
+    int        beats;
+    real       raised;
+    real       floors [4] = '{0.91, 1.7, 2.7, 3.4};
 
-    cycle_limit = 60000;
+    beats  = 12000;
+    raised = 0.0;
+    if ($value$plusargs("beats=%d", beats))
+      ;
+    if ($value$plusargs("min_rate=%f", raised))
+      ;
+    cycle_limit = 60000 + 12 * beats;
     uniform_splitters(values);
     put_splitters(values);
     wait_idle(5000, "splitter load");
@@ -1360,6 +1417,10 @@ module spl_tb;
     put_stop(OP_FLUSH, 0);
     wait_drained(30000, "periodic flush");
     $display("FIGURE periodic_records_per_cycle %.2f", window_rate());
+
+    // Orders a to d, each held to its measured rate rounded down
+    foreach (floors[order])
+      key_order_pass(order, beats, (raised > floors[order]) ? raised : floors[order]);
   endtask
 
   // Lane 0 alone closes lines, then lanes 1 to 3 hold rows that never fill
