@@ -27,12 +27,13 @@ spl_lane    150.12 x 150.12       M1 to M6       M6 straps
 =========== ===================== ============== ====================
 
 The revision ``keyx`` keeps the outline and every pin of the base
-revision at both levels. The base revision is signed off: the lane on
-its ECO result (run lane-12) and the top on run top-20, each with
-``SIGNOFF PASS`` in its run of record and in its release run. The keyx
-lane is signed off (run lane-keyx-04). The keyx top is routed and has one
-ECO round (run top-keyx-01), and it is not signed off. Section 10 lists
-what is open.
+revision at both levels. The delivered base revision is the lane of its
+second ECO round (flow variant ``eco2``) and the closed top built on it
+(``make top-eco-vt``, flow variant ``eco-vt``), whose GDS holds that lane's
+GDS. The keyx revision is the lane variant ``keyx-eco2`` and the top
+variant ``keyx-eco-vt``, in the floorplan of the base's closed top. The
+figures in these notes name the run that made them. Section 10 lists what
+is open.
 
 2. Ports and budgets
 ====================
@@ -208,15 +209,12 @@ timing/LEVEL_MODE_CORNER.rpt   OpenSTA reports at SS and FF in both modes
 
 Beside them, ``sources.txt`` names the origin of each view,
 ``timing_summary.txt`` gives the worst slack of every report, and
-``SHA256SUMS`` holds a checksum of every file. The base revision takes the
-lane of the second ECO round (flow variant ``eco2``, run lane-17, signed off) with its
-sign-off run ``build/signoff/spl_lane-eco2``, and the top of record (run top-20, flow
-variant ``eco6``) with its sign-off run ``build/signoff/spl_top-20``. The revision
-``keyx`` takes the lane's second ECO round (flow variant ``keyx-eco2``)
-and the top's first ECO round (``keyx-eco``), with the sign-off runs
-``build/signoff/spl_lane-keyx`` and ``build/signoff/spl_top-keyx``, and
-another run can be named with ``HANDOFF_LANE_SIGNOFF`` and
-``HANDOFF_TOP_SIGNOFF``.
+``SHA256SUMS`` holds a checksum of every file. Each revision takes the
+lane and top named in section 1, with the sign-off runs that ``make
+signoff`` writes (``build/signoff/spl_lane-eco2`` and
+``build/signoff/spl_top-eco-vt`` for the base, ``build/signoff/spl_lane-keyx``
+and ``build/signoff/spl_top-keyx`` for keyx). Another run can be named
+with ``HANDOFF_LANE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``.
 
 The corners are those of the kit's Liberty, listed below.
 
