@@ -45,10 +45,15 @@ if {$remarked > 0} {
 # short violations at the pins, against 0 with the lanes routed as blocks
 # (run top-25 ended at 15 such violations on M4 and M6), and run top-29,
 # with only the pins' guides widened, ended at 4 M6 spacing violations on
-# two other nets in the cells along a lane's west edge. Each guide of a
-# lane-pin net that crosses the lane edge beside the pin, and each guide on
-# a lane's obstructed layers that crosses a lane edge, is widened by one
-# routing cell away from the lane, so the route fits outside it.
+# two other nets in the cells along a lane's west edge. Run top-30, with
+# the guides on the lane's layers widened too, ended at 4 of the same kind:
+# on the net read, an M6 wire inside its M7 guide of the straddling column
+# to a via up to the one M7 track of that column outside the lane, whose
+# pad on M6 ended 5 nm from the lane's obstruction. Each guide of a
+# lane-pin net that crosses the lane edge beside the pin, and each guide
+# on a lane's obstructed layers or on M7 that crosses a lane edge, is
+# widened by one routing cell away from the lane, so the route fits
+# outside it.
 proc spl_widen_edge_guides {} {
   set block [ord::get_db_block]
   set top_level [[[[ord::get_db] getTech] findLayer M7] getRoutingLevel]
@@ -139,7 +144,7 @@ proc spl_widen_edge_guides {} {
       set level [[$guide getLayer] getRoutingLevel]
       foreach lane $lanes {
         lassign $lane lx0 ly0 lx1 ly1 levels
-        if {$level ni $levels} {
+        if {$level ni $levels && $level != $top_level} {
           continue
         }
         if {$y0 < $ly1 && $y1 > $ly0} {
