@@ -94,16 +94,18 @@ delay.
 ========== ========= ========= ========= ========= ============================
 Level      Clock     SS        TT        FF        Run
 ========== ========= ========= ========= ========= ============================
-spl_lane   core_clk  327 ps    244 ps    198 ps    lane-12
-spl_top    core_clk  556 ps    433 ps    364 ps    top-20
-spl_top    host_clk  166 ps    121 ps    96 ps     top-20
+spl_lane   core_clk  329 ps    245 ps    199 ps    lane-18
+spl_top    core_clk  507 ps    393 ps    330 ps    top-30 (1)
+spl_top    host_clk  184 ps    134 ps    107 ps    top-30 (1)
 ========== ========= ========= ========= ========= ============================
 
-The lane's clock skew is 90.5 ps and its port registers lie within 22.2 ps
-of the mean at SS (run lane-12). The top's clock skew is 188.6 ps, and
-its port registers lie within 42.7 ps of the mean at SS, against the
-47.6 ps allowed (run top-20; 57.6 ps in run top-16, before the ECO rounds
-balanced them). The lane trunk inside the
+(1) The finished top before its ECO rounds, which add clock buffers only at
+single pins; the closed top has had no sign-off run.
+
+The lane's clock skew is 93.6 ps and its port registers lie within 28.8 ps
+of the mean at SS (run lane-18). The top's clock skew is 114.4 ps, and
+its port registers lie within 47.2 ps of the mean at SS, against the
+47.6 ps allowed (run top-30 before its ECO rounds). The lane trunk inside the
 top is balanced against the lane views' insertion delay, so the lanes stay
 on the top's tree and need no clock of their own.
 
@@ -150,11 +152,13 @@ scan_in[9+8k+7:9+8k]     Lane ``k`` chains  core_clk
 
 Every scan flop of ASAP7 has an inverting output, so each stage inverts. A
 chain of odd length returns its input inverted at ``scan_out`` and a chain
-of even length returns it unchanged. On the netlists of runs top-20 and
-lane-12 the 41 chains hold 48 to 1,288 flops, the lane's eight chains
-1,042 or 1,043 each, and a pattern shifted through every chain in
-simulation. The stitch step prints the chain lengths of each build in its
-flow log.
+of even length returns it unchanged. In run top-30 the top's nine chains
+hold 1,287 or 1,288 core-clock flops and 48 host-clock flops, and each
+lane's eight chains 1,042 or 1,043 (stitch step of runs top-30 and
+lane-18), and a pattern shifted through every one of the 41 chains in
+simulation on the finish-stage netlist of run top-30 with the netlist of
+run lane-18 in each lane (``make check-scan-shift``). The stitch step
+prints the chain lengths of each build in its flow log.
 
 6. Power
 ========
@@ -172,9 +176,11 @@ because their drops add. The SRAM powers of the specification are used
 ========== ======== ================= ================================
 Level      Limit    Measured          Run
 ========== ======== ================= ================================
-spl_lane   1%       0.54% (3.42 mV)   lane-12
-spl_top    2%       0.90% (5.67 mV)   top-20, VSS, with ideal supplies
-                                      at its 20 M7 pin shapes a rail
+spl_lane   1%       0.54% (3.42 mV)   lane-18
+spl_top    2%       0.90% (5.67 mV)   top-20 (an earlier top), VSS,
+                                      with ideal supplies at its 20 M7
+                                      pin shapes a rail; not measured on
+                                      run top-30
 Both       3%       1.44% (sum)
 ========== ======== ================= ================================
 
@@ -251,12 +257,8 @@ another reference register for the port budgets, so its slack can differ
 from these reports, on port paths most. The sign-off figures in sections
 3, 6 and 10 are the figures of record.
 
-The keyx top's GDS was merged again with the closed keyx lane after its
-sign-off run, so its hand-off was made with
-``HANDOFF_TOP_SIGNOFF=build/signoff/spl_top-keyx-remerge``, a run of
-parasitics and lvs on the merged GDS (both passed). Its timing reports
-show what its sign-off showed: setup -50.3 ps at SS and hold -24.0 ps at
-FF in func mode.
+The keyx top has not been built on the current flow, so ``make handoff
+REVISION=keyx`` stops on its missing inputs.
 
 No abstract (LEF or Liberty) of ``spl_top`` is delivered. The revision
 ``keyx`` takes its lane's second ECO round (run lane-keyx-04) and its
@@ -299,38 +301,33 @@ the figures of the latest run that measured each.
 ====================== =====================================================
 Item                   State
 ====================== =====================================================
-Top build              The base top of record is an ECO of the routed top
-                       of run top-16, whose flow is not the current one.
-                       ``make`` now builds the top's closure as stages
-                       (two ECO rounds and threshold-voltage swaps), but
-                       the base top has not been made again by them from
-                       synthesis
-Flat timing            -89.4 ps setup at SS and -20.0 ps hold at FF in
-                       func mode, -9.4 ps hold at SS in shift mode, on the
-                       netlists and SPEF of runs top-20 and lane-12. The
-                       setup miss enters lane 3 at 159 ps of slew, past
-                       the end of the lane views' slew axis (92.16 ps);
-                       sign-off with the views passes. The FF hold miss
-                       came from those lane views: their fast corner kept
-                       the clock port's driving cell in every
-                       clock-to-output arc, 20.2 ps too long, so hand-off
-                       views of release 1.0 overstate the lane's output
-                       delay at FF. Views written now leave the driving
-                       cell out (run lane-13); the top built on them
-                       (run top-21) is not closed yet
-Shift-mode port hold   The hand-off timing reports (OpenSTA) read hold
-                       misses of up to -7.3 ps at FF on input ports in
-                       shift mode (``line_ready``, ``rec_data``), where
-                       sign-off in OpenROAD passes; the two pick their
-                       reference register for the port budgets apart
-Top floorplan rule     The tops on record were routed with M8 named as the
-                       global router's top layer, with every M8 track
-                       removed. They have no wire above M7. The flow now
-                       names M7 (run top-23), and no top has been built
-                       with it yet
-Revision keyx top      Routed with one ECO round (run top-keyx-01), not
-                       signed off: setup -50.3 ps at SS, hold -23.8 ps at
-                       FF, port skew 56.8 ps, 4 slew misses (release run).
-                       Its hand-off views are those of this routed
-                       database
+Base top               Built by ``make top-eco-vt`` on the lane of run
+                       lane-18 (run top-30) and routed; its closure (two
+                       ECO rounds and threshold-voltage swaps) and its
+                       sign-off had not completed. Before the ECO rounds it
+                       read setup -45.5 ps at SS, hold -43.6 ps at FF, 61
+                       slew misses, and 4 M6 spacing violations at the west
+                       edge of lanes 0 and 1, with every clock check
+                       passing (port skew 47.2 ps). The hand-off views of
+                       the base top are those of that closure once it
+                       completes
+Flat timing            Fails on the finished top of run top-30 with run
+                       lane-18, before the ECO rounds: setup -171.5 ps at
+                       SS into lane 0, whose first buffer sees 657 ps of
+                       slew, past the end of the lane views' slew axis
+                       (92.16 ps), and hold -43.6 ps at FF on a top scan
+                       link. The ECO rounds keep lane inputs under 80 ps;
+                       the closed top has not been timed flat
+Shift-mode port hold   The hand-off timing reports (OpenSTA) of an earlier
+                       top read hold misses of up to -7.3 ps at FF on input
+                       ports in shift mode (``line_ready``, ``rec_data``),
+                       where sign-off in OpenROAD passed; the two pick their
+                       reference register for the port budgets apart. Not
+                       read on the current layout
+Throughput             Periodic key orders run at 0.9 to 3.5 records per
+                       cycle, against four (Euphonia-SPL Specification,
+                       section 6.5)
+Revision keyx          The keyx lane was made in the floorplan of run
+                       lane-18 as far as global route (run lane-keyx-07);
+                       the keyx top has not been built on the current flow
 ====================== =====================================================

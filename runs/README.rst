@@ -182,6 +182,16 @@ top-29       top   port-register     -41.5      -411.8   -34.4     0          4 
                    routed, partial
                    sign-off, no ECO
                    round
+lane-18      lane  rebuilt from an   +43.7      0        +0.06     0          0   5,796 um2  35,488
+                   empty build by                        (FF)
+                   make, sign-off
+                   PASS
+top-30       top   make top-eco-vt   -45.5      -345.7   -43.6     0          4   9,320 um2  70,938
+                   on lane-18's      (SS)                (FF)                 (DRT)
+                   views, routed,
+                   partial sign-off
+                   before the ECO
+                   rounds
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -260,5 +270,8 @@ top-27-tree      what makes the top's port registers late; scan order and leaf
                  balance trials at the tree stage
 top-29-route     top with its port-register leaves balanced, routed to 4
                  violations, partial sign-off
+lane-18-rebuild  base lane made again from an empty build, signed off
+top-30-route     base top by make top-eco-vt, routed to 4 violations at lane
+                 edges, partial sign-off, M7 guides widened for its ECO round
 release-1.0      release runs of both revisions
 ================ ==============================================================
