@@ -302,15 +302,15 @@ the figures of the latest run that measured each.
 Item                   State
 ====================== =====================================================
 Base top               Built by ``make top-eco-vt`` on the lane of run
-                       lane-18 (run top-30) and routed; its closure (two
-                       ECO rounds and threshold-voltage swaps) and its
-                       sign-off had not completed. Before the ECO rounds it
-                       read setup -45.5 ps at SS, hold -43.6 ps at FF, 61
-                       slew misses, and 4 M6 spacing violations at the west
-                       edge of lanes 0 and 1, with every clock check
-                       passing (port skew 47.2 ps). The hand-off views of
-                       the base top are those of that closure once it
-                       completes
+                       lane-18 (run top-30) through its first ECO round,
+                       which routed to 0 violations and read setup -45.6 ps
+                       at SS (record path from the selector into the
+                       lanes), hold -17.1 ps at FF, 16 slew misses at SS
+                       and port skew 48.4 ps (47.6 ps allowed). The second
+                       round, the threshold-voltage swaps
+                       and the sign-off had not completed. The hand-off
+                       views of the base top are those of that closure
+                       once it completes
 Flat timing            Fails on the finished top of run top-30 with run
                        lane-18, before the ECO rounds: setup -171.5 ps at
                        SS into lane 0, whose first buffer sees 657 ps of

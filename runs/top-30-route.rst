@@ -107,7 +107,46 @@ f4716dd (5,038 at lane-pin edges, 1,194 at lane edges). Its detailed
 route read 23,870 violations after the first iteration and 4,092 after
 the second, 168 after the fourth, 35 after the fifth and 0 after the
 sixth: no violation at a lane edge, where the route stage of the same
-top, with the M7 guides not widened, ended at 4. ECO_TIMING_STATE
+top, with the M7 guides not widened, ended at 4.
+
+A partial sign-off of the round's result::
+
+    signoff run -j 3 signoff/spl_top.toml -D result=eco \
+        --only parasitics,slack,clocks,electrical,routing --out build/signoff/top-30-eco-timing
+
+================ ========================================================
+Check            Result
+================ ========================================================
+parasitics       pass
+routing          every item passes; the check failed only on the pending
+                 row of the route stage's 4 violations, which was then
+                 removed
+slack            setup -45.6 ps at SS (31 endpoints, from
+                 ``u_sample.u_selector.load_valid`` into
+                 ``u_lane3/rec_data[104]``); hold -17.1 ps at FF (10, from
+                 the port ``rec_data[13]`` into
+                 ``u_rec_in.u_slice0.slot_q[13]``) in both modes
+electrical       16 pins over the 320 ps slew limit at SS, 369.3 ps worst
+                 at the input of a lane-pin buffer of the round
+                 (``eco_block_pin_buffer_11512281``); the clock leaf
+                 ``clkbuf_leaf_86_core_clk_regs/A`` at 328.3 ps at TT and FF
+clocks           14 of 16 pass; port skew 48.1 ps at SS on 2 and 48.4 ps
+                 at FF on 3 of 1,607 port registers (47.6 allowed), late
+                 record-input registers of ``u_rec_in.u_slice0``
+                 (``slot_q[34]`` at 555.1 ps against a mean of 506.9 ps
+                 at SS)
+================ ========================================================
+
+The round's own timing after repair read setup -56.7 ps (TNS -70.4 ps)
+after it buffered 232 lane input pins over 80 ps of slew (771.5 ps the
+worst); the setup miss on the record path into the lanes stands where it
+stood before the round. The second round started at 19:05 UTC: on the
+first round's extraction its port-register pass found the farthest port
+register 48.4 ps from the mean and none early by more than 30 ps, so it
+added no clock buffer there (it only delays early registers), and it
+inserted 343 hold buffers before routing all 61,430 signal nets again. It
+and the threshold-voltage swaps had not completed when this record was
+written, and the full sign-off run was not made.
 
 5. Layout
 =========

@@ -12,7 +12,7 @@ The design is not signed off. `make signoff` builds the base lane, the closed ba
 
 The base lane is signed off: run lane-18, made from an empty build by `make lane-views` and `make signoff-lane` at commit 12496fb, gave `SIGNOFF PASS` (29 checks): setup +43.7 ps at SS, hold +0.06 ps at FF, port skew 28.8 ps, clock pin slew 50.3 ps at TT, static IR drop 0.54%, 0 DRC violations (record `runs/lane-18-rebuild.rst`). Each of its figures equals run lane-17's.
 
-The base top is not signed off. Run top-30 is `make top-eco-vt` on the views of run lane-18 (commit 12496fb, record `runs/top-30-route.rst`). Its detailed route ended at 4 M6 spacing violations at the west edge of lanes 0 and 1, as run top-29's did, from a via to the one M7 track outside the lane in the routing cell that straddles the edge; commit f4716dd widens the M7 guides there as well, and the first ECO round, which routes every net again, ran with it. A partial sign-off of the finished top before its ECO rounds read setup -45.5 ps at SS (26 endpoints), output setup -22.9 ps, hold -43.6 ps at FF (127 endpoints) and 61 slew misses, and passed every clock check: port skew 47.2 ps against 47.6 ps, clock pin slew 57.7 ps at TT. The ECO rounds, which repair these on sign-off's extraction, and the full sign-off run had not completed (see the run record for the state of the first round).
+The base top is not signed off. Run top-30 is `make top-eco-vt` on the views of run lane-18 (record `runs/top-30-route.rst`). Its route stage ended at 4 M6 spacing violations at the west edge of lanes 0 and 1, as run top-29's did, from a via to the one M7 track outside the lane in the routing cell that straddles the edge; commit f4716dd widens the M7 guides there as well, and the first ECO round, which routes every net again, ran with it and routed to 0 violations (the routing check passes). A partial sign-off of the finished top before its ECO rounds read setup -45.5 ps at SS, hold -43.6 ps at FF and 61 slew misses, with every clock check passing (port skew 47.2 ps against 47.6 ps); after the first ECO round it read setup -45.6 ps at SS (31 endpoints, the record path from the selector into the lanes), hold -17.1 ps at FF (10 endpoints, from `rec_data` into the record input), 16 slew misses at SS, and port skew 48.4 ps at FF on 3 late record-input registers (47.6 ps allowed). The second ECO round, the threshold-voltage swaps and the full sign-off run had not completed. Since the route stage ran before commit f4716dd, `make` routes the top again from its tree stage.
 
 Neither keyx level is signed off on the current flow. The keyx lane of run lane-keyx-07 was made in the floorplan of run lane-18 through global route, and its detailed route had not completed; the keyx lane was last signed off as run lane-keyx-06, on an earlier base lane. The keyx top has not been built on the current flow (its last build, run top-keyx-01, is in `signoff/pending`).
 
@@ -33,7 +33,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Top, finished, before its ECO rounds: setup -45.5 ps at SS, hold -43.6 ps at FF, clock latency 506.7 ps and skew 114.4 ps at SS, port skew 47.2 ps (47.6 allowed), clock pin slew 57.7 ps at TT, not signed off | lane-18 (sign-off); top-30 (partial sign-off) |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Top after its first ECO round: setup -45.6 ps at SS, hold -17.1 ps at FF, port skew 48.4 ps, not signed off. Top, finished, before its ECO rounds: setup -45.5 ps at SS, hold -43.6 ps at FF, clock latency 506.7 ps and skew 114.4 ps at SS, port skew 47.2 ps (47.6 allowed), clock pin slew 57.7 ps at TT, not signed off | lane-18 (sign-off); top-30 (partial sign-off) |
 | Flat timing | no negative slack flat across the hierarchy | fails: setup -171.5 ps at SS into lane 0's `word_data[59]`, hold -43.6 ps at FF on a top scan link, on the finished top before its ECO rounds | `make check-flat-timing` on the netlists and SPEF of runs top-30 (finish stage) and lane-18 |
 | Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | clock latency 183.6 ps at SS; worst host-clock setup path +789.8 ps at SS | top-30 (partial sign-off) |
 | Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,244.1 ps (top); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane | lane-18, top-30 (partial sign-off); `make check-scan-shift` on the netlists of run lane-18 and run top-30's finish stage |
@@ -42,7 +42,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 | Skew report port (north) | 1.25 ns input and output delay | constrained with the specification's budget; not read apart from the host-clock paths above | top-30 (partial sign-off) |
 | Modes | functional and scan shift, full scan, clock gating | both modes timed by sign-off at both levels; every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top | lane-18, top-30 |
 | Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 57.7% routed, 0 DRC violations | lane-18 |
-| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 844.5 mm of wire, 75.9 mm on M7 and none above; 4 M6 spacing violations after its detailed route | top-30 (route stage) |
+| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 844.5 mm of wire, 75.9 mm on M7 and none above; 4 M6 spacing violations after the route stage, 0 after the first ECO round's route (routing check passes) | top-30 (route stage; first ECO round, partial sign-off) |
 | Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 35,488 placed; top 45,543 synthesized, 70,938 standard cells after route | lane-18, top-30 |
 | SLVT share | at most 35% of cells | lane 6.7% of 35,488 cells, top 8.1% of 58,980 (finished top before its ECO rounds) | `make check-vt` on the final netlist of run lane-18 and the finish-stage netlist of run top-30 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (estimate, since the SRAM powers are the specification's); top not measured on the current flow | lane-18 |
