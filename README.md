@@ -12,7 +12,7 @@ The design is not signed off. `make signoff` builds the base lane, the closed ba
 
 The base lane is signed off: run lane-18, made from an empty build by `make lane-views` and `make signoff-lane` at commit 12496fb, gave `SIGNOFF PASS` (29 checks): setup +43.7 ps at SS, hold +0.06 ps at FF, port skew 28.8 ps, clock pin slew 50.3 ps at TT, static IR drop 0.54%, 0 DRC violations (record `runs/lane-18-rebuild.rst`). Each of its figures equals run lane-17's.
 
-The base top is not signed off. Run top-30 is `make top-eco-vt` on the views of run lane-18 (record `runs/top-30-route.rst`). Its route stage ended at 4 M6 spacing violations at the west edge of lanes 0 and 1, as run top-29's did, from a via to the one M7 track outside the lane in the routing cell that straddles the edge; commit f4716dd widens the M7 guides there as well, and the first ECO round, which routes every net again, ran with it and routed to 0 violations (the routing check passes). A partial sign-off of the finished top before its ECO rounds read setup -45.5 ps at SS, hold -43.6 ps at FF and 61 slew misses, with every clock check passing (port skew 47.2 ps against 47.6 ps); after the first ECO round it read setup -45.6 ps at SS (31 endpoints, the record path from the selector into the lanes), hold -17.1 ps at FF (10 endpoints, from `rec_data` into the record input), 16 slew misses at SS, and port skew 48.4 ps at FF on 3 late record-input registers (47.6 ps allowed). The second ECO round, the threshold-voltage swaps and the full sign-off run had not completed. Since the route stage ran before commit f4716dd, `make` routes the top again from its tree stage.
+The base top is not signed off. Run top-30 is `make top-eco-vt` on the views of run lane-18, its stages up to the route at commit 12496fb and its first ECO round with commit f4716dd (record `runs/top-30-route.rst`). Its route stage ended at 4 M6 spacing violations at the west edge of lanes 0 and 1, as run top-29's did, from a via to the one M7 track outside the lane in the routing cell that straddles the edge; commit f4716dd widens the M7 guides there as well, and the first ECO round, which routes every net again, ran with it and routed to 0 violations (the routing check passes). A partial sign-off of the finished top before its ECO rounds read setup -45.5 ps at SS, hold -43.6 ps at FF and 61 slew misses, with every clock check passing (port skew 47.2 ps against 47.6 ps); after the first ECO round it read setup -45.6 ps at SS (31 endpoints, the record path from the selector into the lanes), hold -17.1 ps at FF (10 endpoints, from `rec_data` into the record input), 16 slew misses at SS, and port skew 48.4 ps at FF on 3 late record-input registers (47.6 ps allowed). The second ECO round, the threshold-voltage swaps and the full sign-off run had not completed. Since the route stage ran before commit f4716dd, `make` routes the top again from its tree stage.
 
 Neither keyx level is signed off on the current flow. The keyx lane of run lane-keyx-07 was made in the floorplan of run lane-18 through global route, and its detailed route had not completed; the keyx lane was last signed off as run lane-keyx-06, on an earlier base lane. The keyx top has not been built on the current flow (its last build, run top-keyx-01, is in `signoff/pending`).
 
