@@ -31,7 +31,8 @@ start          in    1      Pulse, starts a sampling pass
 key_valid      in    4      Slot ``p`` offers a key (top input register)
 keys           in    256    Key of slot ``p`` in ``keys[64p+63:64p]``
 select_start   in    1      Pulse, sampling pass ended
-load_valid     out   1      Load word for every lane (registered)
+load_valid     out   4      Load word for every lane (registered), one equal
+                            copy for each record slice
 load_word      out   128    Configuration word (registered)
 busy           out   1      Drain, sort, selection or load in progress
 ============== ===== ====== ==================================================

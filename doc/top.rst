@@ -16,7 +16,9 @@ The west input register (``u_rec_in``) holds four slices, one for each
 pins with no logic in front of the flops. Each slice owns a copy of the beat
 control so that the select logic toward its lane has a short fan-out. The
 control flops of each slice carry the ``keep`` attribute, because synthesis
-would otherwise merge the four identical copies into one. The slices are
+would otherwise merge the four identical copies into one. For the same reason the sampler
+sends ``load_valid`` as four equal registered copies, one for each slice,
+which also carry ``keep``. The slices are
 flattened with the rest of the top, so the data path of the slices is
 optimized together with the logic around it.
 

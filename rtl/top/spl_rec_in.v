@@ -15,7 +15,7 @@ module spl_rec_in (
 
   input          discard,
   input          sampling,
-  input          load_valid,
+  input  [3:0]   load_valid,
   input  [127:0] load_word,
 
   output         beat_accepted,
@@ -48,7 +48,7 @@ module spl_rec_in (
     .first_word     (first_word),
     .discard        (discard),
     .sampling       (sampling),
-    .load_valid     (load_valid),
+    .load_valid     (load_valid[0]),
     .load_word      (load_word),
     .slot_word      (first_word),
     .accepted       (first_accepted),
@@ -75,7 +75,7 @@ module spl_rec_in (
         .first_word     (first_word),
         .discard        (discard),
         .sampling       (sampling),
-        .load_valid     (load_valid),
+        .load_valid     (load_valid[p]),
         .load_word      (load_word),
         .slot_word      (),
         .accepted       (),

@@ -15,7 +15,7 @@ module spl_sample #(
   input  [3:0]   key_valid,
   input  [255:0] keys,
   input          select_start,
-  output         load_valid,
+  output [3:0]   load_valid,
   output [127:0] load_word,
   output         busy
 );

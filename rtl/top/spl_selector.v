@@ -13,7 +13,7 @@ module spl_selector #(
   output reg         read_valid,
   output reg [9:0]   read_index,
   input      [255:0] ram_rdata,
-  output reg         load_valid,
+  output     [3:0]   load_valid,
   output reg [127:0] load_word,
   output reg         last_word
 );
@@ -236,14 +236,31 @@ module spl_selector #(
   wire [7:0]  heavy_bucket = heavy_valid ? heavy_start + 8'd1 : 8'd0;
   wire [63:0] heavy_value  = heavy_valid ? splitter : 64'd0;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      load_valid <= 1'b0;
-      last_word  <= 1'b0;
-    end else begin
-      load_valid <= fetched;
-      last_word  <= fetched & heavy_word & (heavy_entry == {3'd0, LAST_ENTRY});
+  // One copy of load_valid for each record slice, so that each copy drives
+  // only its own slice's word select toward its lane. The copies carry
+  // keep, because synthesis would otherwise merge them into one flop.
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : load_copy
+      reg valid_q;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n)
+          valid_q <= 1'b0;
+        else
+          valid_q <= fetched;
+      end
+
+      assign load_valid[c] = valid_q;
     end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      last_word <= 1'b0;
+    else
+      last_word <= fetched & heavy_word & (heavy_entry == {3'd0, LAST_ENTRY});
   end
 
   always @(posedge clk) begin

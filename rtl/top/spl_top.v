@@ -162,7 +162,7 @@ module spl_top #(
   wire         sample_start;
   wire         select_start;
   wire         sample_busy;
-  wire         load_valid;
+  wire [3:0]   load_valid;
   wire [127:0] load_word;
   wire         clear_pass;
   wire         all_delivered;
