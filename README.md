@@ -23,7 +23,7 @@ The misses that the design carries, besides the open sign-off of the top and of 
 | Throughput of periodic key orders | 0.915 to 3.505 records per cycle against 4 (`make check-throughput`, fails) | Each lane has 256 pooled staging rows for 256 buckets. When every bucket is visited in turn, the free rows run short, and the early close queues every open row as a partial line, so lines carry about one record each (specification, section 6.5) |
 | Flat timing across the hierarchy | `make check-flat-timing` fails on any negative slack; on the finished top of run top-30 before its ECO rounds, with run lane-18: setup -171.5 ps at SS into lane 0's `word_data[59]`, hold -43.6 ps at FF in both modes | The setup path enters lane 0 at 657 ps of slew, far past the lane views' slew axis (92.16 ps), where sign-off on the views reads -45.5 ps; the ECO rounds keep lane inputs under 80 ps. The hold miss is the same scan link that sign-off reads (see `signoff/pending`). The closed top has not been timed flat |
 
-The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Two changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), and the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735).
+The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Three changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735), and the selector's `load_valid` is kept as four copies, one for each record slice (commit d03cd4a, for the setup miss behind its fan-out of about 520 loads that sign-off of every top since run top-22 read).
 
 Revision `keyx` exists as a patch (`eco/keyx.patch`, `make keyx-src`) with its own bench run (`make keyx-bench`), and its staging write lands at edge 14 of the 15-cycle bound (`make check-latency-keyx`). Both keyx levels are built by `make` in the floorplans of the base's closed lane and top (`flow/keyx.mk`), and a line-by-line listing of die, rows, tracks, every pin, the macros, the taps, the blockages and the grid is compared with the base's at each level.
 
