@@ -192,6 +192,17 @@ top-30       top   make top-eco-vt   -45.5      -345.7   -43.6     0          4 
                    partial sign-off
                    before the ECO
                    rounds
+lane-19      lane  rebuilt from an   +43.7      0        +0.06     0          0   5,796 um2  35,488
+                   empty build by                        (FF)
+                   make, sign-off
+                   PASS
+top-31       top   make top-eco-vt   -71.0      -977.6   -40.4     0          0   9,485 um2  61,016
+                   with four         (SS)                (FF)
+                   load_valid
+                   copies, routed,
+                   partial sign-off
+                   before the ECO
+                   rounds
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -273,5 +284,8 @@ top-29-route     top with its port-register leaves balanced, routed to 4
 lane-18-rebuild  base lane made again from an empty build, signed off
 top-30-route     base top by make top-eco-vt, routed to 4 violations at lane
                  edges, partial sign-off, M7 guides widened for its ECO round
+lane-19-rebuild  base lane made again from an empty build, signed off
+top-31-route     base top with four load_valid copies; clock nets through the
+                 channels between lanes; first ECO round, partial sign-off
 release-1.0      release runs of both revisions
 ================ ==============================================================
