@@ -262,12 +262,23 @@ proc ::spl_balance_feed {inst pin_name old_feeds tap_net feeds original} {
     $input connect $original
     return {}
   }
+  # The feed buffers stand at equal steps on the line from the tap's
+  # driver to the unit, so that no feed wire is longer than the distance
+  # over the number of feeds plus one. Stacked beside the tap, as before,
+  # the last feed drove the whole distance: in run top-31 spl_leaf_feed_276
+  # drove 198 um (41.9 fF) to clkbuf_leaf_2_core_clk_regs, a leaf of
+  # record-input registers of slice 3, which then took 143 ps at FF (its
+  # neighbours about 20 ps).
   lassign [[[::spl_net_driver $tap_net] getInst] getLocation] tx ty
+  lassign [$inst getLocation] ux uy
   set net   $tap_net
   set names {}
   for {set k 0} {$k < $feeds} {incr k} {
     set serial [incr ::spl_balance(serial)]
-    set net [::spl_clock_buffer $::spl_balance(feed_master) $net $tx $ty spl_leaf_feed_$serial \
+    set step   [expr {($k + 1.0) / ($feeds + 1)}]
+    set fx     [expr {round($tx + $step * ($ux - $tx))}]
+    set fy     [expr {round($ty + $step * ($uy - $ty))}]
+    set net [::spl_clock_buffer $::spl_balance(feed_master) $net $fx $fy spl_leaf_feed_$serial \
                spl_leaf_feed_net_$serial]
     lappend names spl_leaf_feed_$serial
   }
