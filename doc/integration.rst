@@ -94,18 +94,20 @@ delay.
 ========== ========= ========= ========= ========= ============================
 Level      Clock     SS        TT        FF        Run
 ========== ========= ========= ========= ========= ============================
-spl_lane   core_clk  329 ps    245 ps    199 ps    lane-18
-spl_top    core_clk  507 ps    393 ps    330 ps    top-30 (1)
-spl_top    host_clk  184 ps    134 ps    107 ps    top-30 (1)
+spl_lane   core_clk  329 ps    245 ps    199 ps    lane-19
+spl_top    core_clk  497 ps    386 ps    323 ps    top-31 (1)
+spl_top    host_clk  210 ps    151 ps    118 ps    top-31 (1)
 ========== ========= ========= ========= ========= ============================
 
 (1) The finished top before its ECO rounds, which add clock buffers only at
 single pins; the closed top has had no sign-off run.
 
 The lane's clock skew is 93.6 ps and its port registers lie within 28.8 ps
-of the mean at SS (run lane-18). The top's clock skew is 114.4 ps, and
-its port registers lie within 47.2 ps of the mean at SS, against the
-47.6 ps allowed (run top-30 before its ECO rounds). The lane trunk inside the
+of the mean at SS (run lane-19). The top's clock skew is 189.9 ps, and
+its port registers lie within 60.5 ps of the mean at SS (62.7 ps at TT),
+against the 47.6 ps allowed (run top-31 before its ECO rounds): the late
+port registers hang on long unbuffered clock wires (``runs/top-31-route.rst``).
+The lane trunk inside the
 top is balanced against the lane views' insertion delay, so the lanes stay
 on the top's tree and need no clock of their own.
 
@@ -152,12 +154,12 @@ scan_in[9+8k+7:9+8k]     Lane ``k`` chains  core_clk
 
 Every scan flop of ASAP7 has an inverting output, so each stage inverts. A
 chain of odd length returns its input inverted at ``scan_out`` and a chain
-of even length returns it unchanged. In run top-30 the top's nine chains
-hold 1,287 or 1,288 core-clock flops and 48 host-clock flops, and each
-lane's eight chains 1,042 or 1,043 (stitch step of runs top-30 and
-lane-18), and a pattern shifted through every one of the 41 chains in
-simulation on the finish-stage netlist of run top-30 with the netlist of
-run lane-18 in each lane (``make check-scan-shift``). The stitch step
+of even length returns it unchanged. In run top-31 the top's nine chains
+hold 1,288 or 1,289 core-clock flops and 48 host-clock flops, and each
+lane's eight chains 1,042 or 1,043 (stitch step of runs top-31 and
+lane-19), and a pattern shifted through every one of the 41 chains in
+simulation on the finish-stage netlist of run top-31 with the netlist of
+run lane-19 in each lane (``make check-scan-shift``). The stitch step
 prints the chain lengths of each build in its flow log.
 
 6. Power
@@ -176,11 +178,11 @@ because their drops add. The SRAM powers of the specification are used
 ========== ======== ================= ================================
 Level      Limit    Measured          Run
 ========== ======== ================= ================================
-spl_lane   1%       0.54% (3.42 mV)   lane-18
+spl_lane   1%       0.54% (3.42 mV)   lane-19
 spl_top    2%       0.90% (5.67 mV)   top-20 (an earlier top), VSS,
                                       with ideal supplies at its 20 M7
                                       pin shapes a rail; not measured on
-                                      run top-30
+                                      run top-31
 Both       3%       1.44% (sum)
 ========== ======== ================= ================================
 
@@ -302,22 +304,23 @@ the figures of the latest run that measured each.
 Item                   State
 ====================== =====================================================
 Base top               Built by ``make top-eco-vt`` on the lane of run
-                       lane-18 (run top-30) through its first ECO round,
-                       which routed to 0 violations and read setup -45.6 ps
-                       at SS (record path from the selector into the
-                       lanes), hold -17.1 ps at FF, 16 slew misses at SS
-                       and port skew 48.4 ps (47.6 ps allowed). The second
-                       round, the threshold-voltage swaps
-                       and the sign-off had not completed. The hand-off
-                       views of the base top are those of that closure
-                       once it completes
-Flat timing            Fails on the finished top of run top-30 with run
-                       lane-18, before the ECO rounds: setup -171.5 ps at
-                       SS into lane 0, whose first buffer sees 657 ps of
-                       slew, past the end of the lane views' slew axis
-                       (92.16 ps), and hold -43.6 ps at FF on a top scan
-                       link. The ECO rounds keep lane inputs under 80 ps;
-                       the closed top has not been timed flat
+                       lane-19 (run top-31) through its first ECO round,
+                       which routed to 0 violations and read setup -55.4 ps
+                       at SS (record input into lane 3), hold -5.9 ps at
+                       FF, 41 slew misses at SS and port skew 63.7 ps
+                       (47.6 ps allowed).
+                       The second round, the threshold-voltage swaps and
+                       the sign-off had not completed. The hand-off views
+                       of the base top are those of that closure once it
+                       completes
+Flat timing            Fails on the finished top of run top-31 with run
+                       lane-19, before the ECO rounds: setup -177.1 ps at
+                       SS into lane 3, whose pin its last top buffer
+                       reaches at 494 ps of slew, past the end of the lane
+                       views' slew axis (92.16 ps), and hold -41.3 ps at FF
+                       on record inputs of slice 3. The ECO rounds keep
+                       lane inputs under 80 ps; the closed top has not
+                       been timed flat
 Shift-mode port hold   The hand-off timing reports (OpenSTA) of an earlier
                        top read hold misses of up to -7.3 ps at FF on input
                        ports in shift mode (``line_ready``, ``rec_data``),

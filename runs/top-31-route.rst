@@ -122,7 +122,7 @@ buffered M5 wires. The clock leaf inputs over the slew limit,
 518 um), are driven by the builder's own ``clkbuf_4_9_0_core_clk_regs``
 at y = 390 um, 126 um away. The late registers of slice 2 were not read.
 
-Trial 2 (kept, commit after d03cd4a): the leaf balance places each feed
+Trial 2 (kept, commit 9f66262): the leaf balance places each feed
 buffer at an equal step on the line from its tap's driver to its leaf,
 instead of beside the tap. The tree stage alone, on this run's placement
 in a separate build folder at 3 threads: 43 of 95 port-register leaves

@@ -4,15 +4,15 @@ Euphonia-SPL is a four-lane sample-sort splitter and record classifier in ASAP7 
 
 ![spl_top routed, run top-30](runs/top-30-routed.png)
 
-The picture is the placement density of the routed top of run top-30 (218.3 x 656.6 um), before its ECO rounds: the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 the only layer that crosses the lanes. The routed lane is shown in `runs/lane-17-routed.png` (run lane-18 repeats run lane-17 count for count).
+The picture is the placement density of the routed top of run top-30 (218.3 x 656.6 um), before its ECO rounds: the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 the only layer that crosses the lanes. The clock nets of run top-31's finished top, with those that join the two columns through the channels between the lanes, are shown in `runs/top-31-clocks.png`. The routed lane is shown in `runs/lane-17-routed.png` (runs lane-18 and lane-19 repeat run lane-17 count for count).
 
 ## Status
 
 The design is not signed off. `make signoff` builds the base lane, the closed base top on it (`make top-eco-vt`), both keyx levels and every own check, and it has not completed end to end; the hand-off (`make handoff`) delivers what it builds. The state of each level on the committed flow is below, and each miss stands in `signoff/pending` with its figure and cause.
 
-The base lane is signed off: run lane-18, made from an empty build by `make lane-views` and `make signoff-lane` at commit 12496fb, gave `SIGNOFF PASS` (29 checks): setup +43.7 ps at SS, hold +0.06 ps at FF, port skew 28.8 ps, clock pin slew 50.3 ps at TT, static IR drop 0.54%, 0 DRC violations (record `runs/lane-18-rebuild.rst`). Each of its figures equals run lane-17's.
+The base lane is signed off: run lane-19, made from an empty build by `make lane-views` and `make signoff-lane` at commit d03cd4a, gave `SIGNOFF PASS` (29 checks): setup +43.7 ps at SS, hold +0.06 ps at FF, port skew 28.8 ps, clock pin slew 50.3 ps at TT, static IR drop 0.54%, 0 DRC violations (record `runs/lane-19-rebuild.rst`). Each of its figures equals those of runs lane-17 and lane-18 (`runs/lane-18-rebuild.rst`).
 
-The base top is not signed off. Run top-30 is `make top-eco-vt` on the views of run lane-18, its stages up to the route at commit 12496fb and its first ECO round with commit f4716dd (record `runs/top-30-route.rst`). Its route stage ended at 4 M6 spacing violations at the west edge of lanes 0 and 1, as run top-29's did, from a via to the one M7 track outside the lane in the routing cell that straddles the edge; commit f4716dd widens the M7 guides there as well, and the first ECO round, which routes every net again, ran with it and routed to 0 violations (the routing check passes). A partial sign-off of the finished top before its ECO rounds read setup -45.5 ps at SS, hold -43.6 ps at FF and 61 slew misses, with every clock check passing (port skew 47.2 ps against 47.6 ps); after the first ECO round it read setup -45.6 ps at SS (31 endpoints, the record path from the selector into the lanes), hold -17.1 ps at FF (10 endpoints, from `rec_data` into the record input), 16 slew misses at SS, and port skew 48.4 ps at FF on 3 late record-input registers (47.6 ps allowed). The second ECO round, the threshold-voltage swaps and the full sign-off run had not completed. Since the route stage ran before commit f4716dd, `make` routes the top again from its tree stage.
+The base top is not signed off. Run top-31 is `make top-eco-vt` at commit d03cd4a on the views of run lane-19 (record `runs/top-31-route.rst`). With the selector's `load_valid` kept as four copies, that path, the worst setup miss of every top since run top-22, no longer fails at any stage. The clock tree now carries the largest misses, from long unbuffered clock wires that the tree stage's placement estimate underrates: a clock net between the west and east columns must run through a channel between two lanes (the lanes block M1 to M6 and M7 runs north-south), which put the line output's read pointer copies 103 ps later at global route than the tree stage had them, and the leaf balance's feed buffers stood beside their tap and drove the whole distance to their leaf (198 um to a leaf of slice 3's record-input registers, which then took 143 ps at FF). A partial sign-off of the finished top read setup -71.0 ps at SS, hold -40.4 ps at FF, port skew 62.7 ps (47.6 ps allowed) and 82 slew misses at SS; after the first ECO round it read setup -55.4 ps at SS (15 endpoints, from the record input into lane 3), hold -5.9 ps at FF (5 endpoints), 41 slew misses at SS (lane-pin buffers at the far end of long wires, and clock leaf inputs on the channel nets) and port skew 63.7 ps at FF on late record-input registers of slices 2 and 3 (47.6 ps allowed). The second ECO round, the threshold-voltage swaps and the full sign-off run had not completed. Commit 9f66262, after the run, places the leaf balance's feed buffers at equal steps from the tap to the leaf (tried on the tree stage only), so `make` builds the top again from its tree stage. The previous top, run top-30 (commit f4716dd, `runs/top-30-route.rst`), read setup -45.6 ps and port skew 48.4 ps after its first ECO round.
 
 Neither keyx level is signed off on the current flow. The keyx lane of run lane-keyx-07 was made in the floorplan of run lane-18 through global route, and its detailed route had not completed; the keyx lane was last signed off as run lane-keyx-06, on an earlier base lane. The keyx top has not been built on the current flow (its last build, run top-keyx-01, is in `signoff/pending`).
 
@@ -21,7 +21,7 @@ The misses that the design carries, besides the open sign-off of the top and of 
 | Item | Figure | Cause |
 |---|---|---|
 | Throughput of periodic key orders | 0.915 to 3.505 records per cycle against 4 (`make check-throughput`, fails) | Each lane has 256 pooled staging rows for 256 buckets. When every bucket is visited in turn, the free rows run short, and the early close queues every open row as a partial line, so lines carry about one record each (specification, section 6.5) |
-| Flat timing across the hierarchy | `make check-flat-timing` fails on any negative slack; on the finished top of run top-30 before its ECO rounds, with run lane-18: setup -171.5 ps at SS into lane 0's `word_data[59]`, hold -43.6 ps at FF in both modes | The setup path enters lane 0 at 657 ps of slew, far past the lane views' slew axis (92.16 ps), where sign-off on the views reads -45.5 ps; the ECO rounds keep lane inputs under 80 ps. The hold miss is the same scan link that sign-off reads (see `signoff/pending`). The closed top has not been timed flat |
+| Flat timing across the hierarchy | `make check-flat-timing` fails on any negative slack; on the finished top of run top-31 before its ECO rounds, with run lane-19: setup -177.1 ps at SS into lane 3's `word_data[2]`, hold -41.3 ps at FF (functional mode) and -34.0 ps (shift mode) | The setup path is the one that sign-off on the views reads at -71.0 ps, from the record input into lane 3, whose last top buffer reaches the lane pin at 494 ps of slew, past the lane views' slew axis (92.16 ps); the ECO rounds keep lane inputs under 80 ps. The hold misses are record-input registers of slice 3 that their clock reaches late (see `signoff/pending`). The closed top has not been timed flat |
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Three changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735), and the selector's `load_valid` is kept as four copies, one for each record slice (commit d03cd4a, for the setup miss behind its fan-out of about 520 loads that sign-off of every top since run top-22 read).
 
@@ -33,22 +33,22 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Top after its first ECO round: setup -45.6 ps at SS, hold -17.1 ps at FF, port skew 48.4 ps, not signed off. Top, finished, before its ECO rounds: setup -45.5 ps at SS, hold -43.6 ps at FF, clock latency 506.7 ps and skew 114.4 ps at SS, port skew 47.2 ps (47.6 allowed), clock pin slew 57.7 ps at TT, not signed off | lane-18 (sign-off); top-30 (partial sign-off) |
-| Flat timing | no negative slack flat across the hierarchy | fails: setup -171.5 ps at SS into lane 0's `word_data[59]`, hold -43.6 ps at FF on a top scan link, on the finished top before its ECO rounds | `make check-flat-timing` on the netlists and SPEF of runs top-30 (finish stage) and lane-18 |
-| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | clock latency 183.6 ps at SS; worst host-clock setup path +789.8 ps at SS | top-30 (partial sign-off) |
-| Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,244.1 ps (top); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,288 flops with the lane netlist in each lane | lane-18, top-30 (partial sign-off); `make check-scan-shift` on the netlists of run lane-18 and run top-30's finish stage |
-| Record port (west) | 430 ps input and output delay | constrained with the specification's budget; the top's setup misses of run top-30 are on record paths into the lanes | top-30 (partial sign-off) |
-| Line port (east) | 620 ps input and output delay | output setup -22.9 ps at SS on 14 of 593 `line_data` outputs before the ECO rounds | top-30 (partial sign-off) |
-| Skew report port (north) | 1.25 ns input and output delay | constrained with the specification's budget; not read apart from the host-clock paths above | top-30 (partial sign-off) |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed by sign-off at both levels; every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top | lane-18, top-30 |
-| Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 57.7% routed, 0 DRC violations | lane-18 |
-| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 844.5 mm of wire, 75.9 mm on M7 and none above; 4 M6 spacing violations after the route stage, 0 after the first ECO round's route (routing check passes) | top-30 (route stage; first ECO round, partial sign-off) |
-| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 35,488 placed; top 45,543 synthesized, 70,938 standard cells after route | lane-18, top-30 |
-| SLVT share | at most 35% of cells | lane 6.7% of 35,488 cells, top 8.1% of 58,980 (finished top before its ECO rounds) | `make check-vt` on the final netlist of run lane-18 and the finish-stage netlist of run top-30 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (estimate, since the SRAM powers are the specification's); top not measured on the current flow | lane-18 |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Top after its first ECO round: setup -55.4 ps at SS, hold -5.9 ps at FF, port skew 63.7 ps, not signed off. Top, finished, before its ECO rounds: setup -71.0 ps at SS, hold -40.4 ps at FF, clock latency 497.0 ps and skew 189.9 ps at SS, port skew 62.7 ps (47.6 allowed), clock pin slew 58.7 ps at TT, not signed off | lane-19 (sign-off); top-31 (partial sign-off) |
+| Flat timing | no negative slack flat across the hierarchy | fails: setup -177.1 ps at SS into lane 3's `word_data[2]`, hold -41.3 ps at FF, on the finished top before its ECO rounds | `make check-flat-timing` on the netlists and SPEF of runs top-31 (finish stage) and lane-19 |
+| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | clock latency 210.1 ps at SS; worst host-clock setup path +793.8 ps at SS | top-31 (partial sign-off) |
+| Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,264.3 ps (top); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,289 flops with the lane netlist in each lane | lane-19, top-31 (partial sign-off); `make check-scan-shift` on the netlists of run lane-19 and run top-31's finish stage |
+| Record port (west) | 430 ps input and output delay | constrained with the specification's budget; the top's setup misses of run top-31 are on record paths into the lanes, and its hold misses before the ECO rounds on record inputs into slice 3 | top-31 (partial sign-off) |
+| Line port (east) | 620 ps input and output delay | output setup -28.9 ps at SS on 194 of 593 `line_data` outputs before the ECO rounds (late read pointer copies), none after the first | top-31 (partial sign-off) |
+| Skew report port (north) | 1.25 ns input and output delay | constrained with the specification's budget; not read apart from the host-clock paths above | top-31 (partial sign-off) |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed by sign-off at both levels; every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top | lane-19, top-30 |
+| Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 57.7% routed, 0 DRC violations | lane-19 (lane-18) |
+| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 842.2 mm of wire, 65.1 mm on M7 and none above; 0 violations after the route stage and after the first ECO round's route (routing check passes) | top-31 (route stage; first ECO round, partial sign-off) |
+| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 35,488 placed; top 61,016 cells in the finish-stage netlist (72,974 instances with the tap cells) | lane-19, top-31 |
+| SLVT share | at most 35% of cells | lane 6.7% of 35,488 cells, top 8.6% of 61,016 (finished top before its ECO rounds) | `make check-vt` on the final netlist of run lane-19 and the finish-stage netlist of run top-31 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (estimate, since the SRAM powers are the specification's); top not measured on the current flow | lane-19 |
 | Revision keyx | same outline, pins and targets | not signed off on the current flow (see Status) | lane-keyx-07 |
 | Latency | staging SRAM write within 15 cycles of acceptance | base 13 edges, keyx 14 edges for every record under back-pressure | `make check-latency`, `make check-latency-keyx` |
-| Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high; periodic key orders a to d 0.915, 1.764, 2.795 and 3.505 (base) and 0.915, 1.718, 2.798 and 3.413 (keyx), a miss | sign-off bench (lane-18); `make check-throughput` |
+| Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high; periodic key orders a to d 0.915, 1.764, 2.795 and 3.505 (base) and 0.915, 1.718, 2.798 and 3.413 (keyx), a miss | sign-off bench (lane-19); `make check-throughput` |
 
 ## Test
 
