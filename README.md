@@ -56,7 +56,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 12496fb, with an empty HOME, took 11 minutes on this machine's 15 cores beside the lane's placement and detailed route at 10 threads, and ended with `4 passed, 0 failed`. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit d03cd4a, with an empty HOME, took 11 minutes on this machine's 15 cores beside the lane's detailed route at 11 threads, and ended with `4 passed, 0 failed`; the later commits change documents and a script of the top's tree stage, which CI does not run. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
