@@ -200,6 +200,18 @@ its port pass only delays early registers. The lane-pin buffers sit at the
 far end of long wires from the west column into lane 3 and the worst of
 them see 427 ps at their input, as in run top-30.
 
+Trial (not kept): a port-register pass for late registers, which moves
+the late registers of a leaf onto a new buffer fed from the net above
+their leaf buffer (``insert_buffer`` with loads on another net), was tried
+on run lane-19's tree-stage database with the threshold lowered to 5 and
+12 ps (probe script outside the repository, placement estimate). The
+moved registers came later, not earlier (mean 418.5 -> 427.7 ps at SS for
+347 registers; 421.2 -> 429.5 ps for 72), since each new buffer loads the
+upper net and draws its wire back to the registers, and each pass found
+more late registers than the one before. Made with odb instead, the
+moves read earlier, but a later ``insert_buffer`` then stopped on
+inconsistent parasitics (EST-0104), so that reading was not trusted.
+
 5. State at the end of the session
 ==================================
 
