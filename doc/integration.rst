@@ -313,14 +313,14 @@ Base top               Built by ``make top-eco-vt`` on the lane of run
                        the sign-off had not completed. The hand-off views
                        of the base top are those of that closure once it
                        completes
-Flat timing            Fails on the finished top of run top-31 with run
-                       lane-19, before the ECO rounds: setup -177.1 ps at
-                       SS into lane 3, whose pin its last top buffer
-                       reaches at 494 ps of slew, past the end of the lane
-                       views' slew axis (92.16 ps), and hold -41.3 ps at FF
-                       on record inputs of slice 3. The ECO rounds keep
-                       lane inputs under 80 ps; the closed top has not
-                       been timed flat
+Flat timing            Fails on run top-31 with run lane-19: after the
+                       first ECO round setup -81.3 ps at SS into lane 3
+                       and hold -8.2 ps at FF into lane 2 from the top's
+                       reset stage of lane 2; on the finished top before
+                       it setup -177.1 ps, where the last top buffer
+                       reached lane 3's pin at 494 ps of slew, past the
+                       end of the lane views' slew axis (92.16 ps). The
+                       closed top has not been timed flat
 Shift-mode port hold   The hand-off timing reports (OpenSTA) of an earlier
                        top read hold misses of up to -7.3 ps at FF on input
                        ports in shift mode (``line_ready``, ``rec_data``),

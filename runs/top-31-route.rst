@@ -200,6 +200,14 @@ its port pass only delays early registers. The lane-pin buffers sit at the
 far end of long wires from the west column into lane 3 and the worst of
 them see 427 ps at their input, as in run top-30.
 
+``make check-flat-timing`` on the round's netlist and SPEF with run
+lane-19's fails: setup -81.3 ps at SS from ``u_rec_in.u_slice0.slot_q[9]``
+into lane 3's ``word_data[9]``, hold -1.5 ps at SS (``scan_in[3]`` into
+``u_sample.reservoir[3].u_sampler.high_sum[6]/SI``) and -8.2 ps at FF in
+both modes, from ``u_reset_lane2/stage`` into lane 2's
+``word_config[2]``, a path that sign-off on the lane views does not read
+as failing.
+
 Trial (not kept): a port-register pass for late registers, which moves
 the late registers of a leaf onto a new buffer fed from the net above
 their leaf buffer (``insert_buffer`` with loads on another net), was tried

@@ -21,7 +21,7 @@ The misses that the design carries, besides the open sign-off of the top and of 
 | Item | Figure | Cause |
 |---|---|---|
 | Throughput of periodic key orders | 0.915 to 3.505 records per cycle against 4 (`make check-throughput`, fails) | Each lane has 256 pooled staging rows for 256 buckets. When every bucket is visited in turn, the free rows run short, and the early close queues every open row as a partial line, so lines carry about one record each (specification, section 6.5) |
-| Flat timing across the hierarchy | `make check-flat-timing` fails on any negative slack; on the finished top of run top-31 before its ECO rounds, with run lane-19: setup -177.1 ps at SS into lane 3's `word_data[2]`, hold -41.3 ps at FF (functional mode) and -34.0 ps (shift mode) | The setup path is the one that sign-off on the views reads at -71.0 ps, from the record input into lane 3, whose last top buffer reaches the lane pin at 494 ps of slew, past the lane views' slew axis (92.16 ps); the ECO rounds keep lane inputs under 80 ps. The hold misses are record-input registers of slice 3 that their clock reaches late (see `signoff/pending`). The closed top has not been timed flat |
+| Flat timing across the hierarchy | `make check-flat-timing` fails on any negative slack; on run top-31 with run lane-19: after the first ECO round, setup -81.3 ps at SS into lane 3's `word_data[9]`, hold -1.5 ps at SS and -8.2 ps at FF in both modes; on the finished top before it, setup -177.1 ps and hold -41.3 ps | The setup path is the one that sign-off on the views reads at -55.4 ps, from the record input into lane 3; before the round its last top buffer reached the lane pin at 494 ps of slew, past the lane views' slew axis (92.16 ps), and the ECO rounds keep lane inputs under 80 ps. The FF hold miss after the round is a path from the top's reset stage of lane 2 into the lane, 8.2 ps worse flat than sign-off on the lane views reads it. The closed top has not been timed flat |
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Three changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735), and the selector's `load_valid` is kept as four copies, one for each record slice (commit d03cd4a, for the setup miss behind its fan-out of about 520 loads that sign-off of every top since run top-22 read).
 
@@ -34,7 +34,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 | Target | Value | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Top after its first ECO round: setup -55.4 ps at SS, hold -5.9 ps at FF, port skew 63.7 ps, not signed off. Top, finished, before its ECO rounds: setup -71.0 ps at SS, hold -40.4 ps at FF, clock latency 497.0 ps and skew 189.9 ps at SS, port skew 62.7 ps (47.6 allowed), clock pin slew 58.7 ps at TT, not signed off | lane-19 (sign-off); top-31 (partial sign-off) |
-| Flat timing | no negative slack flat across the hierarchy | fails: setup -177.1 ps at SS into lane 3's `word_data[2]`, hold -41.3 ps at FF, on the finished top before its ECO rounds | `make check-flat-timing` on the netlists and SPEF of runs top-31 (finish stage) and lane-19 |
+| Flat timing | no negative slack flat across the hierarchy | fails: setup -81.3 ps at SS into lane 3's `word_data[9]`, hold -8.2 ps at FF into lane 2, after the first ECO round (setup -177.1 ps, hold -41.3 ps on the finished top before it) | `make check-flat-timing` on the netlists and SPEF of runs top-31 (first ECO round and finish stage) and lane-19 |
 | Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | clock latency 210.1 ps at SS; worst host-clock setup path +793.8 ps at SS | top-31 (partial sign-off) |
 | Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,264.3 ps (top); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,289 flops with the lane netlist in each lane | lane-19, top-31 (partial sign-off); `make check-scan-shift` on the netlists of run lane-19 and run top-31's finish stage |
 | Record port (west) | 430 ps input and output delay | constrained with the specification's budget; the top's setup misses of run top-31 are on record paths into the lanes, and its hold misses before the ECO rounds on record inputs into slice 3 | top-31 (partial sign-off) |
