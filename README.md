@@ -21,7 +21,7 @@ The misses that the design carries, besides the open sign-off of the top and of 
 | Item | Figure | Cause |
 |---|---|---|
 | Throughput of periodic key orders | 0.915 to 3.505 records per cycle against 4 (`make check-throughput`, fails) | Each lane has 256 pooled staging rows for 256 buckets. When every bucket is visited in turn, the free rows run short, and the early close queues every open row as a partial line, so lines carry about one record each (specification, section 6.5) |
-| Flat timing across the hierarchy | `make check-flat-timing` fails on any negative slack; on run top-31 with run lane-19: after the first ECO round, setup -81.3 ps at SS into lane 3's `word_data[9]`, hold -1.5 ps at SS and -8.2 ps at FF in both modes; on the finished top before it, setup -177.1 ps and hold -41.3 ps | The setup path is the one that sign-off on the views reads at -55.4 ps, from the record input into lane 3; before the round its last top buffer reached the lane pin at 494 ps of slew, past the lane views' slew axis (92.16 ps), and the ECO rounds keep lane inputs under 80 ps. The FF hold miss after the round is a path from the top's reset stage of lane 2 into the lane, 8.2 ps worse flat than sign-off on the lane views reads it. The closed top has not been timed flat |
+| Flat timing across the hierarchy | `make check-flat-timing` fails on any negative slack; on run top-31 with run lane-19: after the first ECO round, setup -81.3 ps at SS into lane 3's `word_data[9]`, hold -1.5 ps at SS and -8.2 ps at FF in both modes; on the finished top before it, setup -177.1 ps and hold -41.3 ps | The setup path is the one that sign-off on the views reads at -55.4 ps, from the record input into lane 3; before the round its last top buffer reached the lane pin at 494 ps of slew, past the lane views' slew axis (92.16 ps), and the ECO rounds keep lane inputs under 80 ps. The FF hold miss after the round is a path from the top's reset stage of lane 2 into the lane, which sign-off on the lane views does not read as failing. The closed top has not been timed flat |
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Three changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735), and the selector's `load_valid` is kept as four copies, one for each record slice (commit d03cd4a, for the setup miss behind its fan-out of about 520 loads that sign-off of every top since run top-22 read).
 
