@@ -227,7 +227,9 @@ The second ECO round started at 00:21 UTC on the first round's
 extraction: no clock pin over 54 ps at TT; port registers farthest 63.7 ps
 from the mean, 13 early ones delayed by 2 clock buffers; 1 lane input pin
 over 80 ps given a buffer; 318 hold buffers; its own timing after the
-repairs read +10.1 ps of setup and +8.0 ps of hold. Its route, the
-threshold-voltage swaps and the full sign-off run had not completed when
-this record was written. The flow now carries trial 2 (section 2), so
+repairs read +10.1 ps of setup and +8.0 ps of hold. Its detailed route
+read 28,806 violations after the first iteration, 237 after the fourth, 8
+after the sixth and 0 after the seventh (01:27 UTC). Its final report,
+GDS and sign-off, the threshold-voltage swaps and the full sign-off run
+had not completed when this record was written. The flow now carries trial 2 (section 2), so
 ``make`` builds the top again from its tree stage.
