@@ -264,8 +264,8 @@ proc ::spl_balance_feed {inst pin_name old_feeds tap_net feeds original} {
   }
   # The feed buffers stand at equal steps on the line from the tap's
   # driver to the unit, so that no feed wire is longer than the distance
-  # over the number of feeds plus one. Stacked beside the tap, as before,
-  # the last feed drove the whole distance: in run top-31 spl_leaf_feed_276
+  # over the number of feeds plus one. Stacked beside the tap, the last
+  # feed drives the whole distance: in run top-31 spl_leaf_feed_276
   # drove 198 um (41.9 fF) to clkbuf_leaf_2_core_clk_regs, a leaf of
   # record-input registers of slice 3, which then took 143 ps at FF (its
   # neighbours about 20 ps).
