@@ -66,7 +66,8 @@ TOP_PLACE_IN  = $(TOP_STAMPS)/floorplan $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/d
                 $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_root.tcl $(SCRIPTS)/supply_connect.tcl
 TOP_CTS_IN    = $(TOP_STAMPS)/place $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
                 $(SCRIPTS)/port_leaves.tcl $(SCRIPTS)/lane_trunk.tcl $(SCRIPTS)/clock_procs.tcl \
-                $(SCRIPTS)/top_cts_repair.tcl $(SCRIPTS)/top_leaf_balance.tcl $(SCRIPTS)/scan_leaf_order.tcl
+                $(SCRIPTS)/top_cts_repair.tcl $(SCRIPTS)/top_clock_split.tcl $(SCRIPTS)/top_leaf_balance.tcl \
+                $(SCRIPTS)/scan_leaf_order.tcl
 TOP_ROUTE_IN  = $(TOP_STAMPS)/cts $(SCRIPTS)/top_fastroute.tcl $(SCRIPTS)/top_detail_route.tcl \
                 $(SCRIPTS)/top_grt_repair.tcl $(SCRIPTS)/top_clock_balance.tcl $(SCRIPTS)/clock_procs.tcl
 TOP_FINISH_IN = $(TOP_STAMPS)/route

@@ -11,8 +11,18 @@
 # here on the global-route parasitics, and the changed nets routed again.
 # The slew and capacitance repair keeps the flow's margins (SLEW_MARGIN,
 # CAP_MARGIN), and hold is repaired on the same parasitics.
+#
+# Long wires are also cut to at most 100 um here. Every later repair (the
+# ECO rounds) estimates a changed net from placement, at the platform's mean
+# signal resistance, and the router then takes lower layers and detours
+# round the lanes: in run top-31's first ECO round a 178 um wire from a
+# repeater down the west column to lane 3's record pin (rec_data[9]) took
+# 203 ps at SS in sign-off, where the round's own estimate had left the path
+# 3 ps positive; sign-off read setup -55.4 ps on it. 932 of the 63,339
+# signal nets of that top spanned more than 100 um.
 estimate_parasitics -global_routing
-repair_design_helper
+log_cmd repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(SPL_REPAIR_ARGS) -verbose
 global_route -start_incremental
 detailed_placement
