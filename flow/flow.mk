@@ -297,12 +297,15 @@ TOP_ECO_SPEF_DIR      ?=
 # extraction of the finished top, a second with wider margins on sign-off's
 # extraction of the first (run top-18 came out 44 ps worse in setup and
 # 6 ps in hold than its margins), and threshold-voltage swaps without a new
-# route on sign-off's extraction of the second. Every round routes all
+# route on sign-off's extraction of the second. The second round first hangs
+# late port-register leaves on a nearby leaf at the mean
+# (top_eco_late_ports.tcl), which needs arrivals on routed wires. Every round routes all
 # signal nets again from their guides: with the old wires kept, the router
 # stopped on pins without access (DRT-1231) and then left 11,602
 # violations. The closure's result is the variant PREFIXeco-vt.
 TOP_ECO_ROUND1 = TOP_ECO_HOLD_MARGIN=3 TOP_ECO_SETUP_MARGIN=3 TOP_ECO_DESIGN_MARGIN=10
-TOP_ECO_ROUND2 = TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=10 TOP_ECO_DESIGN_MARGIN=20
+TOP_ECO_ROUND2 = TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=10 TOP_ECO_DESIGN_MARGIN=20 \
+                 TOP_ECO_PATCH=$(CURDIR)/$(SCRIPTS)/top_eco_late_ports.tcl
 TOP_ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_procs.tcl $(SCRIPTS)/top_fastroute.tcl \
                   $(SCRIPTS)/top_detail_route.tcl
 
@@ -332,7 +335,7 @@ $(1)-eco-rc: $(1)-eco
 	  signoff run -j $$(NUM_CORES) $(3) -D result=$(5)eco --only parasitics --out build/signoff/$(1)-eco-rc
 
 $(1)-eco2: $(1)-eco-rc
-	$$(STAGE) $(2)/eco2 "$(2)/eco-rc $$(TOP_ECO_SCRIPTS) $$(call TOP_LANE_FILES,$(6),$(7))" \
+	$$(STAGE) $(2)/eco2 "$(2)/eco-rc $$(TOP_ECO_SCRIPTS) $$(SCRIPTS)/top_eco_late_ports.tcl $$(call TOP_LANE_FILES,$(6),$(7))" \
 	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-run \
 	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VARIANT=$(5)eco2 $$(TOP_ECO_ROUND2) \
 	  TOP_ECO_DB=$$(TOP_VARIANTS)/$(5)eco/6_final.odb TOP_ECO_SDC=$$(TOP_VARIANTS)/$(5)eco/6_final.sdc \
