@@ -299,17 +299,18 @@ TOP_ECO_SPEF_DIR      ?=
 # 6 ps in hold than its margins), and threshold-voltage swaps without a new
 # route on sign-off's extraction of the second. The second round first hangs
 # late port-register leaves on a nearby leaf at the mean
-# (top_eco_late_ports.tcl), which needs arrivals on routed wires, and keeps
-# its route off the lane edges where the first round's was mended
-# (top_eco_round2.tcl). Every round routes all
+# (top_eco_late_ports.tcl), which needs arrivals on routed wires. The first
+# round keeps its route off the lane edges where the route stage met them
+# (top_eco_keepouts.tcl). Every round routes all
 # signal nets again from their guides: with the old wires kept, the router
 # stopped on pins without access (DRT-1231) and then left 11,602
 # violations. The closure's result is the variant PREFIXeco-vt.
-TOP_ECO_ROUND1 = TOP_ECO_HOLD_MARGIN=3 TOP_ECO_SETUP_MARGIN=3 TOP_ECO_DESIGN_MARGIN=10
+TOP_ECO_ROUND1 = TOP_ECO_HOLD_MARGIN=3 TOP_ECO_SETUP_MARGIN=3 TOP_ECO_DESIGN_MARGIN=10 \
+                 TOP_ECO_PATCH=$(CURDIR)/$(SCRIPTS)/top_eco_keepouts.tcl
 TOP_ECO_ROUND2 = TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=10 TOP_ECO_DESIGN_MARGIN=20 \
-                 TOP_ECO_PATCH=$(CURDIR)/$(SCRIPTS)/top_eco_round2.tcl
+                 TOP_ECO_PATCH=$(CURDIR)/$(SCRIPTS)/top_eco_late_ports.tcl
 TOP_ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_procs.tcl $(SCRIPTS)/top_fastroute.tcl \
-                  $(SCRIPTS)/top_detail_route.tcl $(SCRIPTS)/top_eco_edge_mend.tcl
+                  $(SCRIPTS)/top_detail_route.tcl
 
 # The lane views and GDS that a round reads: $(1) view folder, $(2) GDS
 TOP_LANE_FILES = $(1)/spl_lane.lef $(1)/spl_lane_slow.lib $(1)/spl_lane_fast.lib \
@@ -326,9 +327,10 @@ $(1)-rc: $(1)-finish
 	  signoff run -j $$(NUM_CORES) $(3) -D result=$(4) --only parasitics --out build/signoff/$(1)-rc
 
 $(1)-eco: $(1)-rc
-	$$(STAGE) $(2)/eco "$(2)/rc $$(TOP_ECO_SCRIPTS) $$(call TOP_LANE_FILES,$(6),$(7))" \
+	$$(STAGE) $(2)/eco "$(2)/rc $$(TOP_ECO_SCRIPTS) $$(SCRIPTS)/top_eco_keepouts.tcl $$(call TOP_LANE_FILES,$(6),$(7))" \
 	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-run \
 	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VARIANT=$(5)eco $$(TOP_ECO_ROUND1) \
+	  TOP_ECO_KEEPOUT_DRC=$$(FLOW_BUILD)/top/reports/asap7/spl_top/$(4)/5_route_drc.rpt \
 	  TOP_ECO_DB=$$(TOP_VARIANTS)/$(4)/6_final.odb TOP_ECO_SDC=$$(TOP_VARIANTS)/$(4)/6_final.sdc \
 	  TOP_ECO_SPEF_DIR=$$(CURDIR)/build/signoff/$(1)-rc/parasitics
 
@@ -337,10 +339,9 @@ $(1)-eco-rc: $(1)-eco
 	  signoff run -j $$(NUM_CORES) $(3) -D result=$(5)eco --only parasitics --out build/signoff/$(1)-eco-rc
 
 $(1)-eco2: $(1)-eco-rc
-	$$(STAGE) $(2)/eco2 "$(2)/eco-rc $$(TOP_ECO_SCRIPTS) $$(SCRIPTS)/top_eco_round2.tcl $$(SCRIPTS)/top_eco_late_ports.tcl $$(call TOP_LANE_FILES,$(6),$(7))" \
+	$$(STAGE) $(2)/eco2 "$(2)/eco-rc $$(TOP_ECO_SCRIPTS) $$(SCRIPTS)/top_eco_late_ports.tcl $$(call TOP_LANE_FILES,$(6),$(7))" \
 	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-run \
 	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VARIANT=$(5)eco2 $$(TOP_ECO_ROUND2) \
-	  TOP_ECO_KEEPOUT_LOG=$$(FLOW_BUILD)/top/logs/asap7/spl_top/$(5)eco/eco_mend.log \
 	  TOP_ECO_DB=$$(TOP_VARIANTS)/$(5)eco/6_final.odb TOP_ECO_SDC=$$(TOP_VARIANTS)/$(5)eco/6_final.sdc \
 	  TOP_ECO_SPEF_DIR=$$(CURDIR)/build/signoff/$(1)-eco-rc/parasitics
 
@@ -368,7 +369,7 @@ TOP_FINAL_RESULTS ?= $(TOP_VARIANTS)/eco-vt
 TOP_ECO_DB  ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_SDC ?= $(TOP_RESULTS)/6_final.sdc
 TOP_ECO_PATCH ?=
-TOP_ECO_KEEPOUT_LOG ?=
+TOP_ECO_KEEPOUT_DRC ?=
 
 .PHONY: top-eco-run
 top-eco-run:
@@ -378,26 +379,11 @@ top-eco-run:
 	SPL_ECO_SPEF=$(TOP_RESULTS)/6_final.spef SPL_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	SPL_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SPL_ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) \
 	SPL_ECO_PORT_TOLERANCE=$(TOP_ECO_PORT_TOLERANCE) SPL_ECO_BLOCK_PIN_SLEW=$(TOP_ECO_BLOCK_PIN_SLEW) SPL_ECO_TOP_LAYER=M7 SPL_ECO_REROUTE=$(TOP_ECO_REROUTE) \
-	SPL_ECO_PATCH_TCL=$(TOP_ECO_PATCH) SPL_ECO_KEEPOUT_LOG=$(TOP_ECO_KEEPOUT_LOG) SPL_ECO_GRT_TCL=$(CURDIR)/$(SCRIPTS)/top_fastroute.tcl SPL_ECO_DRT_TCL=$(CURDIR)/$(SCRIPTS)/top_detail_route.tcl \
+	SPL_ECO_PATCH_TCL=$(TOP_ECO_PATCH) SPL_ECO_KEEPOUT_DRC=$(TOP_ECO_KEEPOUT_DRC) SPL_ECO_GRT_TCL=$(CURDIR)/$(SCRIPTS)/top_fastroute.tcl SPL_ECO_DRT_TCL=$(CURDIR)/$(SCRIPTS)/top_detail_route.tcl \
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS="slow fast typical" \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(LANE_VIEWS)/spl_lane_typical.lib' \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-finish-run \
-	  TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) LANE_GDS=$(LANE_GDS)
-
-# The rest of a round on its routed database: violations between a net and
-# a lane's edge routed again (flow/scripts/top_eco_edge_mend.tcl), the route
-# check, the final report and the GDS
-TOP_ECO_REPORTS = $(FLOW_BUILD)/top/reports/asap7/spl_top/$(TOP_ECO_VARIANT)
-
-.PHONY: top-eco-finish-run
-top-eco-finish-run:
-	if [ -f $(TOP_ECO_REPORTS)/eco_route_drc.rpt ] && grep -q "violation type" $(TOP_ECO_REPORTS)/eco_route_drc.rpt; then \
-	  SPL_MEND_DB=$(TOP_VARIANTS)/$(TOP_ECO_VARIANT)/6_1_fill.odb SPL_MEND_DRC=$(TOP_ECO_REPORTS)/eco_route_drc.rpt \
-	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_edge_mend.tcl \
-	    RUN_LOG_NAME_STEM=eco_mend run || exit 1; \
-	fi
-	$(call ECO_ROUTE_CHECK,$(TOP_ECO_REPORTS),$(FLOW_BUILD)/top/logs/asap7/spl_top/$(TOP_ECO_VARIANT))
+	$(call ECO_ROUTE_CHECK,$(FLOW_BUILD)/top/reports/asap7/spl_top/$(TOP_ECO_VARIANT),$(FLOW_BUILD)/top/logs/asap7/spl_top/$(TOP_ECO_VARIANT))
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ADDITIONAL_GDS=$(LANE_GDS) do-gds
 
