@@ -95,18 +95,19 @@ delay.
 Level      Clock     SS        TT        FF        Run
 ========== ========= ========= ========= ========= ============================
 spl_lane   core_clk  329 ps    245 ps    199 ps    lane-19
-spl_top    core_clk  497 ps    386 ps    323 ps    top-31 (1)
-spl_top    host_clk  210 ps    151 ps    118 ps    top-31 (1)
+spl_top    core_clk  515 ps    400 ps    335 ps    top-32 (1)
+spl_top    host_clk  213 ps    153 ps    119 ps    top-32 (1)
 ========== ========= ========= ========= ========= ============================
 
 (1) The finished top before its ECO rounds, which add clock buffers only at
 single pins; the closed top has had no sign-off run.
 
 The lane's clock skew is 93.6 ps and its port registers lie within 28.8 ps
-of the mean at SS (run lane-19). The top's clock skew is 189.9 ps, and
-its port registers lie within 60.5 ps of the mean at SS (62.7 ps at TT),
-against the 47.6 ps allowed (run top-31 before its ECO rounds): the late
-port registers hang on long unbuffered clock wires (``runs/top-31-route.rst``).
+of the mean at SS (run lane-19). The top's clock skew is 227.9 ps at SS,
+and its port registers lie within 55.4 ps of the mean at SS (67.0 ps at TT,
+71.5 ps at FF), against the 47.6 ps allowed (run top-32 before its ECO
+rounds): 4 late registers hang on a leaf fed from the other column through
+a channel between two lanes (``runs/top-32-route.rst``).
 The lane trunk inside the
 top is balanced against the lane views' insertion delay, so the lanes stay
 on the top's tree and need no clock of their own.

@@ -203,6 +203,14 @@ top-31       top   make top-eco-vt   -71.0      -977.6   -40.4     0          0 
                    partial sign-off
                    before the ECO
                    rounds
+top-32       top   make top-eco-vt   -72.8      -2,495.0 -27.5     0          1   9,856 um2  63,310
+                   from the tree     (SS)                (FF)
+                   stage, split
+                   tree nets,
+                   capped wires,
+                   routed, partial
+                   sign-off before
+                   the ECO rounds
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -286,6 +294,8 @@ top-30-route     base top by make top-eco-vt, routed to 4 violations at lane
                  edges, partial sign-off, M7 guides widened for its ECO round
 lane-19-rebuild  base lane made again from an empty build, signed off
 top-31-route     base top with four load_valid copies; clock nets through the
-                 channels between lanes; first ECO round, partial sign-off
+                 channels between lanes; both ECO rounds, partial sign-off
+top-32-route     base top with split tree nets and wires capped at 100 um;
+                 late port-register leaf; M6 short at a lane edge, keep-out
 release-1.0      release runs of both revisions
 ================ ==============================================================

@@ -220,8 +220,8 @@ more late registers than the one before. Made with odb instead, the
 moves read earlier, but a later ``insert_buffer`` then stopped on
 inconsistent parasitics (EST-0104), so that reading was not trusted.
 
-5. State at the end of the session
-==================================
+5. Second ECO round
+===================
 
 The second ECO round started at 00:21 UTC on the first round's
 extraction: no clock pin over 54 ps at TT; port registers farthest 63.7 ps
@@ -229,7 +229,36 @@ from the mean, 13 early ones delayed by 2 clock buffers; 1 lane input pin
 over 80 ps given a buffer; 318 hold buffers; its own timing after the
 repairs read +10.1 ps of setup and +8.0 ps of hold. Its detailed route
 read 28,806 violations after the first iteration, 237 after the fourth, 8
-after the sixth and 0 after the seventh (01:27 UTC). Its final report,
-GDS and sign-off, the threshold-voltage swaps and the full sign-off run
-had not completed when this record was written. The flow now carries trial 2 (section 2), so
-``make`` builds the top again from its tree stage.
+after the sixth and 0 after the seventh (01:27 UTC). Its GDS, the
+threshold-voltage swaps and a full sign-off run were not made: the flow
+then carried trial 2 (section 2), so ``make`` built the top again from its
+tree stage (run top-32).
+
+A partial sign-off of the round's database was run in the next session,
+from the final report's database::
+
+    signoff run -j 3 signoff/spl_top.toml -D result=eco2 \
+        --only parasitics,slack,clocks,electrical --out build/signoff/top-31-eco2-timing
+
+================ ========================================================
+Check            Result
+================ ========================================================
+parasitics       pass
+slack            setup -14.4 ps at SS (4 endpoints, from the port
+                 ``rec_data[359]`` into
+                 ``u_rec_in.slice[2].u_slice.slot_q[103]``); hold -4.5 ps
+                 at FF (8 endpoints, from ``rec_data[2]`` into
+                 ``u_rec_in.u_slice0.slot_q[2]``) in both modes
+electrical       18 pins over the 320 ps slew limit at SS and TT, 17 at
+                 FF, nearly all clock leaf inputs on the net of
+                 ``clkbuf_4_9_0_core_clk_regs`` (449.5 ps at FF at
+                 ``clkbuf_leaf_132_core_clk_regs/A``)
+clocks           13 of 16 pass; port skew 61.4 ps at SS (56 of 1,611 port
+                 registers), 63.5 ps at TT (78) and 62.6 ps at FF (57),
+                 the worst ``u_rec_in.slice[3].u_slice.slot_q[46]``
+================ ========================================================
+
+The second round took setup from -55.4 to -14.4 ps and the lane-pin
+buffers' input slews under the limit; what remained were the clock leaf
+inputs and the late port registers, which no ECO round of this flow
+changed.

@@ -4,7 +4,7 @@ Euphonia-SPL is a four-lane sample-sort splitter and record classifier in ASAP7 
 
 ![spl_top routed, run top-30](runs/top-30-routed.png)
 
-The picture is the placement density of the routed top of run top-30 (218.3 x 656.6 um), before its ECO rounds: the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 the only layer that crosses the lanes. The clock nets of run top-31's finished top, with those that join the two columns through the channels between the lanes, are shown in `runs/top-31-clocks.png`. The routed lane is shown in `runs/lane-17-routed.png` (runs lane-18 and lane-19 repeat run lane-17 count for count).
+The picture is the placement density of the routed top of run top-30 (218.3 x 656.6 um), before its ECO rounds: the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 the only layer that crosses the lanes. The clock nets of run top-32's finished top, with those that join the two columns through the channels between the lanes, are shown in `runs/top-32-clocks.png`. The routed lane is shown in `runs/lane-17-routed.png` (runs lane-18 and lane-19 repeat run lane-17 count for count).
 
 ## Status
 
@@ -12,7 +12,7 @@ The design is not signed off. `make signoff` builds the base lane, the closed ba
 
 The base lane is signed off: run lane-19, made from an empty build by `make lane-views` and `make signoff-lane` at commit d03cd4a, gave `SIGNOFF PASS` (29 checks): setup +43.7 ps at SS, hold +0.06 ps at FF, port skew 28.8 ps, clock pin slew 50.3 ps at TT, static IR drop 0.54%, 0 DRC violations (record `runs/lane-19-rebuild.rst`). Each of its figures equals those of runs lane-17 and lane-18 (`runs/lane-18-rebuild.rst`).
 
-The base top is not signed off. Run top-31 is `make top-eco-vt` at commit d03cd4a on the views of run lane-19 (record `runs/top-31-route.rst`). With the selector's `load_valid` kept as four copies, that path, the worst setup miss of every top since run top-22, no longer fails at any stage. The clock tree now carries the largest misses, from long unbuffered clock wires that the tree stage's placement estimate underrates: a clock net between the west and east columns must run through a channel between two lanes (the lanes block M1 to M6 and M7 runs north-south), which put the line output's read pointer copies 103 ps later at global route than the tree stage had them, and the leaf balance's feed buffers stood beside their tap and drove the whole distance to their leaf (198 um to a leaf of slice 3's record-input registers, which then took 143 ps at FF). A partial sign-off of the finished top read setup -71.0 ps at SS, hold -40.4 ps at FF, port skew 62.7 ps (47.6 ps allowed) and 82 slew misses at SS; after the first ECO round it read setup -55.4 ps at SS (15 endpoints, from the record input into lane 3), hold -5.9 ps at FF (5 endpoints), 41 slew misses at SS (lane-pin buffers at the far end of long wires, and clock leaf inputs on the channel nets) and port skew 63.7 ps at FF on late record-input registers of slices 2 and 3 (47.6 ps allowed). The second ECO round, the threshold-voltage swaps and the full sign-off run had not completed. Commit 9f66262, after the run, places the leaf balance's feed buffers at equal steps from the tap to the leaf (tried on the tree stage only), so `make` builds the top again from its tree stage. The previous top, run top-30 (commit f4716dd, `runs/top-30-route.rst`), read setup -45.6 ps and port skew 48.4 ps after its first ECO round.
+The base top is not signed off. Run top-32 is `make top-eco-vt` on the views of run lane-19, made again from the tree stage with commits 9f66262 to b229199 (record `runs/top-32-route.rst`): the leaf balance's feed buffers stand at equal steps from tap to leaf, the tree stage moves the distant loads of an upper tree buffer onto a buffer of their own (`flow/scripts/top_clock_split.tcl`), the global route's repair cuts wires to at most 100 um, the second ECO round hangs late port-register leaves on a nearby leaf at the mean (`flow/scripts/top_eco_late_ports.tcl`), and the first keeps its route off a lane edge where the route stage met it (`flow/scripts/top_eco_keepouts.tcl`). A partial sign-off of the finished top, before its ECO rounds, read setup -72.8 ps at SS (109 endpoints, inside the line pair of lanes 0 and 1), output setup -33.8 ps, hold -27.5 ps at FF (63 endpoints), 14 slew misses at SS and none at TT or FF (run top-31: 82 at SS, with the clock leaf inputs at up to 451.6 ps), port skew 71.5 ps at FF on 4 of 1,611 port registers (run top-31: 57), and clock pin slew 63.3 ps at TT on 3 pins. The 4 late port registers are on a leaf of slice 0 that the leaf balance fed from the east column through a feed buffer legalized into the channel between lanes 0 and 1. The route stage and the first ECO round each left one M6 short at lane 1's west edge; the first round is being made again with a keep-out there, and the second round, the threshold-voltage swaps and the full sign-off run had not completed when this was written. The previous top, run top-31 (commit d03cd4a, `runs/top-31-route.rst`), read setup -14.4 ps, hold -4.5 ps, port skew 63.5 ps and 18 clock leaf slew misses after its second ECO round.
 
 Neither keyx level is signed off on the current flow. The keyx lane of run lane-keyx-07 was made in the floorplan of run lane-18 through global route, and its detailed route had not completed; the keyx lane was last signed off as run lane-keyx-06, on an earlier base lane. The keyx top has not been built on the current flow (its last build, run top-keyx-01, is in `signoff/pending`).
 
@@ -33,18 +33,18 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Top after its first ECO round: setup -55.4 ps at SS, hold -5.9 ps at FF, port skew 63.7 ps, not signed off. Top, finished, before its ECO rounds: setup -71.0 ps at SS, hold -40.4 ps at FF, clock latency 497.0 ps and skew 189.9 ps at SS, port skew 62.7 ps (47.6 allowed), clock pin slew 58.7 ps at TT, not signed off | lane-19 (sign-off); top-31 (partial sign-off) |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Top, finished, before its ECO rounds: setup -72.8 ps at SS, hold -27.5 ps at FF, clock latency 515.4 ps and skew 227.9 ps at SS, port skew 71.5 ps at FF on 4 of 1,611 port registers (47.6 allowed), clock pin slew 63.3 ps at TT on 3 pins, not signed off. The previous top after its second ECO round: setup -14.4 ps at SS, hold -4.5 ps at FF, port skew 63.5 ps | lane-19 (sign-off); top-32 (partial sign-off); top-31 (partial sign-off of its second ECO round) |
 | Flat timing | no negative slack flat across the hierarchy | fails: setup -81.3 ps at SS into lane 3's `word_data[9]`, hold -8.2 ps at FF into lane 2, after the first ECO round (setup -177.1 ps, hold -41.3 ps on the finished top before it) | `make check-flat-timing` on the netlists and SPEF of runs top-31 (first ECO round and finish stage) and lane-19 |
-| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | clock latency 210.1 ps at SS; worst host-clock setup path +793.8 ps at SS | top-31 (partial sign-off) |
-| Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,264.3 ps (top); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,289 flops with the lane netlist in each lane | lane-19, top-31 (partial sign-off); `make check-scan-shift` on the netlists of run lane-19 and run top-31's finish stage |
-| Record port (west) | 430 ps input and output delay | constrained with the specification's budget; the top's setup misses of run top-31 are on record paths into the lanes, and its hold misses before the ECO rounds on record inputs into slice 3 | top-31 (partial sign-off) |
-| Line port (east) | 620 ps input and output delay | output setup -28.9 ps at SS on 194 of 593 `line_data` outputs before the ECO rounds (late read pointer copies), none after the first | top-31 (partial sign-off) |
+| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | clock latency 213.0 ps at SS (run top-32); worst host-clock setup path +793.8 ps at SS (run top-31) | top-32, top-31 (partial sign-off) |
+| Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,226.8 ps (top, run top-32); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,289 flops with the lane netlist in each lane | lane-19, top-32 (partial sign-off); `make check-scan-shift` on the netlists of run lane-19 and run top-31's finish stage |
+| Record port (west) | 430 ps input and output delay | constrained with the specification's budget; run top-31's setup misses were on record paths into the lanes and, after its second ECO round, on record inputs into slice 2 (-14.4 ps); run top-32's finished top carries 4 late record-input registers of slice 0 (port skew) | top-31, top-32 (partial sign-off) |
+| Line port (east) | 620 ps input and output delay | output setup -33.8 ps at SS on 218 of 593 `line_data` outputs before the ECO rounds (run top-32; run top-31: -28.9 ps on 194, none after its first ECO round) | top-32, top-31 (partial sign-off) |
 | Skew report port (north) | 1.25 ns input and output delay | constrained with the specification's budget; not read apart from the host-clock paths above | top-31 (partial sign-off) |
 | Modes | functional and scan shift, full scan, clock gating | both modes timed by sign-off at both levels; every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top | lane-19, top-30 |
 | Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 57.7% routed, 0 DRC violations | lane-19 (lane-18) |
-| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 842.2 mm of wire, 65.1 mm on M7 and none above; 0 violations after the route stage and after the first ECO round's route (routing check passes) | top-31 (route stage; first ECO round, partial sign-off) |
-| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 35,488 placed; top 61,016 cells in the finish-stage netlist (72,974 instances with the tap cells) | lane-19, top-31 |
-| SLVT share | at most 35% of cells | lane 6.7% of 35,488 cells, top 8.6% of 61,016 (finished top before its ECO rounds) | `make check-vt` on the final netlist of run lane-19 and the finish-stage netlist of run top-31 |
+| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 847.7 mm of wire, 55.5 mm on M7 and none above; 1 violation after the route stage (an M6 short at lane 1's west edge, kept clear in the ECO rounds); run top-31 routed to 0 after each stage | top-32 (route stage), top-31 |
+| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 35,488 placed; top 63,310 cells in the finish-stage netlist (75,276 instances with the tap cells) | lane-19, top-32 |
+| SLVT share | at most 35% of cells | lane 6.7% of 35,488 cells, top 8.5% of 63,310 (finished top before its ECO rounds) | `check_vt.py` on the final netlist of run lane-19 and the finish-stage netlist of run top-32 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (estimate, since the SRAM powers are the specification's); top not measured on the current flow | lane-19 |
 | Revision keyx | same outline, pins and targets | not signed off on the current flow (see Status) | lane-keyx-07 |
 | Latency | staging SRAM write within 15 cycles of acceptance | base 13 edges, keyx 14 edges for every record under back-pressure | `make check-latency`, `make check-latency-keyx` |
@@ -56,7 +56,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit d03cd4a, with an empty HOME, took 11 minutes on this machine's 15 cores beside the lane's detailed route at 11 threads, and ended with `4 passed, 0 failed`; the later commits change documents and a script of the top's tree stage, which CI does not run. Beside an 8-thread detailed route of the top (21 GB), an earlier CI run was stopped by the kernel for lack of memory, so CI and a top route do not fit on this machine together. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 5950e06, with an empty HOME and at low priority beside the top's detailed route at 12 threads (21 GB), took 13 minutes and ended with `4 passed, 0 failed`; the later commits change the top's ECO scripts and documents, which CI does not run. An earlier CI run beside an 8-thread detailed route of the top was stopped by the kernel for lack of memory. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
