@@ -155,12 +155,13 @@ scan_in[9+8k+7:9+8k]     Lane ``k`` chains  core_clk
 
 Every scan flop of ASAP7 has an inverting output, so each stage inverts. A
 chain of odd length returns its input inverted at ``scan_out`` and a chain
-of even length returns it unchanged. In run top-31 the top's nine chains
+of even length returns it unchanged. In run top-32 the top's nine chains
 hold 1,288 or 1,289 core-clock flops and 48 host-clock flops, and each
-lane's eight chains 1,042 or 1,043 (stitch step of runs top-31 and
-lane-19), and a pattern shifted through every one of the 41 chains in
-simulation on the finish-stage netlist of run top-31 with the netlist of
-run lane-19 in each lane (``make check-scan-shift``). The stitch step
+lane's eight chains 1,042 or 1,043 (stitch step of runs top-31, whose
+placement run top-32 kept, and lane-19), and a pattern shifted through
+every one of the 41 chains in simulation on the finish-stage netlist of
+run top-32 with the netlist of run lane-19 in each lane
+(``make check-scan-shift``). The stitch step
 prints the chain lengths of each build in its flow log.
 
 6. Power

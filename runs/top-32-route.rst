@@ -97,6 +97,12 @@ clocks           11 of 16 pass; port skew 55.4 ps at SS, 67.0 ps at TT and
                  ``u_pair23.u_odd.u_held.bits[91]``
 ================ ========================================================
 
+Own checks on the finish-stage netlist with run lane-19's:
+``make check-scan-shift`` (with ``SCAN_TOP_NETLIST`` naming the finish
+stage's netlist) passes: 41 top chains of 48 to 1,289 flops, 200 bits each
+returned (533 s). ``check_vt.py`` on the same netlist passes: 8.5% SLVT of
+63,310 cells. The flat-timing check was not run on this top.
+
 3. The late port registers
 ==========================
 

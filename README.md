@@ -36,7 +36,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 | Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Top, finished, before its ECO rounds: setup -72.8 ps at SS, hold -27.5 ps at FF, clock latency 515.4 ps and skew 227.9 ps at SS, port skew 71.5 ps at FF on 4 of 1,611 port registers (47.6 allowed), clock pin slew 63.3 ps at TT on 3 pins, not signed off. The previous top after its second ECO round: setup -14.4 ps at SS, hold -4.5 ps at FF, port skew 63.5 ps | lane-19 (sign-off); top-32 (partial sign-off); top-31 (partial sign-off of its second ECO round) |
 | Flat timing | no negative slack flat across the hierarchy | fails: setup -81.3 ps at SS into lane 3's `word_data[9]`, hold -8.2 ps at FF into lane 2, after the first ECO round (setup -177.1 ps, hold -41.3 ps on the finished top before it) | `make check-flat-timing` on the netlists and SPEF of runs top-31 (first ECO round and finish stage) and lane-19 |
 | Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | clock latency 213.0 ps at SS (run top-32); worst host-clock setup path +793.8 ps at SS (run top-31) | top-32, top-31 (partial sign-off) |
-| Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,226.8 ps (top, run top-32); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,289 flops with the lane netlist in each lane | lane-19, top-32 (partial sign-off); `make check-scan-shift` on the netlists of run lane-19 and run top-31's finish stage |
+| Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,226.8 ps (top, run top-32); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,289 flops with the lane netlist in each lane | lane-19, top-32 (partial sign-off); `make check-scan-shift` on the netlists of run lane-19 and run top-32's finish stage |
 | Record port (west) | 430 ps input and output delay | constrained with the specification's budget; run top-31's setup misses were on record paths into the lanes and, after its second ECO round, on record inputs into slice 2 (-14.4 ps); run top-32's finished top carries 4 late record-input registers of slice 0 (port skew) | top-31, top-32 (partial sign-off) |
 | Line port (east) | 620 ps input and output delay | output setup -33.8 ps at SS on 218 of 593 `line_data` outputs before the ECO rounds (run top-32; run top-31: -28.9 ps on 194, none after its first ECO round) | top-32, top-31 (partial sign-off) |
 | Skew report port (north) | 1.25 ns input and output delay | constrained with the specification's budget; not read apart from the host-clock paths above | top-31 (partial sign-off) |
