@@ -203,14 +203,14 @@ top-31       top   make top-eco-vt   -71.0      -977.6   -40.4     0          0 
                    partial sign-off
                    before the ECO
                    rounds
-top-32       top   make top-eco-vt   -72.8      -2,495.0 -27.5     0          1   9,856 um2  63,310
+top-32       top   make top-eco-vt   -56.2      -199.2   -9.6      0          0   9,856 um2  63,310
                    from the tree     (SS)                (FF)
                    stage, split
                    tree nets,
                    capped wires,
-                   routed, partial
-                   sign-off before
-                   the ECO rounds
+                   first ECO
+                   round, partial
+                   sign-off
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -296,6 +296,7 @@ lane-19-rebuild  base lane made again from an empty build, signed off
 top-31-route     base top with four load_valid copies; clock nets through the
                  channels between lanes; both ECO rounds, partial sign-off
 top-32-route     base top with split tree nets and wires capped at 100 um;
-                 late port-register leaf; M6 short at a lane edge, keep-out
+                 late port-register leaf; M6 short at a lane edge, keep-out;
+                 first ECO round, partial sign-off
 release-1.0      release runs of both revisions
 ================ ==============================================================

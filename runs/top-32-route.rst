@@ -101,7 +101,12 @@ Own checks on the finish-stage netlist with run lane-19's:
 ``make check-scan-shift`` (with ``SCAN_TOP_NETLIST`` naming the finish
 stage's netlist) passes: 41 top chains of 48 to 1,289 flops, 200 bits each
 returned (533 s). ``check_vt.py`` on the same netlist passes: 8.5% SLVT of
-63,310 cells. The flat-timing check was not run on this top.
+63,310 cells. ``make check-flat-timing`` (with ``TOP_FINAL_RESULTS``
+naming the finish stage) fails: setup -104.7 ps at SS from
+``u_rec_in.slice[3].u_slice.cfg_q`` into lane 3's ``word_data[5]``, hold
+-12.7 ps at SS (``scan_in[2]`` into a sampler scan input) and -27.5 ps at
+FF in both modes (inside ``u_sample.reservoir[2].u_sampler``); lane-internal
+hold flat equals the lane alone within 0.5 ps.
 
 3. The late port registers
 ==========================
@@ -168,3 +173,65 @@ from the route stage's report (``top_eco_keepouts.tcl``, the first round's
 patch); the strip stays in the database as a routing obstruction, so the
 second round keeps clear of it too. The first round was started again with
 it at 06:51 UTC.
+
+5. First ECO round with the keep-out
+====================================
+
+The round ran again from 06:51 to 07:55 UTC with commit b229199: one M6
+strip west of lane 1 (x = 35.8 to 37.1 um, y = 438.8 to 468.8 um); then the
+same repairs as before (3 clock pins given a leaf buffer; port registers
+farthest 71.5 ps from the mean, none early; 152 lane input pins given a
+buffer, 358.9 ps the worst before; 49 buffers on 36 nets for slew; setup
+repair on 381 endpoints with 44 buffers and 234 resized cells; 97 hold
+buffers for 117 endpoints; its own timing +3.1 ps of setup and +1.1 ps of
+hold). Its route of all 65,021 signal nets read 26,611 violations after
+the first iteration, 230 after the fourth, 10 from the seventh to the
+sixteenth, 3 from the eighteenth and 0 after the last: the keep-out took
+the short away. The final report and GDS followed; the closure was then
+stopped before the second round, so that the round's sign-off could be read
+in the time left.
+
+::
+
+    signoff run -j 10 signoff/spl_top.toml -D result=eco \
+        --only parasitics,slack,clocks,electrical,routing --out build/signoff/top-32-eco-timing
+
+================ ========================================================
+Check            Result
+================ ========================================================
+parasitics       pass
+routing          pass (6 of 6)
+slack            setup -56.2 ps at SS (18 endpoints, 199.2 ps in all,
+                 from ``u_rec_in.u_slice0.slot_q[124]`` into
+                 ``u_lane3/rec_data[124]``), output setup -10.5 ps (2 of
+                 593, from ``u_line_out.read_entry[0]``); hold -9.6 ps at
+                 FF (25 endpoints, from ``u_skew.u_maps.delivered[13]``
+                 into ``u_skew.u_maps.sent[13]``) in both modes; TT and
+                 SS hold pass
+electrical       9 pins over the 320 ps slew limit at SS, none at TT or FF;
+                 the worst the inputs of the round's lane-pin buffers
+                 (``eco_block_pin_buffer_6916956/A`` at 414.3 ps)
+clocks           13 of 16 pass; clock pin slew passes (39.1 ps at TT);
+                 port skew 61.6 ps at SS, 70.9 ps at TT and 73.6 ps at FF
+                 on 4 of 1,611 port registers (47.6 allowed), the worst
+                 ``u_rec_in.slice[1].u_slice.slot_q[52]`` at 576.7 ps
+                 against a mean of 515.1 ps at SS; clock latency 515.1 ps
+                 and skew 226.4 ps at SS
+================ ========================================================
+
+849.6 mm of wire, 57.7 mm on M7. ``make check-flat-timing`` on the round's
+netlist and SPEF fails: setup -80.7 ps at SS from
+``u_rec_in.u_slice0.slot_q[124]`` into lane 3's ``word_data[124]``, hold
+-9.6 ps at FF in both modes (``u_skew.u_maps.delivered[13]`` into
+``sent[13]``), SS hold passes.
+
+What is left after the first round: the record inputs into lane 3 from the
+west column, as in run top-31 (the 100 um wire cap did not remove them:
+the round's lane-pin buffers again stand at the far end of a long wire,
+414 ps at their inputs, on its placement estimate); 4 late port registers,
+which the first round cannot move (its port pass only delays early
+registers) and which the second round's late-leaf patch is meant for; and
+small hold misses at FF that the second round's wider margin is meant for.
+The second round, the threshold-voltage swaps and the full sign-off run
+were not made in this session; ``make top-eco-vt`` continues from the
+second round.
