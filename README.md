@@ -56,7 +56,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 5950e06, with an empty HOME and at low priority beside the top's detailed route at 12 threads (21 GB), took 13 minutes and ended with `4 passed, 0 failed`; the later commits change the top's ECO scripts and documents, which CI does not run. An earlier CI run beside an 8-thread detailed route of the top was stopped by the kernel for lack of memory. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit f551d67, with an empty HOME and nothing else running, took 14 minutes and ended with `4 passed, 0 failed` (one of commit 5950e06 at low priority beside the top's detailed route at 12 threads took 13 minutes, with the same result); the later commit changes only this sentence. An earlier CI run beside an 8-thread detailed route of the top was stopped by the kernel for lack of memory. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
