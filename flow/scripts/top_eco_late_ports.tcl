@@ -21,9 +21,8 @@
 # on the input net of the nearest other leaf buffer within the reach under
 # the same clock gate (or none) whose registers all lie within a third of
 # that tolerance of the mean at every corner, so that it shares that leaf's
-# clock path from the root. Feed
-# buffers left without a load on the old path are removed. Sign-off's
-# arrivals are read before any change.
+# clock path from the root. Feed buffers left without a load on the old
+# path are removed. Sign-off's arrivals are read before any change.
 
 source $::env(SPL_ROOT)/flow/scripts/clock_procs.tcl
 
@@ -65,22 +64,24 @@ proc ::spl_late_error {latency means inst} {
   return [list $lag $off]
 }
 
-# Leaf buffers (drivers of register clock pins) with their registers' worst
-# lag and worst distance from the mean
-set leaf_lag [dict create]
+# The leaf buffer that drives a register's clock pin, or an empty string
+proc ::spl_late_leaf {inst} {
+  set driver [::spl_net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+
+# Leaf buffers with their registers' worst distance from the mean
 set leaf_off [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
-  set driver [::spl_net_driver $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set leaf  [[$driver getInst] getName]
+  set leaf  [::spl_late_leaf $inst]
   set error [::spl_late_error $latency $means $inst]
-  if {$error eq ""} {
+  if {$leaf eq "" || $error eq ""} {
     continue
   }
   lassign $error lag off
@@ -95,12 +96,11 @@ foreach inst [::spl_port_registers {^(rec_|line_)}] {
   if {$error eq "" || [lindex $error 0] <= $tolerance} {
     continue
   }
-  lassign $error lag off
-  set driver [::spl_net_driver [[$inst findITerm CLK] getNet]]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set lag  [lindex $error 0]
+  set leaf [::spl_late_leaf $inst]
+  if {$leaf eq ""} {
     continue
   }
-  set leaf [[$driver getInst] getName]
   if {![dict exists $late_leaves $leaf] || $lag > [dict get $late_leaves $leaf]} {
     dict set late_leaves $leaf $lag
   }
