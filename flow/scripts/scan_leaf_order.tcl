@@ -9,14 +9,20 @@ set block [ord::get_db_block]
 # Chain trace
 # ----------------------------------------------------------------------------
 
-# Scan loads behind a net as {flop inst pin} or {out port pin}, where pin
-# is the load on the net itself
+# Scan loads behind a net as {flop inst pin} or {out port pin}. For a flop,
+# pin is the load on the net itself. For the scan-out port, pin is the one
+# that the reorder moves onto the new last flop's net: the input of the
+# first buffer on the way to the port behind which every net serves the
+# port alone (run top-32's tree stage moved the input of a repair buffer
+# that fed both the port's buffer and a gate of the sampler, which changed
+# the sampler's logic), or an empty string where the port's own net has
+# other loads.
 proc ::spl_scan_hops {net} {
   set hops  {}
   set seen  [dict create]
-  set stack [list [list $net ""]]
+  set stack [list [list $net {}]]
   while {[llength $stack] > 0} {
-    lassign [lindex $stack end] net first
+    lassign [lindex $stack end] net path
     set stack [lrange $stack 0 end-1]
     if {[dict exists $seen [$net getId]]} {
       continue
@@ -24,14 +30,14 @@ proc ::spl_scan_hops {net} {
     dict set seen [$net getId] 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*\]} [$bterm getName]]} {
-        lappend hops [list out [$bterm getName] $first]
+        lappend hops [list out [$bterm getName] [::spl_scan_tail_pin $net $path]]
       }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set pin    [expr {$first eq "" ? $iterm : $first}]
+      set pin    [expr {[llength $path] == 0 ? $iterm : [lindex $path 0]}]
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -39,12 +45,38 @@ proc ::spl_scan_hops {net} {
       } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend stack [list [$output getNet] $pin]
+          lappend stack [list [$output getNet] [concat $path [list $iterm]]]
         }
       }
     }
   }
   return $hops
+}
+
+# The pin to move for a scan-out port on port_net, reached from the last
+# flop's net through the buffer inputs of path
+proc ::spl_scan_input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc ::spl_scan_tail_pin {port_net path} {
+  if {[llength $path] == 0 || [::spl_scan_input_loads $port_net] > 0} {
+    return ""
+  }
+  set i [expr {[llength $path] - 1}]
+  while {$i > 0} {
+    set net [[lindex $path $i] getNet]
+    if {[::spl_scan_input_loads $net] != 1 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    incr i -1
+  }
+  return [lindex $path $i]
 }
 
 # Whether a net reaches the pin of a hardened block, through buffers
@@ -231,7 +263,7 @@ set first_stage [dict create]
 dict for {index chain} $chains {
   lassign $chain flops tail buffered
   if {$tail eq ""} {
-    utl::error FLW 944 "scan_leaf_order: scan_out\[$index\] hangs on the last flop's net without a port buffer"
+    utl::error FLW 944 "scan_leaf_order: scan_out\[$index\] has no buffer of its own behind the last flop"
   }
   for {set i 0} {$i < [llength $flops]} {incr i} {
     set second [::spl_scan_second_stage [lindex $flops $i]]
