@@ -178,7 +178,7 @@ top-28       top   rebuilt with the  -          -        -         0          - 
                    339ed41), stopped
                    in detailed route
 top-29       top   port-register     -41.5      -411.8   -34.4     0          4   -          -
-                   leaves balanced,  (SS)                (FF)                 (DRT)
+                   leaves balanced,  (SS)                (FF)                     DRT
                    routed, partial
                    sign-off, no ECO
                    round
@@ -187,7 +187,7 @@ lane-18      lane  rebuilt from an   +43.7      0        +0.06     0          0 
                    make, sign-off
                    PASS
 top-30       top   make top-eco-vt   -45.5      -345.7   -43.6     0          4   9,320 um2  70,938
-                   on lane-18's      (SS)                (FF)                 (DRT)
+                   on lane-18's      (SS)                (FF)                     DRT
                    views, routed,
                    partial sign-off
                    before the ECO
@@ -203,14 +203,37 @@ top-31       top   make top-eco-vt   -71.0      -977.6   -40.4     0          0 
                    partial sign-off
                    before the ECO
                    rounds
-top-32       top   make top-eco-vt   -56.2      -199.2   -9.6      0          0   9,856 um2  63,310
+top-32       top   make top-eco-vt   +3.0       0        -9.8      0          0   9,588 um2  64,182
                    from the tree     (SS)                (FF)
                    stage, split
                    tree nets,
                    capped wires,
-                   first ECO
-                   round, partial
-                   sign-off
+                   both ECO rounds
+                   and swaps, full
+                   sign-off FAIL
+                   (sampler logic
+                   changed at the
+                   tree stage)
+top-33       top   make top-eco-vt   -          -        -         -          -   -          -
+                   from the tree
+                   stage with the
+                   scan reorder
+                   mended; running
+                   at the end of
+                   its session
+lane-keyx-08 lane  keyx lane in run  -          -        -         -          -   -          -
+                   lane-19's
+                   floorplan to
+                   global route,
+                   stopped in its
+                   detailed route
+lane-20      lane  make lane-views   -          -        -         -          -   -          -
+                   from the tree
+                   stage with the
+                   scan reorder
+                   mended; running
+                   at the end of
+                   its session
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,
@@ -297,6 +320,9 @@ top-31-route     base top with four load_valid copies; clock nets through the
                  channels between lanes; both ECO rounds, partial sign-off
 top-32-route     base top with split tree nets and wires capped at 100 um;
                  late port-register leaf; M6 short at a lane edge, keep-out;
-                 first ECO round, partial sign-off
+                 both ECO rounds, corner buffer, full sign-off; the scan
+                 reorder that changed the sampler's logic
+top-33-rebuild   base top and lane made again from the tree stage with the
+                 scan reorder mended
 release-1.0      release runs of both revisions
 ================ ==============================================================

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. top-32-route.rst
-.. The base top with split tree nets, capped wires and the late-leaf ECO
+.. The base top with split tree nets, capped wires and the late-leaf ECO, and its full sign-off run
 .. ============================================================================
 
 ===========================================================================
@@ -225,13 +225,122 @@ netlist and SPEF fails: setup -80.7 ps at SS from
 -9.6 ps at FF in both modes (``u_skew.u_maps.delivered[13]`` into
 ``sent[13]``), SS hold passes.
 
-What is left after the first round: the record inputs into lane 3 from the
+What was left after the first round: the record inputs into lane 3 from the
 west column, as in run top-31 (the 100 um wire cap did not remove them:
 the round's lane-pin buffers again stand at the far end of a long wire,
 414 ps at their inputs, on its placement estimate); 4 late port registers,
 which the first round cannot move (its port pass only delays early
 registers) and which the second round's late-leaf patch is meant for; and
 small hold misses at FF that the second round's wider margin is meant for.
-The second round, the threshold-voltage swaps and the full sign-off run
-were not made in this session; ``make top-eco-vt`` continues from the
-second round.
+
+6. Second ECO round
+===================
+
+The closure was resumed at commit 1b1777f (09:01 UTC of the next session)::
+
+    make top-eco-vt NUM_CORES=12
+
+Its late-port patch hung 6 of 7 late port-register leaves on a nearby leaf
+and removed 7 feed buffers (``clkbuf_leaf_154_core_clk_regs`` found no leaf
+within 10 ps of the mean); the port pass then read the farthest port
+register 36.2 ps from the mean. The round's route ended at its 64th
+iteration with 3 shorts, all on ``net4812`` against lane 1: a stack of vias
+from M4 to M7 at x = 37.26 um, y = 460.6 um, 0.16 um inside the lane's
+west edge and beside the first round's M6 keep-out, from where the net ran
+north on M7 over the lane's edge. Its guides were the route stage's, since
+no round had touched the net, and the route stage and the first round
+without keep-out had shorted it at the same edge. The round's route check
+stopped the closure.
+
+Commit 1884670 adds a patch to the second round
+(``top_eco_edge_nets.tcl``, through ``top_eco_round2.tcl``): each two-pin
+net that the route stage's report shows shorted against a lane gets a
+buffer at the corner of its bounding box that lies outside every lane, so
+that both parts get new guides. ``net4812`` got one at (34.76, 486.40) um,
+north-west of lane 1. The round ran again from 10:13 to 10:59 UTC: 13 lane
+input pins given a buffer (106.2 ps the worst before), 153 buffers on 92
+nets for slew, setup repair on 151 endpoints (11 buffers, 122 resized
+cells), 319 hold buffers for 315 endpoints and RSZ-0064 at the margin; its
+own timing read +10.0 ps of setup and -3.2 ps of hold. Its route of all
+65,475 signal nets read 26,932 violations after the first iteration, 5
+from the sixth to the sixteenth and 0 after the eighteenth.
+
+7. Threshold-voltage swaps
+==========================
+
+On sign-off's extraction of the second round the swaps read setup -2.0 ps
+and hold -16.5 ps, took 23 cells to SLVT for setup, 53 to RVT for hold and
+3 capture clock buffers to SLVT, and left setup +1.3 ps and hold -10.9 ps
+on their own reading (11:27 UTC).
+
+8. Full sign-off of the closed top
+==================================
+
+::
+
+    make signoff-top NUM_CORES=12 SIGNOFF_CORES=8
+
+``SIGNOFF FAIL`` (11:28 to 12:16 UTC): 21 checks passed; failed gatesim,
+equiv, rtl, power, ir, clocks and electrical; open slack and record.
+
+================ ========================================================
+Check            Result
+================ ========================================================
+slack            setup +3.0 ps at SS; hold -9.8 ps at FF in both modes
+                 (11 endpoints, 44.8 ps in all), from
+                 ``u_rec_in.slice[3].u_slice.slot_q[52]`` into the scan
+                 input of ``slot_q[113]``: the launch leaf
+                 (``clkbuf_leaf_5``) comes at 303.5 ps and the capture
+                 leaf (``clkbuf_leaf_6``, whose feed buffer the late-port
+                 patch also gave ``clkbuf_leaf_7``) at 387.8 ps at FF;
+                 hold +16.2 ps at SS and +9.1 ps at TT
+clocks           port skew 34.8 ps (47.6 allowed), clock pin slew 39.2 ps
+                 at TT, latency 516.8 ps and skew 215.8 ps at SS; the one
+                 failing item is the pending row, which sign-off says to
+                 remove
+electrical       passes; the one failing item is the pending row, which
+                 sign-off says to remove
+routing, drc,    pass (drc on 291 of 1,452 windows, 0 violations)
+lvs
+equiv, rtl       fail: the next states of 9 registers of
+                 ``u_sample.reservoir[3].u_sampler`` (``write_slot[0..7]``
+                 and ``write_valid``) differ from the synthesized netlist,
+                 and 12 from the RTL
+gatesim          the workload test fails on the final netlist at cycle
+                 94,873 (lane 3, bucket 218 gets a record of bucket 217),
+                 from every seed; power and ir stop on the same test
+record           cell area 9,587.9 um2 against 10,158 recorded (run
+                 top-20), power not measured
+================ ========================================================
+
+849.1 mm of wire, 58.1 mm on M7. ``make check-flat-timing`` on the closed
+top fails: setup -19.8 ps at SS from ``u_rec_in.slice[3].u_slice.cfg_q``
+into lane 3's ``word_data[102]``, hold -9.8 ps at FF in both modes (the
+path above). ``check_vt.py`` passes: 8.8% SLVT of 64,182 cells.
+``check-scan-shift`` was not run on the closed top.
+
+9. The sampler's changed logic
+==============================
+
+Sign-off's equiv check alone (``signoff run --only equiv`` with
+``stage`` set) passes on the floorplan and placement databases of the run
+and fails on its tree stage and every later one with the same 9
+registers. A comparison of the placement and tree-stage databases, pin by
+pin through buffers, found two changes: a commutative pin swap on an AND2
+with its clone (equivalent), and pin B of the XNOR ``_55348_`` of sampler 3,
+fed from ``upper_sum[5]`` before the tree stage and from ``upper_carry[5]``
+after it. Placement repair had put ``load_slew5247`` on ``upper_sum[5]``'s
+output, and that buffer fed both the XNOR and the buffer of ``scan_out[3]``;
+the tree stage's scan reorder (``scan_leaf_order.tcl``) made
+``upper_carry[5]`` the last flop of chain 3 and moved the first pin on the
+way to the port, the input of ``load_slew5247``, onto its net. Run top-31
+had the same placement and reorder; its sign-off runs were limited to
+parasitics, slack, clocks, electrical and routing, so equiv was not run on
+it.
+
+Commit f6c5777 makes the reorder move the input of the first buffer behind
+which every net serves the port alone. On the placed databases it picks the
+same pin as before on every chain of the lane and of the keyx lane, and
+``wire5246/A`` (the port's buffer) on chain 3 of the top. The top is built
+again from the tree stage with it as run top-33 (``runs/top-33-rebuild.rst``);
+its tree stage passes equiv.

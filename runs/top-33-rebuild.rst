@@ -1,0 +1,61 @@
+.. ============================================================================
+.. top-33-rebuild.rst
+.. The base top and lane made again from the tree stage with the scan
+.. reorder mended
+.. ============================================================================
+
+======================================================================
+Runs top-33 and lane-20: the base top and lane with the reorder mended
+======================================================================
+
+Commit f6c5777 changes the tree stage's scan reorder
+(``scan_leaf_order.tcl``), an input of the tree stage of the lane, of the
+keyx lane and of the top (``runs/top-32-route.rst``, section 9). Each is
+therefore made again from its tree stage; synthesis, floorplan and
+placement are unchanged and their stamps stand.
+
+1. Run top-33
+=============
+
+The top was started at 11:49 UTC at commit 1884670 with the mended script
+in the working tree (committed as f6c5777 at 11:59 UTC), on the lane views
+of run lane-19 as they stand::
+
+    make top-eco-vt NUM_CORES=12 LANE_AS_BUILT=1
+
+``LANE_AS_BUILT=1`` keeps make from bringing the lane up to date first; the
+top's stages still digest the lane's LEF, Liberty and GDS, so a lane that
+comes out of run lane-20 with other content makes them run again.
+
+Tree stage (11:49 to 11:56 UTC): the same figures as run top-32's (11 tree
+nets split, 59 loads moved; 1,629 port registers, 4 moved; scan order 5,306
+to 874 neighbours on different leaves, 31 link buffers removed). Sign-off's
+equiv check alone on the tree-stage database passes::
+
+    signoff run -j 2 signoff/spl_top.toml -D result=base -D stage=4_cts \
+        --only equiv --out build/signoff/equiv-top33-cts
+
+where run top-32's tree stage failed it on 9 registers of sampler 3.
+
+2. Run lane-20
+==============
+
+The lane was started at 12:00 UTC at commit f6c5777, at the thread count of
+run lane-19, so that its detailed routes repeat that run's::
+
+    make lane-views NUM_CORES=11
+
+On the placed databases of the lane and of the keyx lane the mended reorder
+picks the same scan-out pin on every chain as the old one did (a probe
+script outside the repository traced the chains of ``3_place.odb``), so
+the lane is expected to come out as run lane-19, view for view.
+
+3. Run lane-keyx-08
+===================
+
+The keyx lane was made at 3 threads in the floorplan of run lane-19
+(``make keyx-src``, then ``make keyx-lane-cts``, ``make keyx-lane-grt`` and
+``make keyx-lane-views``, from 09:03 UTC) through synthesis, floorplan,
+placement, tree stage and global route. Its detailed route was stopped at
+about 12:00 UTC, since the mended reorder is an input of its tree stage and its
+later stages would have to run again.

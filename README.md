@@ -12,16 +12,16 @@ The design is not signed off. `make signoff` builds the base lane, the closed ba
 
 The base lane is signed off: run lane-19, made from an empty build by `make lane-views` and `make signoff-lane` at commit d03cd4a, gave `SIGNOFF PASS` (29 checks): setup +43.7 ps at SS, hold +0.06 ps at FF, port skew 28.8 ps, clock pin slew 50.3 ps at TT, static IR drop 0.54%, 0 DRC violations (record `runs/lane-19-rebuild.rst`). Each of its figures equals those of runs lane-17 and lane-18 (`runs/lane-18-rebuild.rst`).
 
-The base top is not signed off. Run top-32 is `make top-eco-vt` on the views of run lane-19, made again from the tree stage with commits 9f66262 to b229199 (record `runs/top-32-route.rst`): the leaf balance's feed buffers stand at equal steps from tap to leaf, the tree stage moves the distant loads of an upper tree buffer onto a buffer of their own (`flow/scripts/top_clock_split.tcl`), the global route's repair cuts wires to at most 100 um, the first ECO round keeps its route off a lane edge where the route stage met it (`flow/scripts/top_eco_keepouts.tcl`), and the second hangs late port-register leaves on a nearby leaf at the mean (`flow/scripts/top_eco_late_ports.tcl`). The clock leaf input slews of run top-31 (up to 451.6 ps) are gone: the finished top had 14 slew misses at SS and none at TT or FF. After the first ECO round a partial sign-off read setup -56.2 ps at SS (18 endpoints, record inputs from slice 0 into lane 3, whose lane-pin buffers stand at the far end of long wires), output setup -10.5 ps (2 endpoints), hold -9.6 ps at FF (25 endpoints), 9 slew misses at SS (those lane-pin buffer inputs, 414.3 ps), port skew 73.6 ps at FF on 4 of 1,611 port registers (47.6 ps allowed) and 0 routing violations; clock pin slew passes. The second ECO round, whose patch is meant for the 4 late port registers, the threshold-voltage swaps and the full sign-off run were not made; `make top-eco-vt` continues from the second round. The previous top, run top-31 (commit d03cd4a, `runs/top-31-route.rst`), read setup -14.4 ps, hold -4.5 ps, port skew 63.5 ps and 18 clock leaf slew misses after its second ECO round.
+The base top is not signed off. Run top-32 is `make top-eco-vt` on the views of run lane-19, made again from the tree stage with commits 9f66262 to 1884670 and taken through both ECO rounds and the threshold-voltage swaps (record `runs/top-32-route.rst`). Against run top-31 the tree stage moves the distant loads of an upper tree buffer onto a buffer of their own (`flow/scripts/top_clock_split.tcl`), the global route's repair cuts wires to at most 100 um, the first ECO round keeps its route off a lane edge where the route stage met it (`flow/scripts/top_eco_keepouts.tcl`), and the second hangs late port-register leaves on a nearby leaf at the mean (`flow/scripts/top_eco_late_ports.tcl`) and buffers a net that the route stage shorted against a lane at its outer corner (`flow/scripts/top_eco_edge_nets.tcl`). Its full sign-off run (`make signoff-top`) gave `SIGNOFF FAIL`: setup +3.0 ps at SS, port skew 34.8 ps, clock pin slew 39.2 ps, electrical, routing, drc and lvs pass, but hold misses by 9.8 ps at FF on 11 endpoints (scan inputs of slice 3's record registers, whose launch and capture leaves come 84 ps apart), and the logic of sampler 3 differs from the RTL: the tree stage's scan reorder had moved the input of a repair buffer that fed both a scan-out port's buffer and a gate of the sampler, so equiv, rtl and the gate-level workload test fail, and power and IR drop, which run on that test, stop. Commit f6c5777 mends the reorder. Run top-33 makes the top again from the tree stage with it (its tree stage passes equiv), and run lane-20 makes the lane again from the tree stage, where the mended reorder picks the same pins as before (record `runs/top-33-rebuild.rst`); neither had completed at this commit.
 
-Neither keyx level is signed off on the current flow. The keyx lane of run lane-keyx-07 was made in the floorplan of run lane-18 through global route, and its detailed route had not completed; the keyx lane was last signed off as run lane-keyx-06, on an earlier base lane. The keyx top has not been built on the current flow (its last build, run top-keyx-01, is in `signoff/pending`).
+Neither keyx level is signed off on the current flow. The keyx lane of run lane-keyx-08 was made in the floorplan of run lane-19 through global route at 3 threads and stopped in its detailed route, since the mended scan reorder (commit f6c5777) is an input of its tree stage (`runs/top-33-rebuild.rst`); the keyx lane was last signed off as run lane-keyx-06, on an earlier base lane. The keyx top has not been built on the current flow (its last build, run top-keyx-01, is in `signoff/pending`).
 
 The misses that the design carries, besides the open sign-off of the top and of keyx, are listed below.
 
 | Item | Figure | Cause |
 |---|---|---|
 | Throughput of periodic key orders | 0.915 to 3.505 records per cycle against 4 (`make check-throughput`, fails) | Each lane has 256 pooled staging rows for 256 buckets. When every bucket is visited in turn, the free rows run short, and the early close queues every open row as a partial line, so lines carry about one record each (specification, section 6.5) |
-| Flat timing across the hierarchy | `make check-flat-timing` fails on any negative slack; on run top-32 with run lane-19: after the first ECO round, setup -80.7 ps at SS into lane 3's `word_data[124]`, hold -9.6 ps at FF in both modes, SS hold passing; on the finished top before it, setup -104.7 ps and hold -27.5 ps | The setup path is the one that sign-off on the views reads at -56.2 ps, from slice 0's record input into lane 3 through a long wire down the west column; the FF hold miss is the same path that sign-off reads at -9.6 ps. The second ECO round and the closed top have not been timed flat |
+| Flat timing across the hierarchy | `make check-flat-timing` fails on any negative slack; on run top-32's closed top with run lane-19: setup -19.8 ps at SS from slice 3's `cfg_q` into lane 3's `word_data[102]`, hold -9.8 ps at FF in both modes, SS hold passing | The hold miss is the one that sign-off on the views reads (scan inputs of slice 3's record registers between leaves 84 ps apart at FF); the setup path is a record input into lane 3, which sign-off on the lane views reads at +3.0 ps or better. Run top-33 has not been timed flat |
 
 The RTL of the base revision was frozen at commit e815bcf (specification, section 1.3). Three changes followed, each with a failing report or test as its reason: the line output's read pointer is kept as 16 copies, one per slice of the line (commit 84c62aa, for the setup misses behind its fan-out), the line output's head flag takes no line while the logic behind it is in reset (commit 7d64735), and the selector's `load_valid` is kept as four copies, one for each record slice (commit d03cd4a, for the setup miss behind its fan-out of about 520 loads that sign-off of every top since run top-22 read).
 
@@ -33,19 +33,19 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Top after its first ECO round: setup -56.2 ps at SS, hold -9.6 ps at FF, clock latency 515.1 ps and skew 226.4 ps at SS, port skew 73.6 ps at FF on 4 of 1,611 port registers (47.6 allowed), clock pin slew 39.1 ps at TT, not signed off (before the round: setup -72.8 ps, hold -27.5 ps, port skew 71.5 ps, clock pin slew 63.3 ps). The previous top after its second ECO round: setup -14.4 ps at SS, hold -4.5 ps at FF, port skew 63.5 ps | lane-19 (sign-off); top-32 (partial sign-off of its first ECO round and finished top); top-31 (partial sign-off of its second ECO round) |
-| Flat timing | no negative slack flat across the hierarchy | fails: setup -80.7 ps at SS into lane 3's `word_data[124]`, hold -9.6 ps at FF, after the first ECO round (setup -104.7 ps, hold -27.5 ps on the finished top before it) | `make check-flat-timing` on the netlists and SPEF of runs top-32 (first ECO round and finish stage) and lane-19 |
-| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | clock latency 209.8 ps at SS (run top-32, first ECO round); worst host-clock setup path +793.8 ps at SS (run top-31) | top-32, top-31 (partial sign-off) |
-| Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,226.8 ps (top, run top-32); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,289 flops with the lane netlist in each lane | lane-19, top-32 (partial sign-off); `make check-scan-shift` on the netlists of run lane-19 and run top-32's finish stage |
-| Record port (west) | 430 ps input and output delay | constrained with the specification's budget; run top-31's setup misses were on record paths into the lanes and, after its second ECO round, on record inputs into slice 2 (-14.4 ps); run top-32 after its first ECO round misses setup by 56.2 ps on record inputs from slice 0 into lane 3 and carries 4 late record-input registers (port skew) | top-31, top-32 (partial sign-off) |
-| Line port (east) | 620 ps input and output delay | output setup -10.5 ps at SS on 2 of 593 `line_data` outputs after the first ECO round, -33.8 ps on 218 before it (run top-32; run top-31: none after its first ECO round) | top-32, top-31 (partial sign-off) |
-| Skew report port (north) | 1.25 ns input and output delay | constrained with the specification's budget; not read apart from the host-clock paths above | top-31 (partial sign-off) |
+| Core clock | 1.05 GHz (0.952 ns), 30 ps setup and 8 ps hold uncertainty | lane: setup +43.7 ps at SS, hold +0.06 ps at FF, clock latency 328.7 ps and skew 93.6 ps at SS, port skew 28.8 ps, clock pin slew 50.3 ps at TT, signed off. Closed top: setup +3.0 ps at SS, hold -9.8 ps at FF (11 endpoints), clock latency 516.8 ps and skew 215.8 ps at SS, port skew 34.8 ps (47.6 allowed), clock pin slew 39.2 ps at TT, not signed off (its logic differs from the RTL, see Status) | lane-19 (sign-off); top-32 (sign-off of the closed top) |
+| Flat timing | no negative slack flat across the hierarchy | fails: setup -19.8 ps at SS into lane 3's `word_data[102]`, hold -9.8 ps at FF in both modes | `make check-flat-timing` on the netlists and SPEF of runs top-32 (closed top) and lane-19 |
+| Host clock | 400 MHz (2.5 ns), 75 ps setup and 8 ps hold uncertainty | clock latency 209.6 ps at SS; worst host-clock setup path +719.9 ps at SS | top-32 (sign-off of the closed top) |
+| Scan shift clock | 100 MHz | setup +5,391.7 ps at SS in shift mode (lane), +5,200.7 ps (top); hold in shift mode as in func mode; every chain shifts through in simulation: 8 lane chains of 1,042 and 1,043 flops and 41 top chains of 48 to 1,289 flops with the lane netlist in each lane | lane-19, top-32 (sign-off of the closed top); `make check-scan-shift` on the netlists of run lane-19 and run top-32's finish stage (not run on its closed top) |
+| Record port (west) | 430 ps input and output delay | constrained with the specification's budget; setup met on the closed top, which misses hold by 9.8 ps at FF on scan inputs of slice 3's record registers | top-32 (sign-off of the closed top) |
+| Line port (east) | 620 ps input and output delay | constrained with the specification's budget; setup and hold met on the closed top | top-32 (sign-off of the closed top) |
+| Skew report port (north) | 1.25 ns input and output delay | constrained with the specification's budget; setup and hold met on the closed top | top-32 (sign-off of the closed top) |
 | Modes | functional and scan shift, full scan, clock gating | both modes timed by sign-off at both levels; every flop on a chain, chains never mix clocks; 45 clock gates in the lane, 33 in the top | lane-19, top-30 |
 | Lane outline | near square, 55% starting utilization, M1 to M6 | 150.12 um square, 57.7% routed, 0 DRC violations | lane-19 (lane-18) |
-| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 849.6 mm of wire, 57.7 mm on M7 and none above; 0 violations after the first ECO round (routing check passes), 1 after the route stage (an M6 short at lane 1's west edge, which the round keeps clear) | top-32 (first ECO round, partial sign-off; route stage) |
-| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 35,488 placed; top 63,310 cells in the finish-stage netlist (75,276 instances with the tap cells) | lane-19, top-32 |
-| SLVT share | at most 35% of cells | lane 6.7% of 35,488 cells, top 8.5% of 63,310 (finished top before its ECO rounds) | `check_vt.py` on the final netlist of run lane-19 and the finish-stage netlist of run top-32 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (estimate, since the SRAM powers are the specification's); top not measured on the current flow | lane-19 |
+| Top | M1 to M7, channels between lanes at most 12 um | 218.3 x 656.6 um die, 10.8 um channels, 849.1 mm of wire, 58.1 mm on M7 and none above; 0 routing violations, 0 DRC violations on 291 of 1,452 windows, lvs passes | top-32 (sign-off of the closed top) |
+| Cells | lane about 24,000, top about 15,000 (estimates) | lane 30,845 synthesized, 35,488 placed; top 45,079 synthesized, 64,182 in the closed top's netlist | lane-19, top-32 |
+| SLVT share | at most 35% of cells | lane 6.7% of 35,488 cells, top 8.8% of 64,182 | `check_vt.py` on the final netlists of runs lane-19 and top-32 (closed top) |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.54% (estimate, since the SRAM powers are the specification's); top not measured on the current flow (sign-off's drop analysis runs on the gate-level workload, which fails on run top-32) | lane-19 |
 | Revision keyx | same outline, pins and targets | not signed off on the current flow (see Status) | lane-keyx-07 |
 | Latency | staging SRAM write within 15 cycles of acceptance | base 13 edges, keyx 14 edges for every record under back-pressure | `make check-latency`, `make check-latency-keyx` |
 | Throughput | 4.0 records per cycle | 4.00 for random keys with `line_ready` high; periodic key orders a to d 0.915, 1.764, 2.795 and 3.505 (base) and 0.915, 1.718, 2.798 and 3.413 (keyx), a miss | sign-off bench (lane-19); `make check-throughput` |
