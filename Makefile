@@ -28,7 +28,7 @@ include flow/keyx.mk
 # Bench runs and the lane flow start together. The flow step also runs the
 # early constraint checks of both levels, and the floorplan rules wait for
 # its placed database.
-CI_STEPS := ci-bench-lane ci-bench-top ci-flow check-floorplan
+CI_STEPS := ci-bench-lane ci-bench-top ci-flow check-floorplan check-scan-order
 CI_JOBS  ?= 3
 
 .PHONY: ci ci-bench-lane ci-bench-top
@@ -77,7 +77,7 @@ ci-bench-top:
 # the full sign-off of the lane and then of the top, and then every own
 # check. Each step is reported and the target fails if any step failed.
 SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top check-vt \
-                 check-xprop check-latency check-throughput check-scan-shift check-flat-timing check-faults \
+                 check-xprop check-latency check-throughput check-scan-shift check-scan-order check-flat-timing check-faults \
                  check-internal-runs check-mutant-proofs \
                  signoff-lane-keyx signoff-top-keyx check-latency-keyx
 SIGNOFF_CORES ?= 8
@@ -138,7 +138,7 @@ signoff-top-keyx: keyx-top-eco-vt
 # ----------------------------------------------------------------------------
 
 .PHONY: check-floorplan check-floorplan-top check-vt check-xprop check-latency check-throughput check-faults
-.PHONY: check-scan-shift check-flat-timing check-internal-runs check-mutant-proofs
+.PHONY: check-scan-shift check-scan-order check-flat-timing check-internal-runs check-mutant-proofs
 
 # The lane pin script places the scan pins on the west edge
 check-floorplan:
@@ -183,6 +183,20 @@ SCAN_TOP_NETLIST  ?= $(TOP_FINAL_RESULTS)/6_final.v
 check-scan-shift:
 	python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --out $(CHECK_OUT)/scan_shift/lane
 	python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) --out $(CHECK_OUT)/scan_shift/top
+
+# The tree stage's scan reorder on a four-flop chain whose scan-out path
+# shares a buffer with logic (tests/cases/scan_order). It fails when that
+# logic changes its source, when the chain does not trace in the expected
+# order, or when the session stops.
+SCAN_ORDER_SCRIPT ?= $(CURDIR)/flow/scripts/scan_leaf_order.tcl
+
+check-scan-order:
+	mkdir -p $(CHECK_OUT)/scan_order
+	SCAN_ORDER_SCRIPT=$(SCAN_ORDER_SCRIPT) SCAN_ORDER_CASE=$(CURDIR)/tests/cases/scan_order/spl_scan_case.v \
+	  openroad -exit -no_init -no_splash scripts/check_scan_order.tcl >$(CHECK_OUT)/scan_order/check.log 2>&1 \
+	  || { grep -E "SCAN ORDER|ERROR|Error" $(CHECK_OUT)/scan_order/check.log; exit 1; }
+	grep "SCAN ORDER" $(CHECK_OUT)/scan_order/check.log
+	grep -q "SCAN ORDER PASS" $(CHECK_OUT)/scan_order/check.log
 
 # Top and lane final netlists with their own SPEF, the lane's read once per
 # instance. The check fails on negative setup or hold slack of the flat top
@@ -239,6 +253,13 @@ check-faults:
 	! python3 scripts/check_scan_shift.py --lane $(SCAN_LANE_NETLIST) --fault se-low \
 	  --out $(FAULT_OUT)/scan_shift >$(FAULT_OUT)/scan_shift.log 2>&1
 	grep -q "wrong scan_out on chains 3" $(FAULT_OUT)/scan_shift.log
+
+# scan order, with the reorder as it was before commit f6c5777, which moved
+# the buffer that the scan-out path shares with logic
+	git show 1884670:flow/scripts/scan_leaf_order.tcl >$(FAULT_OUT)/scan_leaf_order_unmended.tcl
+	! $(MAKE) --no-print-directory check-scan-order CHECK_OUT=$(FAULT_OUT)/scan_order_unmended \
+	  SCAN_ORDER_SCRIPT=$(CURDIR)/$(FAULT_OUT)/scan_leaf_order_unmended.tcl >$(FAULT_OUT)/scan_order.log 2>&1
+	grep -q "SCAN ORDER FAIL: x/B is fed from f1/QN after the reorder, from f3/QN before" $(FAULT_OUT)/scan_order.log
 
 # flat timing, a lane SPEF without one net
 	! FLAT_TOP_NETLIST=tests/cases/flat/spl_top.v FLAT_LANE_NETLIST=tests/cases/flat/spl_lane.v \

@@ -56,7 +56,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, and the floorplan rules on the placed lane. It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit f551d67, with an empty HOME and nothing else running, took 14 minutes and ended with `4 passed, 0 failed` (one of commit 5950e06 at low priority beside the top's detailed route at 12 threads took 13 minutes, with the same result); the later commit changes only this sentence. An earlier CI run beside an 8-thread detailed route of the top was stopped by the kernel for lack of memory. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, the floorplan rules on the placed lane, and the scan reorder's test (`make check-scan-order`). It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit f551d67, with an empty HOME and nothing else running, took 14 minutes and ended with `4 passed, 0 failed` (one of commit 5950e06 at low priority beside the top's detailed route at 12 threads took 13 minutes, with the same result); the later commit changes only this sentence. An earlier CI run beside an 8-thread detailed route of the top was stopped by the kernel for lack of memory. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
@@ -66,6 +66,7 @@ This runs the design, bench, coverage and mutant checks of `signoff` on both lev
 | `make check-latency` | Every record written to staging within 15 cycles under back-pressure |
 | `make check-throughput` | Records per cycle of four periodic key orders against four (fails: a listed miss) |
 | `make check-scan-shift` | A pattern shifted through every scan chain of the final netlists, in Icarus |
+| `make check-scan-order` | The tree stage's scan reorder on a four-flop chain whose scan-out path shares a buffer with logic: the logic keeps its source and the chain traces in the new order (also in CI) |
 | `make check-flat-timing` | The top with the lane netlists and SPEF in all four lanes, at SS and FF, in both modes |
 | `make check-internal-runs` | Bench runs that force internal state: power-up handshake levels, count saturation, core reset pulses |
 | `make check-mutant-proofs` | Equivalence proofs of the surviving mutants that change no port |
@@ -97,7 +98,7 @@ The project uses the installed tools below.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Flow settings, hook scripts and `flow.mk` |
 | `signoff/` | Sign-off configurations, locked limits and open items |
-| `scripts/` | Own checks (floorplan rules, SLVT share, four-state reset, latency, scan shift, flat timing) |
+| `scripts/` | Own checks (floorplan rules, SLVT share, four-state reset, latency, scan shift, scan reorder, flat timing) |
 | `tests/` | Benches of the own checks and their bad inputs under `tests/cases/` |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Table of runs and a record of each run that decided something |
