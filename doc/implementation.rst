@@ -427,7 +427,11 @@ path is shortened by 2-opt with the scan output as its end, so that
 neighbours in a chain share a leaf wherever they can. At the top it skips
 the chains that enter a lane (the lane's own), keeps each synchronizer's
 first stage right ahead of its second stage, and removes the link buffers
-of placement repair that the new order leaves driving nothing.
+of placement repair that the new order leaves driving nothing. At a scan
+output it moves the input of the first buffer behind which every net serves
+the port alone, so that a repair buffer that also feeds logic keeps its
+source (run top-32 moved such a buffer and changed a sampler's logic;
+``make check-scan-order`` holds the case).
 
 The lane views for the top (``make lane-views``) are written from the
 routed lane and its own parasitics, in one session per corner (slow, fast,

@@ -95,19 +95,18 @@ delay.
 Level      Clock     SS        TT        FF        Run
 ========== ========= ========= ========= ========= ============================
 spl_lane   core_clk  329 ps    245 ps    199 ps    lane-19
-spl_top    core_clk  515 ps    400 ps    335 ps    top-32 (1)
-spl_top    host_clk  213 ps    153 ps    119 ps    top-32 (1)
+spl_top    core_clk  517 ps    401 ps    337 ps    top-32 (1)
+spl_top    host_clk  210 ps    151 ps    118 ps    top-32 (1)
 ========== ========= ========= ========= ========= ============================
 
-(1) The finished top before its ECO rounds, which add clock buffers only at
-single pins; the closed top has had no sign-off run.
+(1) The closed top of run top-32, whose logic differs from the RTL in one
+sampler (section 10); run top-33, made with the mended scan reorder, has
+not reached sign-off.
 
 The lane's clock skew is 93.6 ps and its port registers lie within 28.8 ps
-of the mean at SS (run lane-19). The top's clock skew is 227.9 ps at SS,
-and its port registers lie within 55.4 ps of the mean at SS (67.0 ps at TT,
-71.5 ps at FF), against the 47.6 ps allowed (run top-32 before its ECO
-rounds): 4 late registers hang on a leaf fed from the other column through
-a channel between two lanes (``runs/top-32-route.rst``).
+of the mean at SS (run lane-19). The top's clock skew is 215.8 ps at SS,
+and its port registers lie within 34.8 ps of the mean, against the 47.6 ps
+allowed (run top-32's closed top, ``runs/top-32-route.rst``).
 The lane trunk inside the
 top is balanced against the lane views' insertion delay, so the lanes stay
 on the top's tree and need no clock of their own.
@@ -305,24 +304,20 @@ the figures of the latest run that measured each.
 ====================== =====================================================
 Item                   State
 ====================== =====================================================
-Base top               Built by ``make top-eco-vt`` on the lane of run
-                       lane-19 (run top-31) through its first ECO round,
-                       which routed to 0 violations and read setup -55.4 ps
-                       at SS (record input into lane 3), hold -5.9 ps at
-                       FF, 41 slew misses at SS and port skew 63.7 ps
-                       (47.6 ps allowed).
-                       The second round, the threshold-voltage swaps and
-                       the sign-off had not completed. The hand-off views
-                       of the base top are those of that closure once it
-                       completes
-Flat timing            Fails on run top-31 with run lane-19: after the
-                       first ECO round setup -81.3 ps at SS into lane 3
-                       and hold -8.2 ps at FF into lane 2 from the top's
-                       reset stage of lane 2; on the finished top before
-                       it setup -177.1 ps, where the last top buffer
-                       reached lane 3's pin at 494 ps of slew, past the
-                       end of the lane views' slew axis (92.16 ps). The
-                       closed top has not been timed flat
+Base top               Run top-32 (``make top-eco-vt`` on the lane of run
+                       lane-19, both ECO rounds and the swaps) read setup
+                       +3.0 ps at SS, port skew 34.8 ps and 0 routing and
+                       DRC violations in its sign-off run, which failed
+                       on hold (-9.8 ps at FF on 11 scan inputs of slice
+                       3) and on sampler 3's logic, changed by the tree
+                       stage's scan reorder. Run top-33, with the reorder
+                       mended, had not reached sign-off. The hand-off
+                       views of the base top are those of that closure
+                       once it completes
+Flat timing            Fails on run top-32's closed top with run lane-19:
+                       setup -19.8 ps at SS into lane 3's
+                       ``word_data[102]``, hold -9.8 ps at FF (the scan
+                       inputs above)
 Shift-mode port hold   The hand-off timing reports (OpenSTA) of an earlier
                        top read hold misses of up to -7.3 ps at FF on input
                        ports in shift mode (``line_ready``, ``rec_data``),
@@ -333,6 +328,8 @@ Throughput             Periodic key orders run at 0.9 to 3.5 records per
                        cycle, against four (Euphonia-SPL Specification,
                        section 6.5)
 Revision keyx          The keyx lane was made in the floorplan of run
-                       lane-18 as far as global route (run lane-keyx-07);
-                       the keyx top has not been built on the current flow
+                       lane-19 as far as global route (run lane-keyx-08)
+                       and is made again from its tree stage with the
+                       mended scan reorder; the keyx top has not been
+                       built on the current flow
 ====================== =====================================================
