@@ -297,22 +297,23 @@ TOP_ECO_SPEF_DIR      ?=
 # extraction of the finished top, a second with wider margins on sign-off's
 # extraction of the first (run top-18 came out 44 ps worse in setup and
 # 6 ps in hold than its margins), and threshold-voltage swaps without a new
-# route on sign-off's extraction of the second. The second round first hangs
-# late port-register leaves on a nearby leaf at the mean
-# (top_eco_late_ports.tcl), which needs arrivals on routed wires, and puts
-# a buffer at the outer corner of each two-pin net that the route stage
-# shorted against a lane (top_eco_edge_nets.tcl), so that the round's global
-# route gives it new guides. The first round keeps its route off the lane
-# edges where the route stage met them (top_eco_keepouts.tcl). Every round routes all
+# route on sign-off's extraction of the second. The first round's patch
+# (top_eco_round1.tcl) first hangs late port-register leaves on a nearby
+# leaf at the mean (top_eco_late_ports.tcl), which needs arrivals on routed
+# wires, then keeps its route off the lane edges where the route stage met
+# them (top_eco_keepouts.tcl) and puts a buffer at the outer corner of each
+# two-pin net that the route stage shorted against a lane
+# (top_eco_edge_nets.tcl), so that the round's global route gives it new
+# guides. The second round has no patch, so it repairs on sign-off's
+# extraction of every change. Every round routes all
 # signal nets again from their guides: with the old wires kept, the router
 # stopped on pins without access (DRT-1231) and then left 11,602
 # violations. The closure's result is the variant PREFIXeco-vt.
 TOP_ECO_ROUND1 = TOP_ECO_HOLD_MARGIN=3 TOP_ECO_SETUP_MARGIN=3 TOP_ECO_DESIGN_MARGIN=10 \
-                 TOP_ECO_PATCH=$(CURDIR)/$(SCRIPTS)/top_eco_keepouts.tcl
-TOP_ECO_ROUND2 = TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=10 TOP_ECO_DESIGN_MARGIN=20 \
-                 TOP_ECO_PATCH=$(CURDIR)/$(SCRIPTS)/top_eco_round2.tcl
-TOP_ECO_ROUND2_PATCHES = $(SCRIPTS)/top_eco_round2.tcl $(SCRIPTS)/top_eco_late_ports.tcl \
-                         $(SCRIPTS)/top_eco_edge_nets.tcl
+                 TOP_ECO_PATCH=$(CURDIR)/$(SCRIPTS)/top_eco_round1.tcl
+TOP_ECO_ROUND1_PATCHES = $(SCRIPTS)/top_eco_round1.tcl $(SCRIPTS)/top_eco_late_ports.tcl \
+                         $(SCRIPTS)/top_eco_keepouts.tcl $(SCRIPTS)/top_eco_edge_nets.tcl
+TOP_ECO_ROUND2 = TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=10 TOP_ECO_DESIGN_MARGIN=20
 TOP_ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_procs.tcl $(SCRIPTS)/top_fastroute.tcl \
                   $(SCRIPTS)/top_detail_route.tcl
 
@@ -331,7 +332,7 @@ $(1)-rc: $(1)-finish
 	  signoff run -j $$(NUM_CORES) $(3) -D result=$(4) --only parasitics --out build/signoff/$(1)-rc
 
 $(1)-eco: $(1)-rc
-	$$(STAGE) $(2)/eco "$(2)/rc $$(TOP_ECO_SCRIPTS) $$(SCRIPTS)/top_eco_keepouts.tcl $$(call TOP_LANE_FILES,$(6),$(7))" \
+	$$(STAGE) $(2)/eco "$(2)/rc $$(TOP_ECO_SCRIPTS) $$(TOP_ECO_ROUND1_PATCHES) $$(call TOP_LANE_FILES,$(6),$(7))" \
 	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-run \
 	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VARIANT=$(5)eco $$(TOP_ECO_ROUND1) \
 	  TOP_ECO_KEEPOUT_DRC=$$(FLOW_BUILD)/top/reports/asap7/spl_top/$(4)/5_route_drc.rpt \
@@ -343,10 +344,9 @@ $(1)-eco-rc: $(1)-eco
 	  signoff run -j $$(NUM_CORES) $(3) -D result=$(5)eco --only parasitics --out build/signoff/$(1)-eco-rc
 
 $(1)-eco2: $(1)-eco-rc
-	$$(STAGE) $(2)/eco2 "$(2)/eco-rc $$(TOP_ECO_SCRIPTS) $$(TOP_ECO_ROUND2_PATCHES) $$(call TOP_LANE_FILES,$(6),$(7))" \
+	$$(STAGE) $(2)/eco2 "$(2)/eco-rc $$(TOP_ECO_SCRIPTS) $$(call TOP_LANE_FILES,$(6),$(7))" \
 	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) top-eco-run \
 	  LANE_VIEWS=$(6) LANE_GDS=$(7) TOP_ECO_VARIANT=$(5)eco2 $$(TOP_ECO_ROUND2) \
-	  TOP_ECO_KEEPOUT_DRC=$$(FLOW_BUILD)/top/reports/asap7/spl_top/$(4)/5_route_drc.rpt \
 	  TOP_ECO_DB=$$(TOP_VARIANTS)/$(5)eco/6_final.odb TOP_ECO_SDC=$$(TOP_VARIANTS)/$(5)eco/6_final.sdc \
 	  TOP_ECO_SPEF_DIR=$$(CURDIR)/build/signoff/$(1)-eco-rc/parasitics
 

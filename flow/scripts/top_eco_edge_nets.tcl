@@ -3,10 +3,10 @@
 # Two-pin nets that the route stage ran into a lane get a corner buffer
 # ============================================================================
 
-# Sourced by eco.tcl (through top_eco_round2.tcl) in the top's second ECO
-# round, inside its incremental global route.
+# Sourced by top_eco_round1.tcl in the top's first ECO round, inside its
+# incremental global route.
 #
-# The round routes every signal net again, but from the guides of the route
+# The rounds route every signal net again, but from the guides of the route
 # stage unless a net is touched. In run top-32 net4812 runs from a repeater
 # 2.1 um west of lane 1 to a gate in the channel north of it. Its guide
 # leaves the repeater's column and climbs to M7 in the routing column that

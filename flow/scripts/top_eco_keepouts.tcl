@@ -3,8 +3,8 @@
 # Lane-edge keep-outs where the previous route met a lane's edge
 # ============================================================================
 
-# Sourced by eco.tcl (SPL_ECO_PATCH_TCL) in the top's first ECO round,
-# inside its incremental global route. The route stage of run top-32 ended
+# Sourced by top_eco_round1.tcl in the top's first ECO round, inside its
+# incremental global route. The route stage of run top-32 ended
 # with one short on M6 between net4812 and lane 1's obstruction at the
 # lane's west edge (a repeater 2.3 um west of the lane drives a net north
 # along the edge), and the first round, which destroys and draws every wire

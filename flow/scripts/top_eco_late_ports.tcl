@@ -3,8 +3,8 @@
 # Late port-register leaves hung on the input net of a nearby leaf
 # ============================================================================
 
-# Sourced by eco.tcl (SPL_ECO_PATCH_TCL) in the top's second ECO round, on
-# sign-off's extraction of the first, inside its incremental global route.
+# Sourced by top_eco_round1.tcl in the top's first ECO round, on sign-off's
+# extraction of the finished top, inside its incremental global route.
 #
 # The tree stage's leaf balance feeds a port-register leaf from a tap chosen
 # on the placement estimate, which cannot see that a wire between the west
