@@ -37,6 +37,12 @@ equiv check alone on the tree-stage database passes::
 
 where run top-32's tree stage failed it on 9 registers of sampler 3.
 
+Commit 5f125b7 (12:29 UTC) moves the late-port and corner-buffer patches
+into the first ECO round. The make started at 11:49 had read the old
+rounds, so it is stopped when it reaches the first round and started again
+with the same command; the route, finish and extraction stages it made
+stand, since their inputs did not change.
+
 2. Run lane-20
 ==============
 
