@@ -7,7 +7,8 @@
 # Usage: stage.sh STAMP "INPUT FILES" COMMAND...
 # The stamp holds a digest of the input files' content, the earlier stages'
 # stamps among them, and of the command line. File dates are not used,
-# because a checkout lays every file anew. The thread count (NUM_CORES=N,
+# because a checkout lays every file anew, nor the dates inside a GDS
+# stream (gds_digest.py). The thread count (NUM_CORES=N,
 # and a sign-off run's -j N) is left out of the command's digest: a later
 # stage started with another count would otherwise run every earlier stage
 # again (the lane's finish stage restarted its detailed route that way, and
@@ -36,7 +37,13 @@ digest=$(
         exit 1
       fi
       echo "$file"
-      sha256sum <"$file"
+      # A GDS stream carries the time it was written; its digest leaves
+      # the dates out, so a lane written again with the same layout does
+      # not make the top's ECO rounds run again.
+      case $file in
+        *.gds) python3 "$(dirname "$0")/gds_digest.py" "$file" || exit 1 ;;
+        *) sha256sum <"$file" ;;
+      esac
     done
     skip=0
     for word in "$@"; do
