@@ -2,9 +2,9 @@
 
 Euphonia-SPL is a four-lane sample-sort splitter and record classifier in ASAP7 at 1.05 GHz, with 36 SRAMs in four hardened lane partitions under a top. It samples the keys of a pass, sorts the sample, picks 255 splitters and up to `HEAVY_KEYS` (4) heavy keys, and then writes every record of the stream into a 64-byte line of its bucket at four records per cycle.
 
-![spl_top routed, run top-30](runs/top-30-routed.png)
+![spl_top closed, run top-32](runs/top-32-routed.png)
 
-The picture is the placement density of the routed top of run top-30 (218.3 x 656.6 um), before its ECO rounds: the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 the only layer that crosses the lanes. The clock nets of run top-32's finished top, with those that join the two columns through the channels between the lanes, are shown in `runs/top-32-clocks.png`. The routed lane is shown in `runs/lane-17-routed.png` (runs lane-18 and lane-19 repeat run lane-17 count for count).
+The picture is the placement density of run top-32's closed top (218.3 x 656.6 um), after both ECO rounds and the threshold-voltage swaps: the four lane partitions stacked in one column, the west column with the record input, sampler SRAMs and sorter, the east column with the line pairs and line output, and M7 the only layer that crosses the lanes. The clock nets of run top-32's finished top, with those that join the two columns through the channels between the lanes, are shown in `runs/top-32-clocks.png`. The routed lane is shown in `runs/lane-17-routed.png` (runs lane-18 and lane-19 repeat run lane-17 count for count).
 
 ## Status
 
