@@ -313,8 +313,11 @@ record           cell area 9,587.9 um2 against 10,158 recorded (run
                  top-20), power not measured
 ================ ========================================================
 
-849.1 mm of wire, 58.1 mm on M7; the placement density of the closed top
-is ``runs/top-32-routed.png``. ``make check-flat-timing`` on the closed
+849.1 mm of wire, 58.1 mm on M7. The placement density of the closed top,
+``runs/top-32-routed.png``, was drawn by ``flow/scripts/save_layout.tcl``
+(``SPL_DB`` the closed top's ``6_final.odb``, ``SPL_PNG_HEIGHT=1200``,
+``SPL_PNG_DENSITY=1``) and reduced to 16 colours with ``convert``, as
+``make top-report`` does for the placed top. ``make check-flat-timing`` on the closed
 top fails: setup -19.8 ps at SS from ``u_rec_in.slice[3].u_slice.cfg_q``
 into lane 3's ``word_data[102]``, hold -9.8 ps at FF in both modes (the
 path above). ``check_vt.py`` passes: 8.8% SLVT of 64,182 cells.
