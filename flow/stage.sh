@@ -14,6 +14,11 @@
 # again (the lane's finish stage restarted its detailed route that way, and
 # the keyx lane's sign-off extraction ran again at -j 6 after -j 8).
 
+# The body is one compound command, which bash reads whole before running
+# it, so that a stage already running keeps its script when this file is
+# edited (run lane-20's route stage stopped on a syntax error at its end
+# after an edit in place).
+{
 set -euo pipefail
 
 stamp=$1
@@ -69,3 +74,5 @@ rm -f "$stamp"
 "$@"
 mkdir -p "$(dirname "$stamp")"
 echo "$digest" >"$stamp"
+exit 0
+}
