@@ -56,6 +56,20 @@ picks the same scan-out pin on every chain as the old one did (a probe
 script outside the repository traced the chains of ``3_place.odb``), so
 the lane is expected to come out as run lane-19, view for view.
 
+Its detailed route read 12,343 violations after the first iteration and 0
+after the seventh, as run lane-19's did (12:09 to 12:49 UTC, 39 minutes
+beside the top's global route). ``flow/stage.sh`` had been edited in place
+at 12:32 UTC (commit cc3c97f) while that stage ran under it; its shell
+resumed in the new text at the old offset and stopped on a syntax error
+after the route and fill had completed, so no stamp was written. The stamp
+was then written by hand with the digest that ``stage.sh`` computes for
+that stage (a copy of the script that prints the digest gave the existing
+tree-stage stamp exactly), and the lane was started again with the same
+command at 13:02 UTC, from its finish stage. The top's route stage, which
+was also running under the edited script, had its script's old text put
+back under it before it ended. Commit 37da839 makes ``stage.sh`` read
+whole before it runs.
+
 3. Run lane-keyx-08
 ===================
 
