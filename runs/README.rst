@@ -214,26 +214,30 @@ top-32       top   make top-eco-vt   +3.0       0        -9.8      0          0 
                    (sampler logic
                    changed at the
                    tree stage)
-top-33       top   make top-eco-vt   -          -        -         -          -   -          -
-                   from the tree
+top-33       top   make top-eco-vt   -          -        -         0          1   -          -
+                   from the tree                                              DRT
                    stage with the
                    scan reorder
-                   mended; running
-                   at the end of
-                   its session
+                   mended; routed,
+                   extracted; first
+                   ECO round not
+                   finished
 lane-keyx-08 lane  keyx lane in run  -          -        -         -          -   -          -
                    lane-19's
                    floorplan to
                    global route,
                    stopped in its
                    detailed route
-lane-20      lane  make lane-views   -          -        -         -          -   -          -
+lane-20      lane  make lane-views   -          -        -         0          0   -          -
                    from the tree
                    stage with the
                    scan reorder
-                   mended; running
-                   at the end of
-                   its session
+                   mended; first
+                   ECO round,
+                   counts equal to
+                   lane-19's;
+                   second not
+                   finished
 ============ ===== ================= ========== ======== ========= ========== === ========== =======
 
 Cells exclude tap cells and macros. Cell area is the standard-cell area,

@@ -37,11 +37,23 @@ equiv check alone on the tree-stage database passes::
 
 where run top-32's tree stage failed it on 9 registers of sampler 3.
 
+Global route (11:56 to about 13:10 UTC, beside the lane's detailed route):
+no overflow; its hold repair again stopped at RSZ-0064 with -23.0 ps at
+``u_pair01.u_even.u_held.bits[328]``, and 3 clock pins read over 60 ps at
+SS (63.4 ps), as in run top-32. Detailed route (to about 14:15 UTC, beside
+the lane's first ECO round): 25,744 violations after the first iteration,
+243 after the fourth, 1 at the end, the M6 short on ``net4812`` against
+lane 1's west edge (x = 37.1 um, y = 452.7 um) that run top-32's route
+stage also left. The finish stage and sign-off's extraction followed.
+
 Commit 5f125b7 (12:29 UTC) moves the late-port and corner-buffer patches
 into the first ECO round. The make started at 11:49 had read the old
 rounds, so it is stopped when it reaches the first round and started again
 with the same command; the route, finish and extraction stages it made
-stand, since their inputs did not change.
+stand, since their inputs did not change. That happened at 14:27 UTC, and
+the first ECO round (with the keep-out and the corner buffer taken from
+the route stage's report above) was running when the session ended; it,
+the second round, the swaps and the sign-off run remain.
 
 2. Run lane-20
 ==============
@@ -65,7 +77,17 @@ after the route and fill had completed, so no stamp was written. The stamp
 was then written by hand with the digest that ``stage.sh`` computes for
 that stage (a copy of the script that prints the digest gave the existing
 tree-stage stamp exactly), and the lane was started again with the same
-command at 13:02 UTC, from its finish stage. The top's route stage, which
+command at 13:02 UTC, from its finish stage.
+
+Every count so far equals run lane-19's: 1,671 hold endpoints and 3,197
+buffers after the tree, 326 and 356 after global route; the first ECO
+round gave 2 clock pins over 54 ps at TT one leaf buffer, inserted 3 hold
+buffers and routed all 35,832 signal nets again (0 violations); the second
+gave 1 clock pin one leaf buffer and inserted 21 hold buffers for 22
+endpoints, and its route of all 35,820 signal nets (12,195 violations
+after the first iteration) was running when the session ended, paused for
+18 minutes while a CI run took the memory. The lane views, and so the
+identity of its result with run lane-19's, remain to be seen. The top's route stage, which
 was also running under the edited script, had its script's old text put
 back under it before it ended. Commit 37da839 makes ``stage.sh`` read
 whole before it runs.

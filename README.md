@@ -12,7 +12,7 @@ The design is not signed off. `make signoff` builds the base lane, the closed ba
 
 The base lane is signed off: run lane-19, made from an empty build by `make lane-views` and `make signoff-lane` at commit d03cd4a, gave `SIGNOFF PASS` (29 checks): setup +43.7 ps at SS, hold +0.06 ps at FF, port skew 28.8 ps, clock pin slew 50.3 ps at TT, static IR drop 0.54%, 0 DRC violations (record `runs/lane-19-rebuild.rst`). Each of its figures equals those of runs lane-17 and lane-18 (`runs/lane-18-rebuild.rst`).
 
-The base top is not signed off. Run top-32 is `make top-eco-vt` on the views of run lane-19, made again from the tree stage with commits 9f66262 to 1884670 and taken through both ECO rounds and the threshold-voltage swaps (record `runs/top-32-route.rst`). Against run top-31 the tree stage moves the distant loads of an upper tree buffer onto a buffer of their own (`flow/scripts/top_clock_split.tcl`), the global route's repair cuts wires to at most 100 um, the first ECO round keeps its route off a lane edge where the route stage met it (`flow/scripts/top_eco_keepouts.tcl`), and the second hangs late port-register leaves on a nearby leaf at the mean (`flow/scripts/top_eco_late_ports.tcl`) and buffers a net that the route stage shorted against a lane at its outer corner (`flow/scripts/top_eco_edge_nets.tcl`). Its full sign-off run (`make signoff-top`) gave `SIGNOFF FAIL`: setup +3.0 ps at SS, port skew 34.8 ps, clock pin slew 39.2 ps, electrical, routing, drc and lvs pass, but hold misses by 9.8 ps at FF on 11 endpoints (scan inputs of slice 3's record registers, whose launch and capture leaves come 84 ps apart), and the logic of sampler 3 differs from the RTL: the tree stage's scan reorder had moved the input of a repair buffer that fed both a scan-out port's buffer and a gate of the sampler, so equiv, rtl and the gate-level workload test fail, and power and IR drop, which run on that test, stop. Commit f6c5777 mends the reorder, and commit 5f125b7 moves the late-port and corner-buffer patches into the first ECO round beside the keep-outs (`flow/scripts/top_eco_round1.tcl`), so that the second round repairs hold on sign-off's extraction of the clock nets that they change. Run top-33 makes the top again from the tree stage with both (its tree stage passes equiv), and run lane-20 makes the lane again from the tree stage, where the mended reorder picks the same pins as before (record `runs/top-33-rebuild.rst`); neither had completed at this commit.
+The base top is not signed off. Run top-32 is `make top-eco-vt` on the views of run lane-19, made again from the tree stage with commits 9f66262 to 1884670 and taken through both ECO rounds and the threshold-voltage swaps (record `runs/top-32-route.rst`). Against run top-31 the tree stage moves the distant loads of an upper tree buffer onto a buffer of their own (`flow/scripts/top_clock_split.tcl`), the global route's repair cuts wires to at most 100 um, the first ECO round keeps its route off a lane edge where the route stage met it (`flow/scripts/top_eco_keepouts.tcl`), and the second hangs late port-register leaves on a nearby leaf at the mean (`flow/scripts/top_eco_late_ports.tcl`) and buffers a net that the route stage shorted against a lane at its outer corner (`flow/scripts/top_eco_edge_nets.tcl`). Its full sign-off run (`make signoff-top`) gave `SIGNOFF FAIL`: setup +3.0 ps at SS, port skew 34.8 ps, clock pin slew 39.2 ps, electrical, routing, drc and lvs pass, but hold misses by 9.8 ps at FF on 11 endpoints (scan inputs of slice 3's record registers, whose launch and capture leaves come 84 ps apart), and the logic of sampler 3 differs from the RTL: the tree stage's scan reorder had moved the input of a repair buffer that fed both a scan-out port's buffer and a gate of the sampler, so equiv, rtl and the gate-level workload test fail, and power and IR drop, which run on that test, stop. Commit f6c5777 mends the reorder, and commit 5f125b7 moves the late-port and corner-buffer patches into the first ECO round beside the keep-outs (`flow/scripts/top_eco_round1.tcl`), so that the second round repairs hold on sign-off's extraction of the clock nets that they change. Run top-33 makes the top again from the tree stage with both (its tree stage passes equiv), and run lane-20 makes the lane again from the tree stage, where the mended reorder picks the same pins as before (record `runs/top-33-rebuild.rst`). Run top-33 is routed (1 M6 short at lane 1's west edge, which its first ECO round keeps clear and buffers round) and extracted; its ECO rounds, swaps and sign-off remain. Run lane-20 has repeated run lane-19's counts through its first ECO round; its second round and views remain.
 
 Neither keyx level is signed off on the current flow. The keyx lane of run lane-keyx-08 was made in the floorplan of run lane-19 through global route at 3 threads and stopped in its detailed route, since the mended scan reorder (commit f6c5777) is an input of its tree stage (`runs/top-33-rebuild.rst`); the keyx lane was last signed off as run lane-keyx-06, on an earlier base lane. The keyx top has not been built on the current flow (its last build, run top-keyx-01, is in `signoff/pending`).
 
@@ -56,7 +56,7 @@ All targets hold at the SS corner (0.63 V, 100 C) with OCV, and hold is also che
 make ci
 ```
 
-This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, the floorplan rules on the placed lane, and the scan reorder's test (`make check-scan-order`). It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit f551d67, with an empty HOME and nothing else running, took 14 minutes and ended with `4 passed, 0 failed` (one of commit 5950e06 at low priority beside the top's detailed route at 12 threads took 13 minutes, with the same result); the later commit changes only this sentence. An earlier CI run beside an 8-thread detailed route of the top was stopped by the kernel for lack of memory. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
+This runs the design, bench, coverage and mutant checks of `signoff` on both levels, the lane flow through global placement, the early constraint checks on each level, the floorplan rules on the placed lane, and the scan reorder's test (`make check-scan-order`). It ends with a line of the form `N passed, N failed`. A run of `.ci/run` on a clean clone of commit 191ed88, with an empty HOME, at low priority beside the top's detailed route at 12 threads (the lane's flow paused), took 13 minutes and ended with `5 passed, 0 failed` (one of commit 873350d beside the lane's detailed route and the top's global route took 15 minutes, with the same result); later commits change only the documents and run records. An earlier CI run beside an 8-thread detailed route of the top was stopped by the kernel for lack of memory. The own checks outside CI are run as below, and `make check-faults` runs each of them on a bad input and expects it to fail.
 
 | Target | Check |
 |---|---|
