@@ -50,10 +50,18 @@ Commit 5f125b7 (12:29 UTC) moves the late-port and corner-buffer patches
 into the first ECO round. The make started at 11:49 had read the old
 rounds, so it is stopped when it reaches the first round and started again
 with the same command; the route, finish and extraction stages it made
-stand, since their inputs did not change. That happened at 14:27 UTC, and
-the first ECO round (with the keep-out and the corner buffer taken from
-the route stage's report above) was running when the session ended; it,
-the second round, the swaps and the sign-off run remain.
+stand, since their inputs did not change. That happened at 14:27 UTC. The
+first ECO round's patch hung 6 of 7 late port-register leaves on a nearby
+leaf (7 feed buffers removed), kept M6 clear beside lane 1 at
+y = 452.7 um and put a buffer on ``net4812`` at (34.76, 486.40) um; the
+round then gave 3 clock pins over 54 ps at TT one leaf buffer, read the
+farthest port register 34.0 ps from the mean, buffered 152 lane input
+pins (363.4 ps the worst before), put 46 buffers on 33 nets for slew,
+repaired setup on 327 endpoints (29 buffers, 203 resized cells) and hold
+on 132 (16 buffers, RSZ-0064), and read +0.2 ps of setup and -2.6 ps of
+hold on its own estimate. Its route of all 65,060 signal nets was running
+when the session ended; it, the second round, the swaps and the sign-off
+run remain.
 
 2. Run lane-20
 ==============
