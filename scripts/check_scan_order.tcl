@@ -25,12 +25,12 @@ source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set row_y [expr {[[lindex [$block getRows] 2] getOrigin]}]
+lassign [[lindex [$block getRows] 2] getOrigin] row_x row_y
 
 # Cells on the third row, at x in um
 foreach {name x} {clk_buf 1 f0 3 f1 18 f2 8 f3 13 b_share 23 b_port 25 x 27} {
   set inst [$block findInst $name]
-  $inst setLocation [expr {round($x * $dbu)}] [lindex $row_y 1]
+  $inst setLocation [expr {round($x * $dbu)}] $row_y
   $inst setPlacementStatus PLACED
 }
 # Ports on the west edge, on M4
@@ -43,15 +43,11 @@ foreach {name y} {clk 1 a 2 scan_en 3 {scan_in[0]} 5 {scan_out[0]} 6 y 8} {
 }
 
 # The source of a pin through buffers: instance and output pin
+source [file join [file dirname [file normalize [info script]]] .. flow scripts clock_procs.tcl]
 proc ::check_scan_source {iterm} {
   set net [$iterm getNet]
   while {1} {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
+    set driver [::spl_net_driver $net]
     if {$driver eq ""} {
       return "port"
     }
